@@ -1,0 +1,315 @@
+Molokai-MDET specification
+==========================
+
+Molokai-MDET is a soft-input 4x4 MIMO detector for the iterative uplink
+receiver of a 5G base station. It detects one received vector every 16
+cycles of a 1.125 GHz clock and hands 24 LLRs per vector to the LDPC decoder.
+For every vector it evaluates all 64 root candidates of 64-QAM in each of
+four tree orientations (subspace marginalization): orientation ``k`` brings
+layer ``k`` to the root of the tree, the other three layers are found by
+successive interference cancellation with a prior-weighted choice between
+the two nearest levels in each real dimension, and every candidate's metric
+updates the per-bit minima. A bit's LLR is the difference of its two minima
+over all 256 candidates.
+
+The block is built in ASAP7 at 889 ps (SS, 0.63 V, 100 C) in two levels. The
+tile ``mdet_tile`` evaluates one root candidate per cycle and is hardened
+once and placed 16 times. The top ``mdet`` holds the QR update, seven SRAMs,
+the vector issue, the reduction network, the register ring node and all
+ports. What is seen at the ports is defined in the interface document; this
+document defines the arithmetic, the units and their timing, and the
+physical plan.
+
+Rotations follow the multiplier-based approach rather than CORDIC, and one
+rotator serves successive channels, as in the article on MIMO sphere
+detection on FPGAs (sections "Channel matrix preprocessing" and "System
+Considerations").
+
+Arithmetic
+----------
+
+The reference model in ``model/`` is the definition of every output bit.
+This section states the same rules in words. Integers are two's complement.
+``rnd(x, n)`` is ``(x + 2**(n-1)) >> n`` with an arithmetic shift (round half
+up), ``sat16(x)`` limits ``x`` to -32768 .. 32767.
+
+Noise scaling
+~~~~~~~~~~~~~
+
+The noise scale ``c`` is unsigned Q4.12. A value ``v`` of R or y is scaled
+as ``sat16(rnd(v * c, 12))``. R is scaled when its channel is accepted, with
+the scale in force then, and that scale is stored with the channel. A vector
+is scaled at issue with its channel's stored scale, so R and y always share
+one scale. All later values are Q7.8 like the inputs.
+
+Tree orientations
+~~~~~~~~~~~~~~~~~
+
+Orientation ``k`` uses the column order ``perm_k``: the layers other than
+``k`` in rising order, then ``k``. So ``perm_0 = (1,2,3,0)``, ``perm_1 =
+(0,2,3,1)``, ``perm_2 = (0,1,3,2)`` and ``perm_3 = (0,1,2,3)``. Tree position
+``t`` holds layer ``perm_k[t]``; position 3 is the root.
+
+The working matrix of orientation ``k`` is ``W[i][j] = R'[i][perm_k[j]]``,
+where ``R'`` is the scaled R (zero below the diagonal, diagonal real).
+Orientation 3 needs no rotation. For ``k`` of 0 to 2, ``W`` has a nonzero
+element below the diagonal in each of rows ``k+1`` to 3, and these are
+removed by Givens rotations on rows ``(i, i+1)`` for ``i = k, k+1, .., 2`` in
+that order. The six rotations of a channel are numbered ``rho`` = 0 to 5 in
+the order ``(k,i)`` = (0,0), (0,1), (0,2), (1,1), (1,2), (2,2).
+
+Rotation
+~~~~~~~~
+
+For rows ``(i, i+1)``, let ``a = W[i][i]`` (complex) and ``b = W[i+1][i]``,
+which is always an untouched diagonal of ``R'`` and so real. The rotation is
+the unitary reflection::
+
+    G = [ conj(a)/r   b/r ]        r = sqrt(|a|^2 + b^2)
+        [   b/r      -a/r ]
+
+not the determinant-one form, which leaves the last diagonal negative after
+an odd number of rotations. With it every diagonal stays real and positive.
+
+The vectoring step computes ``s = a_re^2 + a_im^2 + b^2`` (32-bit unsigned)
+and ``x1 = RSQRT(s)`` with its exponent ``q`` (below), then three 13-bit
+coefficients in Q1.11::
+
+    ca_re = clamp13(rnd(a_re * x1, 19 - q))
+    ca_im = clamp13(rnd(a_im * x1, 19 - q))
+    cb    = clamp13(rnd(b    * x1, 19 - q))
+
+where ``clamp13`` limits to -4096 .. 4095. For ``s = 0`` all three are 0.
+
+The rotator applies the coefficients to a pair of complex values ``(x, y)``,
+one pair per cycle, with one rounding for each output::
+
+    x'_re = sat16(rnd(ca_re*x_re + ca_im*x_im + cb*y_re, 11))
+    x'_im = sat16(rnd(ca_re*x_im - ca_im*x_re + cb*y_im, 11))
+    y'_re = sat16(rnd(cb*x_re - ca_re*y_re + ca_im*y_im, 11))
+    y'_im = sat16(rnd(cb*x_im - ca_re*y_im - ca_im*y_re, 11))
+
+A rotation of ``W`` applies this to the column pairs ``(W[i][j], W[i+1][j])``
+for ``j = i .. 3``, then sets ``W[i+1][i]`` to 0. The new ``W[i][i]`` is
+``r`` up to rounding. The stored diagonal is the real part of ``W[t][t]``;
+the imaginary parts of diagonals are dropped. A vector ``y`` (scaled) is
+rotated for orientation ``k`` by applying the same rotations, in the same
+order, to the pairs ``(y_i, y_{i+1})``. Rows are not permuted.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``RSQRT(s)`` for ``s > 0`` normalizes ``s`` by an even shift: ``q`` is the
+largest integer with ``m = s * 4**q < 2**32``, so that ``m`` lies in
+``[2**30, 2**32)``. With ``idx = m >> 26`` (16 to 63)::
+
+    x0   = TABLE[idx]                     Q2.14, 16 bits
+    sq   = (x0 * x0) >> 14                Q2.14
+    mt   = ((m >> 16) * sq) >> 16         Q2.14, close to 1.0
+    corr = 3 * 16384 - mt
+    x1   = (x0 * corr) >> 15              Q2.14
+
+``TABLE[idx]`` is ``floor(16384 / sqrt((idx + 0.5) / 64) + 0.5)``, computed
+in integers as the model does. ``x1 * 2**(q-30)`` approximates ``1/sqrt(s)``.
+
+Stores
+~~~~~~
+
+An R word of orientation ``k`` has the layout of ``chan_r`` in tree order:
+the diagonal of position ``t`` at value ``t``, and element ``(t, u)`` with
+``t < u`` at the place that ``chan_r`` gives element ``(t, u)``. A ROT word
+holds rotation ``rho`` at bits ``[39*rho+38 : 39*rho]`` as ``ca_re`` (bits
+12:0), ``ca_im`` (25:13) and ``cb`` (38:26), the channel's noise scale at
+bits 249:234, and zeros at 255:250.
+
+Candidates
+~~~~~~~~~~
+
+A tile works in tree order. Its operands are the R word of its orientation,
+the scaled and rotated vector ``y`` (rows not permuted), and the priors of
+position ``t`` taken from layer ``perm_k[t]``. Root candidate ``n`` (0 to 63
+in 64-QAM, 0 to 15 in 16-QAM) has real level index ``n >> 3`` and imaginary
+index ``n & 7`` (16-QAM: ``n >> 2`` and ``n & 3``), and index ``i`` means the
+level ``2i - 7`` (16-QAM: ``2i - 3``). With ``T`` tiles per orientation, each
+of ``P`` points (64 or 16), and ``C = ceil(P / T)``, the tile with
+``tie_part = p`` takes the candidates ``n = p*C + j`` for ``j = 0 .. C-1``
+that are below ``P``. The order of candidates within a tile is free, since
+only minima leave it.
+
+For each real dimension of each position the cost of a level ``a`` is::
+
+    cost(a) = (min(|z - R_tt*a|, 32767)^2 >> 14) + 4 * pen(a)
+
+where ``z`` is the real or imaginary part of ``y_t - sum over u > t of
+R_tu * s_u`` (exact, with ``s_u`` the levels already chosen for the positions
+below the root) and ``pen(a)`` is the sum of the magnitudes of the dimension's
+priors that disagree with ``a``'s bits: a prior above 0 disagrees with a bit
+of 1, one below 0 with a bit of 0. A prior of -16 has a magnitude of 16.
+
+At the root ``a`` is the candidate's level. At positions 2, 1 and 0, in that
+order, each real dimension takes one of the two nearest levels ``lo`` and
+``lo + 2``. ``lo = -7 + 2*c`` (16-QAM: ``-3 + 2*c``) where ``c`` counts the
+thresholds ``tau`` of (-5, -3, -1, 1, 3, 5) (16-QAM: (-1, 1)) with ``z >=
+tau * R_tt``. The dimension takes ``lo`` if ``cost(lo) <= cost(lo+2)``, else
+``lo + 2``. The candidate's metric is the sum of the eight chosen costs,
+saturated at ``2**18 - 1``.
+
+Minima and LLRs
+~~~~~~~~~~~~~~~
+
+Each tile keeps two minima per bit, for the bit at 0 and at 1, in channel bit
+order ``B = 6*perm_k[t] + k'``, so all tiles agree. Minima start at
+``2**18 - 1``, which also means "no candidate". In 16-QAM the bits ``k'`` of 4
+and 5 are labelled 0. After the last candidate of a vector the 48 minima
+leave as 8 slices: slice ``j`` carries bits ``3j .. 3j+2``, bit ``3j+m`` with
+its minimum for 0 at ``[36m+17 : 36m]`` and for 1 at ``[36m+35 : 36m+18]``.
+
+The reduction takes the minimum of each over all tiles (``m0``, ``m1``) and
+forms the LLR with the vector's clip ``L`` (``MAX = 2**18 - 1``)::
+
+    16-QAM and B mod 6 in (4, 5)    0
+    m0 = MAX and m1 = MAX           0
+    m1 = MAX                        +L
+    m0 = MAX                        -L
+    otherwise                       d = m1 - m0,
+                                    sign(d) * min((|d| + 2) >> 2, L)
+
+The fixed fraction of the metric is 2 bits, so an LLR unit is 4 metric units
+and a prior's magnitude counts 4 metric units per LLR unit.
+
+Architecture
+------------
+
+Levels and names
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Levels
+     - ``mdet`` (top), ``mdet_tile`` (tile)
+   * - Clocks
+     - ``core_clk`` 889 ps, ``ring_clk`` 5 ns, asynchronous
+   * - Modes
+     - ``func``, and ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
+   * - Resets
+     - ``core_rst_n``, ``ring_rst_n``; tile ``rst_n`` (synchronous)
+   * - Sizing
+     - ``TILES_PER_ORIENTATION`` = 4 (16 tiles); 3 is accepted (12 tiles,
+       22 cycles per vector)
+
+Data flow
+~~~~~~~~~
+
+The input stage at the west end registers the three input streams.
+Vectors and priors wait in two 256x128 SRAMs used as FIFOs with a prefetched
+head register; a word that arrives at an empty store goes straight to the
+head. The word that completes a pair is admitted only when the pair can be
+issued within 6 cycles and an output credit is free, which holds every
+admitted pair to the latency bound.
+
+The QR update takes one channel every 128 cycles. It scales R, forms the
+working matrices of orientations 0 to 2 in their own registers, runs the six
+vectoring steps on one shared vectoring unit (two multipliers) and the ten
+column-pair rotations on the shared rotator, then writes the four R words and
+the ROT word in one cycle. A 64-bit pending mask marks the index from
+acceptance to that write.
+
+The issue unit starts a pair at most once per 16 cycles, when the head
+vector and prior are present, the prior's index is not pending and an output
+credit is free. It reads ROT at the prior's index, scales the vector with the
+stored scale, rotates it for orientations 0 to 2 on the rotator (which
+vectors take first), reads R0 to R3 so that each R word arrives at its tiles
+straight from the SRAM output together with the vector, and sends each
+orientation its operand word with ``feed_start``. QAM mode and clip are taken
+at issue and travel with the pair.
+
+Four tiles per orientation each take a quarter of the root candidates. The
+first reduction level beside each orientation's tiles takes the minimum over
+its four tiles; the final level at the center aligns the orientations,
+takes the minimum over the four and forms three LLRs per cycle. An output
+buffer of four LLR words, sized for every pair in flight, returns credits to
+the issue unit, so ``llr_ready`` never stops a tile.
+
+Tile
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``, ``rst_n``
+     - in
+     - 1
+     - clock, synchronous reset (active low)
+   * - ``feed_start``
+     - in
+     - 1
+     - operands are valid in this cycle and a vector starts
+   * - ``feed_r``, ``feed_y``, ``feed_prior``
+     - in
+     - 256, 128, 120
+     - R word, rotated vector, priors in tree order
+   * - ``cfg_qam64``
+     - in
+     - 1
+     - 64-QAM when 1, 16-QAM when 0, valid with ``feed_start``
+   * - ``tie_orient``, ``tie_part``
+     - in
+     - 2, 2
+     - orientation and candidate part, tied at the top
+   * - ``min_valid``, ``min_data``
+     - out
+     - 1, 108
+     - minima readout, one slice per cycle for 8 cycles
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 5, 5
+     - scan
+
+``feed_prior`` holds position ``t``'s six priors at bits ``[30t+5k'+4 :
+30t+5k']``. ``feed_start`` comes at least 16 cycles apart (22 with three
+tiles per orientation). Every input goes straight into a flop and every
+output comes straight from a flop.
+
+The tile captures its operands at ``feed_start`` and feeds one root
+candidate per cycle into its pipeline: root distance, then cancellation,
+slicing and the prior-weighted choice for positions 2, 1 and 0, then the
+metric sum. The minima update (24 compare-selects, one cycle) comes last.
+``min_valid`` rises 29 cycles after ``feed_start`` is sampled (35 with three
+tiles per orientation) and stays high for 8 cycles.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, from the transfer that completes the pair
+     - Cycles
+   * - Admission and store reads at the prior's index
+     - 3
+   * - Scaling of the vector by its channel's noise scale
+     - 2
+   * - Rotation, three chained passes of 3 cycles for orientation 0
+     - 9
+   * - Feed (issue register, center register, tile input)
+     - 3
+   * - 16 candidates into the tile pipeline
+     - 16
+   * - Tile pipeline after the last candidate
+     - 12
+   * - Minima readout, 8 slices
+     - 8
+   * - First level, transit, final level, LLR forming, output register
+     - 5
+   * - Total, against the bound of 64
+     - 58
+
+With three tiles per orientation the tile takes 22 candidates, for 64 cycles
+against a bound of 70.
