@@ -109,8 +109,11 @@ largest integer with ``m = s * 4**q < 2**32``, so that ``m`` lies in
     corr = 3 * 16384 - mt
     x1   = (x0 * corr) >> 15              Q2.14
 
-``TABLE[idx]`` is ``floor(16384 / sqrt((idx + 0.5) / 64) + 0.5)``, computed
-in integers as the model does. ``x1 * 2**(q-30)`` approximates ``1/sqrt(s)``.
+``TABLE[idx]`` is ``floor(16384 / sqrt((idx + 0.5) / 64) + 0.5)``, which in
+integers is ``(isqrt(2**37 // (2*idx + 1)) + 1) >> 1`` (32268 at 16 down to
+16448 at 63). ``x1 * 2**(q-30)`` approximates ``1/sqrt(s)``; ``q`` is 0 to 15,
+``x1`` lies in 16384 .. 32757, and the worst relative error over all inputs is
+3.4e-4, always below the true value. The coefficients never reach the clamp.
 
 Stores
 ~~~~~~
@@ -144,7 +147,11 @@ where ``z`` is the real or imaginary part of ``y_t - sum over u > t of
 R_tu * s_u`` (exact, with ``s_u`` the levels already chosen for the positions
 below the root) and ``pen(a)`` is the sum of the magnitudes of the dimension's
 priors that disagree with ``a``'s bits: a prior above 0 disagrees with a bit
-of 1, one below 0 with a bit of 0. A prior of -16 has a magnitude of 16.
+of 1, one below 0 with a bit of 0. A prior of -16 has a magnitude of 16. In
+16-QAM only the priors of bits 0 to 3 count. ``z`` needs 22 bits signed; it
+may be limited to plus or minus ``2**18`` without changing any output, since
+every threshold comparison and every distance then saturates alike. A cost
+fits 17 bits and the sum of eight needs 20 before its saturation.
 
 At the root ``a`` is the candidate's level. At positions 2, 1 and 0, in that
 order, each real dimension takes one of the two nearest levels ``lo`` and
