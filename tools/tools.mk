@@ -1,0 +1,21 @@
+# Tool commands. The flow's scripts and settings stay outside this folder.
+
+# Every run is pinned to the same thread count, so that results repeat.
+TOOL_THREADS := 4
+SIM_THREADS := 2
+
+# synthesis: TOP OUT_DIR SDC THREADS RTL_FILES...
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# place and route: the Tcl script of OpenROAD commands named by FLOW_SCRIPT
+# The kit's fast XOR and XNOR cells lack some arcs of the others (STA-1122).
+PNR_RUN = laypnr -threads $(TOOL_THREADS) -no_splash --no-guess --allow STA-1122 -exit tools/laypnr_stage.tcl
+PNR_HOOKS = tools/laypnr_stage.tcl
+
+# simulation: poppy sim's own arguments follow
+SIM_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# equivalence with the RTL: TOP NETLIST WORK_DIR HINTS_DIR THREADS CLOCKS RTL_FILES...
+EQUIV_RUN = sh tools/equiv.sh
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
