@@ -1,0 +1,32 @@
+# Tile settings, by stage
+
+# floorplan
+# The outline is derived from the cell area, counted with scan flops, at the
+# planned utilization and aspect. Set tile_die_um to {width height} to hold an
+# outline once it is frozen.
+set tile_utilization 0.58
+set tile_aspect [expr {82.0 / 71.0}]
+set tile_die_um {}
+set tile_core_margin_x 0.864
+set tile_core_margin_y 1.08
+
+# The outline snaps to common multiples of the site, the rows and the M1 to M5
+# pitches, so that every copy lands on the same tracks at the top.
+set tile_grid_x 1.728
+set tile_grid_y 2.16
+
+# power grid
+# VDD and VSS straps alternate every half pitch.
+set tile_strap_width 0.216
+set tile_strap_pitch 10.8
+
+# routing layers
+set tile_signal_layers M2-M5
+set tile_clock_layers M4-M5
+
+# scan
+set tile_scan_chains 5
+set tile_scan_chain_limit 1500
+
+# placement
+set tile_place_density 0.65
