@@ -74,7 +74,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=qam16",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=back_to_back",
+      "+test=reload",
+      "+test=prior_burst",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -305,23 +305,27 @@ free: the pair may be detected with either setting.
 Resets
 ------
 
-Each reset is asynchronous at its port and synchronized inside. Each
-domain's logic is in reset from the port's assertion until two rising edges
-of its clock after the port's release.
+Each reset is asynchronous at its port and synchronized inside, on both
+edges, by two flops. A domain's logic is therefore in reset from the second
+rising edge of its clock after the port asserts until the second rising edge
+after the port releases. The clock must run during reset.
 
 Core reset (``core_rst_n``). Stored vectors and priors, pairs in flight, the
 output buffer, channels in the QR update and all pending marks are
 discarded. ``chan_ready``, ``vec_ready``, ``prior_ready`` and ``llr_valid``
-are low while the core is in reset. A word that moved in the cycle in which
-the synchronized reset asserts is discarded too. After the core leaves reset
+are low while the core is in reset. A word that moves after the port
+asserts but before the synchronized reset does is discarded too, and so is
+a pair whose LLR word has not left by then. After the core leaves reset
 it takes the ring node's current register values, and only then raises its
 ``ready`` outputs, within 32 ``ring_clk`` cycles. The first transfer after that
 is handled like any other.
 
 Ring reset (``ring_rst_n``). The ring registers return to their reset
 values and ``ring_out_valid`` is low while the ring node is in reset. A word
-on ``ring_in`` in that time is lost. After the node leaves reset the core
-takes the reset values, as for a write, and the rules above apply. The core
+on ``ring_in`` in that time is lost. The core keeps the values it has while
+the node is in reset. After the node leaves reset the core takes the reset
+values, as for a write, within 8 ``core_clk`` cycles of the node's first
+``ring_clk`` edge out of reset, and the rules above apply. The core
 keeps running throughout, and its ``ready`` outputs stay high.
 
 Requests that meet

@@ -45,13 +45,19 @@ module mdet
   localparam int TILE_CHAINS = TILE_SCAN_CHAINS * TILE_COUNT;
 
   // resets
+  // The west ports and the east port gate their handshakes with copies of the
+  // core reset's second stage, which the floorplan places beside them.
   logic core_reset_n;
+  logic west_reset_n;
+  logic east_reset_n;
   logic ring_reset_n;
 
-  mdet_reset_sync u_core_reset (
+  mdet_reset_sync #(
+    .COPIES (3)
+  ) u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
-    .rst_n_out (core_reset_n)
+    .rst_n_out ({east_reset_n, west_reset_n, core_reset_n})
   );
 
   mdet_reset_sync u_ring_reset (
@@ -88,6 +94,7 @@ module mdet
   mdet_config_sync u_config (
     .core_clk           (core_clk),
     .rst_n              (core_reset_n),
+    .ring_rst_n         (ring_rst_n),
     .apply_toggle       (apply_toggle),
     .shadow_qam64       (shadow_qam64),
     .shadow_noise_scale (shadow_noise_scale),
@@ -126,6 +133,7 @@ module mdet
   mdet_qr_update u_qr (
     .core_clk          (core_clk),
     .rst_n             (core_reset_n),
+    .port_rst_n        (west_reset_n),
     .scan_en           (scan_en),
     .chan_valid        (chan_valid),
     .chan_ready        (chan_ready),
@@ -267,6 +275,7 @@ module mdet
   mdet_input_stage u_input (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .port_rst_n        (west_reset_n),
     .scan_en           (scan_en),
     .cfg_valid         (cfg_valid),
     .vec_valid         (vec_valid),
@@ -489,6 +498,7 @@ module mdet
   ) u_output (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .port_rst_n    (east_reset_n),
     .scan_en       (scan_en),
     .word_valid    (word_valid),
     .word_data     (word_data),

@@ -2,13 +2,16 @@
 // The apply toggle is synchronized, and the shadow registers of the ring node
 // are captured whenever the synchronized toggle changes, which happens only
 // while they are stable. After a core reset the core asks for a fresh apply
-// through core_need and holds cfg_valid low until it has captured one.
+// through core_need and holds cfg_valid low until it has captured one. While
+// the ring domain is in reset nothing is captured, so the core keeps its
+// values until the node's first apply after the reset.
 module mdet_config_sync
   import mdet_pkg::*;
 (
   input  logic                  core_clk,
   input  logic                  rst_n,
 
+  input  logic                  ring_rst_n,
   input  logic                  apply_toggle,
   input  logic                  shadow_qam64,
   input  logic [SCALE_BITS-1:0] shadow_noise_scale,
@@ -38,7 +41,20 @@ module mdet_config_sync
     toggle_seen <= toggle_sync;
   end
 
-  assign capture = toggle_sync != toggle_seen;
+  // ring domain in reset
+  // The raw ring reset reaches this synchronizer within two core cycles, well
+  // before the node's own two-stage synchronizer on the 5 ns ring clock can
+  // reset the toggle. The toggle's reset value is therefore never taken as an
+  // apply, and the history follows it while captures are held.
+  logic ring_running;
+
+  mdet_sync_bit u_ring_reset_sync (
+    .clk (core_clk),
+    .d   (ring_rst_n),
+    .q   (ring_running)
+  );
+
+  assign capture = ring_running && toggle_sync != toggle_seen;
 
   // qualified capture
   always_ff @(posedge core_clk) begin

@@ -11,6 +11,7 @@ module mdet_input_stage
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       port_rst_n,
   input  logic                       scan_en,
   input  logic                       cfg_valid,
 
@@ -54,8 +55,10 @@ module mdet_input_stage
   logic vec_transfer;
   logic prior_transfer;
 
-  assign vec_ready = vec_ready_q && rst_n;
-  assign prior_ready = prior_ready_q && rst_n;
+  // The port gates take their own copy of the synchronized reset, which has
+  // the same timing as rst_n.
+  assign vec_ready = vec_ready_q && port_rst_n;
+  assign prior_ready = prior_ready_q && port_rst_n;
   assign vec_transfer = vec_valid && vec_ready;
   assign prior_transfer = prior_valid && prior_ready;
 

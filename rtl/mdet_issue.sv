@@ -66,14 +66,20 @@ module mdet_issue
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
   // schedule, in cycles after the start
+  // Rotation 2 leaves the rotator three latencies after rotation 0 is sent,
+  // and the near R stores are read in that cycle. The far read must stay
+  // within the slot, or the stores would never be free for a channel write
+  // under sustained traffic.
+  localparam int PASS_RHO0 = 5;
+
   localparam logic [STEP_BITS-1:0] STEP_ROT_READ = STEP_BITS'(1);
   localparam logic [STEP_BITS-1:0] STEP_SCALE = STEP_BITS'(2);
   localparam logic [STEP_BITS-1:0] STEP_TAKE = STEP_BITS'(4);
-  localparam logic [STEP_BITS-1:0] STEP_PASS_RHO0 = STEP_BITS'(5);
-  localparam logic [STEP_BITS-1:0] STEP_PASS_RHO3 = STEP_BITS'(6);
-  localparam logic [STEP_BITS-1:0] STEP_PASS_RHO5 = STEP_BITS'(7);
-  localparam logic [STEP_BITS-1:0] STEP_NEAR_READ = STEP_BITS'(14);
-  localparam logic [STEP_BITS-1:0] STEP_FAR_READ = STEP_BITS'(15);
+  localparam logic [STEP_BITS-1:0] STEP_PASS_RHO0 = STEP_BITS'(PASS_RHO0);
+  localparam logic [STEP_BITS-1:0] STEP_PASS_RHO3 = STEP_BITS'(PASS_RHO0 + 1);
+  localparam logic [STEP_BITS-1:0] STEP_PASS_RHO5 = STEP_BITS'(PASS_RHO0 + 2);
+  localparam logic [STEP_BITS-1:0] STEP_NEAR_READ = STEP_BITS'(PASS_RHO0 + 3 * ROTATOR_LATENCY);
+  localparam logic [STEP_BITS-1:0] STEP_FAR_READ = STEP_BITS'(PASS_RHO0 + 3 * ROTATOR_LATENCY + 1);
   localparam logic [STEP_BITS-1:0] STEP_LAST = STEP_BITS'(SLOT_CYCLES - 1);
   localparam logic [STEP_BITS-1:0] STEP_ADMIT = STEP_BITS'(SLOT_CYCLES - 2);
 

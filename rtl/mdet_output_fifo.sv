@@ -12,6 +12,7 @@ module mdet_output_fifo
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,
   input  logic                     scan_en,
 
   input  logic                     word_valid,
@@ -36,6 +37,7 @@ module mdet_output_fifo
   // port register
   // Like the ready outputs, llr_valid is its flop ANDed with the
   // synchronized reset, so no word leaves in the cycle the reset asserts.
+  // The port gate takes its own copy of that reset, with the same timing.
   logic port_free;
   logic buffer_empty;
   logic port_load;
@@ -43,7 +45,7 @@ module mdet_output_fifo
   logic push;
   logic pop;
 
-  assign llr_valid = port_full && rst_n;
+  assign llr_valid = port_full && port_rst_n;
   assign port_free = !port_full || llr_ready;
   assign buffer_empty = count == '0;
   assign pop = port_free && !buffer_empty;

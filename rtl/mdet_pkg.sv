@@ -25,6 +25,9 @@ package mdet_pkg;
   localparam int SCALE_BITS = 16;
   localparam int COEF_BITS = 13;
 
+  // rotator, cycles from an accepted pair to its result
+  localparam int ROTATOR_LATENCY = 3;
+
   // metric
   localparam int METRIC_BITS = 18;
   localparam logic [METRIC_BITS-1:0] METRIC_MAX = '1;

@@ -10,6 +10,7 @@ module mdet_qr_update
 (
   input  logic                   core_clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,
   input  logic                   scan_en,
 
   input  logic                   chan_valid,
@@ -54,7 +55,9 @@ module mdet_qr_update
   logic [6:0] holdoff;
   logic [6:0] holdoff_next;
 
-  assign chan_ready = ready & rst_n;
+  // The port gate takes its own copy of the synchronized reset, which has
+  // the same timing as rst_n.
+  assign chan_ready = ready & port_rst_n;
   assign accept = chan_valid & chan_ready;
   assign active_next = accept | (active & ~store_write);
 
@@ -141,58 +144,64 @@ module mdet_qr_update
   // Program of six vectoring steps and sixteen passes, tagged by pass
   // number. A vectoring step starts only with no pass in flight, so its
   // operand is final, and the passes of one rotation are issued while the
-  // next vectoring step runs.
+  // next vectoring step runs. The entry of the current step is held in a
+  // register, so the operand and coefficient selects toward the rotator
+  // start at flops.
   typedef struct packed {
     logic       vectoring;
     logic [5:0] rotation;
     logic [3:0] pass;
   } entry_t;
 
+  function automatic entry_t program_entry(input logic [4:0] index);
+    case (index)
+      5'd0: return '{vectoring: 1'b1, rotation: 6'b000001, pass: 4'd0};
+      5'd1: return '{vectoring: 1'b1, rotation: 6'b001000, pass: 4'd0};
+      5'd2: return '{vectoring: 1'b0, rotation: 6'b000001, pass: 4'd0};
+      5'd3: return '{vectoring: 1'b0, rotation: 6'b000001, pass: 4'd1};
+      5'd4: return '{vectoring: 1'b0, rotation: 6'b000001, pass: 4'd2};
+      5'd5: return '{vectoring: 1'b0, rotation: 6'b000001, pass: 4'd3};
+      5'd6: return '{vectoring: 1'b1, rotation: 6'b100000, pass: 4'd0};
+      5'd7: return '{vectoring: 1'b0, rotation: 6'b001000, pass: 4'd4};
+      5'd8: return '{vectoring: 1'b0, rotation: 6'b001000, pass: 4'd5};
+      5'd9: return '{vectoring: 1'b0, rotation: 6'b001000, pass: 4'd6};
+      5'd10: return '{vectoring: 1'b1, rotation: 6'b000010, pass: 4'd0};
+      5'd11: return '{vectoring: 1'b0, rotation: 6'b100000, pass: 4'd7};
+      5'd12: return '{vectoring: 1'b0, rotation: 6'b100000, pass: 4'd8};
+      5'd13: return '{vectoring: 1'b1, rotation: 6'b010000, pass: 4'd0};
+      5'd14: return '{vectoring: 1'b0, rotation: 6'b000010, pass: 4'd9};
+      5'd15: return '{vectoring: 1'b0, rotation: 6'b000010, pass: 4'd10};
+      5'd16: return '{vectoring: 1'b0, rotation: 6'b000010, pass: 4'd11};
+      5'd17: return '{vectoring: 1'b1, rotation: 6'b000100, pass: 4'd0};
+      5'd18: return '{vectoring: 1'b0, rotation: 6'b010000, pass: 4'd12};
+      5'd19: return '{vectoring: 1'b0, rotation: 6'b010000, pass: 4'd13};
+      5'd20: return '{vectoring: 1'b0, rotation: 6'b000100, pass: 4'd14};
+      5'd21: return '{vectoring: 1'b0, rotation: 6'b000100, pass: 4'd15};
+      default: return '{vectoring: 1'b0, rotation: 6'b000001, pass: 4'd0};
+    endcase
+  endfunction
+
   logic [4:0] step;
   entry_t entry;
   logic [3:0] pass;
   logic [5:0] pass_rotation;
 
-  always_comb begin
-    case (step)
-      5'd0: entry = '{vectoring: 1'b1, rotation: 6'b000001, pass: 4'd0};
-      5'd1: entry = '{vectoring: 1'b1, rotation: 6'b001000, pass: 4'd0};
-      5'd2: entry = '{vectoring: 1'b0, rotation: 6'b000001, pass: 4'd0};
-      5'd3: entry = '{vectoring: 1'b0, rotation: 6'b000001, pass: 4'd1};
-      5'd4: entry = '{vectoring: 1'b0, rotation: 6'b000001, pass: 4'd2};
-      5'd5: entry = '{vectoring: 1'b0, rotation: 6'b000001, pass: 4'd3};
-      5'd6: entry = '{vectoring: 1'b1, rotation: 6'b100000, pass: 4'd0};
-      5'd7: entry = '{vectoring: 1'b0, rotation: 6'b001000, pass: 4'd4};
-      5'd8: entry = '{vectoring: 1'b0, rotation: 6'b001000, pass: 4'd5};
-      5'd9: entry = '{vectoring: 1'b0, rotation: 6'b001000, pass: 4'd6};
-      5'd10: entry = '{vectoring: 1'b1, rotation: 6'b000010, pass: 4'd0};
-      5'd11: entry = '{vectoring: 1'b0, rotation: 6'b100000, pass: 4'd7};
-      5'd12: entry = '{vectoring: 1'b0, rotation: 6'b100000, pass: 4'd8};
-      5'd13: entry = '{vectoring: 1'b1, rotation: 6'b010000, pass: 4'd0};
-      5'd14: entry = '{vectoring: 1'b0, rotation: 6'b000010, pass: 4'd9};
-      5'd15: entry = '{vectoring: 1'b0, rotation: 6'b000010, pass: 4'd10};
-      5'd16: entry = '{vectoring: 1'b0, rotation: 6'b000010, pass: 4'd11};
-      5'd17: entry = '{vectoring: 1'b1, rotation: 6'b000100, pass: 4'd0};
-      5'd18: entry = '{vectoring: 1'b0, rotation: 6'b010000, pass: 4'd12};
-      5'd19: entry = '{vectoring: 1'b0, rotation: 6'b010000, pass: 4'd13};
-      5'd20: entry = '{vectoring: 1'b0, rotation: 6'b000100, pass: 4'd14};
-      5'd21: entry = '{vectoring: 1'b0, rotation: 6'b000100, pass: 4'd15};
-      default: entry = '{vectoring: 1'b0, rotation: 6'b000001, pass: 4'd0};
-    endcase
-  end
-
   assign pass = entry.pass;
   assign pass_rotation = entry.rotation;
 
   // sequencing
+  // Up to ROTATOR_LATENCY passes are in flight.
+  localparam int FLIGHT_BITS = $clog2(ROTATOR_LATENCY + 1);
+
   logic vectoring_busy;
   logic vectoring_start;
   logic coef_valid;
   logic [ROTATION_BITS-1:0] coef;
   logic [5:0] vectoring_rotation;
   logic [5:0] coef_done;
-  logic [1:0] in_flight;
+  logic [FLIGHT_BITS-1:0] in_flight;
   logic issue;
+  logic advance;
   logic running;
   logic done;
 
@@ -200,20 +209,24 @@ module mdet_qr_update
   assign vectoring_start = running & entry.vectoring & ~vectoring_busy & (in_flight == '0);
   assign rot_valid = running & ~entry.vectoring & |(coef_done & pass_rotation);
   assign issue = rot_valid & rot_grant;
+  assign advance = vectoring_start | issue;
   assign done = active & (step == LAST_STEP) & (in_flight == '0);
   assign store_write = done & store_write_allow;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       step <= '0;
+      entry <= program_entry('0);
       vectoring_rotation <= '0;
       coef_done <= '0;
       in_flight <= '0;
     end else begin
       if (accept) begin
         step <= '0;
-      end else if (vectoring_start | issue) begin
+        entry <= program_entry('0);
+      end else if (advance) begin
         step <= step + 5'd1;
+        entry <= program_entry(step + 5'd1);
       end
 
       if (vectoring_start) begin
@@ -226,7 +239,7 @@ module mdet_qr_update
         coef_done <= coef_done | vectoring_rotation;
       end
 
-      in_flight <= in_flight + 2'(issue) - 2'(rot_out_valid);
+      in_flight <= in_flight + FLIGHT_BITS'(issue) - FLIGHT_BITS'(rot_out_valid);
     end
   end
 

@@ -1,8 +1,10 @@
 // Complex 2x2 reflection of one pair per cycle, shared by the vector path and
 // the QR update. The vector path has priority, and the QR port is granted in
 // the same cycle only when no vector pair is offered. Each output is a sum of
-// three products with one rounding and a 16-bit saturation, and leaves
-// exactly three cycles after its pair is accepted.
+// three products with one rounding and a 16-bit saturation. The partial sums
+// and the final sum are registered, and the saturation lies between the last
+// register and the output, so a result leaves ROTATOR_LATENCY cycles after
+// its pair is accepted.
 module mdet_rotator
   import mdet_pkg::*;
 (
@@ -75,28 +77,39 @@ module mdet_rotator
     end
   end
 
-  // Each coefficient is split into a signed upper part (bits 12:8) and an
-  // unsigned lower byte, and the two partial sums are registered. This
-  // leaves the final addition to the next stage, which balances the two.
-  localparam int LOW_SUM_BITS = 26;
-  localparam int HIGH_SUM_BITS = 22;
-
-  // rounding constant of the final shift by 11
+  // partial sums
+  // Each coefficient is split into unsigned parts at bits 4:0 and 8:5 and a
+  // signed part at bits 12:9, so that no product in the three sums has more
+  // than three Booth digits. The rounding constant enters the lowest sum.
+  localparam int LOW_BITS = 5;
+  localparam int MIDDLE_BITS = 4;
+  localparam int HIGH_BITS = COEF_BITS - LOW_BITS - MIDDLE_BITS;
+  localparam int MIDDLE_SHIFT = LOW_BITS;
+  localparam int HIGH_SHIFT = LOW_BITS + MIDDLE_BITS;
+  localparam int LOW_SUM_BITS = 23;
+  localparam int MIDDLE_SUM_BITS = 22;
+  localparam int HIGH_SUM_BITS = 21;
   localparam logic signed [LOW_SUM_BITS-1:0] HALF = LOW_SUM_BITS'(1 << 10);
 
-  logic signed [8:0] ca_re_low;
-  logic signed [8:0] ca_im_low;
-  logic signed [8:0] cb_low;
-  logic signed [4:0] ca_re_high;
-  logic signed [4:0] ca_im_high;
-  logic signed [4:0] cb_high;
+  logic signed [LOW_BITS:0] ca_re_low;
+  logic signed [LOW_BITS:0] ca_im_low;
+  logic signed [LOW_BITS:0] cb_low;
+  logic signed [MIDDLE_BITS:0] ca_re_middle;
+  logic signed [MIDDLE_BITS:0] ca_im_middle;
+  logic signed [MIDDLE_BITS:0] cb_middle;
+  logic signed [HIGH_BITS-1:0] ca_re_high;
+  logic signed [HIGH_BITS-1:0] ca_im_high;
+  logic signed [HIGH_BITS-1:0] cb_high;
 
-  assign ca_re_low = {1'b0, ca_re[7:0]};
-  assign ca_im_low = {1'b0, ca_im[7:0]};
-  assign cb_low = {1'b0, cb[7:0]};
-  assign ca_re_high = ca_re[12:8];
-  assign ca_im_high = ca_im[12:8];
-  assign cb_high = cb[12:8];
+  assign ca_re_low = {1'b0, ca_re[MIDDLE_SHIFT-1:0]};
+  assign ca_im_low = {1'b0, ca_im[MIDDLE_SHIFT-1:0]};
+  assign cb_low = {1'b0, cb[MIDDLE_SHIFT-1:0]};
+  assign ca_re_middle = {1'b0, ca_re[HIGH_SHIFT-1:MIDDLE_SHIFT]};
+  assign ca_im_middle = {1'b0, ca_im[HIGH_SHIFT-1:MIDDLE_SHIFT]};
+  assign cb_middle = {1'b0, cb[HIGH_SHIFT-1:MIDDLE_SHIFT]};
+  assign ca_re_high = ca_re[COEF_BITS-1:HIGH_SHIFT];
+  assign ca_im_high = ca_im[COEF_BITS-1:HIGH_SHIFT];
+  assign cb_high = cb[COEF_BITS-1:HIGH_SHIFT];
 
   logic sum_valid;
   logic sum_vec;
@@ -105,6 +118,10 @@ module mdet_rotator
   logic signed [LOW_SUM_BITS-1:0] low_x_im;
   logic signed [LOW_SUM_BITS-1:0] low_y_re;
   logic signed [LOW_SUM_BITS-1:0] low_y_im;
+  logic signed [MIDDLE_SUM_BITS-1:0] middle_x_re;
+  logic signed [MIDDLE_SUM_BITS-1:0] middle_x_im;
+  logic signed [MIDDLE_SUM_BITS-1:0] middle_y_re;
+  logic signed [MIDDLE_SUM_BITS-1:0] middle_y_im;
   logic signed [HIGH_SUM_BITS-1:0] high_x_re;
   logic signed [HIGH_SUM_BITS-1:0] high_x_im;
   logic signed [HIGH_SUM_BITS-1:0] high_y_re;
@@ -134,35 +151,39 @@ module mdet_rotator
     low_x_im <= ca_re_low * x_im - ca_im_low * x_re + cb_low * y_im + HALF;
     low_y_re <= cb_low * x_re - ca_re_low * y_re + ca_im_low * y_im + HALF;
     low_y_im <= cb_low * x_im - ca_re_low * y_im - ca_im_low * y_re + HALF;
+    middle_x_re <= ca_re_middle * x_re + ca_im_middle * x_im + cb_middle * y_re;
+    middle_x_im <= ca_re_middle * x_im - ca_im_middle * x_re + cb_middle * y_im;
+    middle_y_re <= cb_middle * x_re - ca_re_middle * y_re + ca_im_middle * y_im;
+    middle_y_im <= cb_middle * x_im - ca_re_middle * y_im - ca_im_middle * y_re;
     high_x_re <= ca_re_high * x_re + ca_im_high * x_im + cb_high * y_re;
     high_x_im <= ca_re_high * x_im - ca_im_high * x_re + cb_high * y_im;
     high_y_re <= cb_high * x_re - ca_re_high * y_re + ca_im_high * y_im;
     high_y_im <= cb_high * x_im - ca_re_high * y_im - ca_im_high * y_re;
   end
 
-  // final sum, shift and saturation
-  localparam int TOTAL_BITS = HIGH_SUM_BITS + 8;
+  // final sum, shifted by 11
+  localparam int TOTAL_BITS = 30;
+  localparam int SHIFTED_BITS = TOTAL_BITS - 11;
 
-  function automatic logic [VALUE_BITS-1:0] result(input logic signed [HIGH_SUM_BITS-1:0] high,
-                                                   input logic signed [LOW_SUM_BITS-1:0] low);
-    logic signed [TOTAL_BITS-12:0] shifted;
-    shifted = (TOTAL_BITS - 11)'(((TOTAL_BITS'(high) <<< 8) + TOTAL_BITS'(low)) >>> 11);
-    if (shifted > 32767) begin
-      return 16'h7fff;
-    end
-    if (shifted < -32768) begin
-      return 16'h8000;
-    end
-    return shifted[VALUE_BITS-1:0];
+  function automatic logic [SHIFTED_BITS-1:0] shifted(input logic signed [HIGH_SUM_BITS-1:0] high,
+                                                      input logic signed [MIDDLE_SUM_BITS-1:0] middle,
+                                                      input logic signed [LOW_SUM_BITS-1:0] low);
+    logic signed [TOTAL_BITS-1:0] total;
+    total = (TOTAL_BITS'(high) <<< HIGH_SHIFT) + (TOTAL_BITS'(middle) <<< MIDDLE_SHIFT) + TOTAL_BITS'(low);
+    return SHIFTED_BITS'(total >>> 11);
   endfunction
 
-  logic out_clk;
+  logic total_clk;
+  logic signed [SHIFTED_BITS-1:0] total_x_re;
+  logic signed [SHIFTED_BITS-1:0] total_x_im;
+  logic signed [SHIFTED_BITS-1:0] total_y_re;
+  logic signed [SHIFTED_BITS-1:0] total_y_im;
 
-  mdet_clock_gate u_out_gate (
+  mdet_clock_gate u_total_gate (
     .clk         (core_clk),
     .enable      (sum_valid),
     .test_enable (scan_en),
-    .gclk        (out_clk)
+    .gclk        (total_clk)
   );
 
   always_ff @(posedge core_clk) begin
@@ -175,10 +196,25 @@ module mdet_rotator
     end
   end
 
-  always_ff @(posedge out_clk) begin
+  always_ff @(posedge total_clk) begin
     out_tag <= sum_tag;
-    out_pair <= {result(high_y_im, low_y_im), result(high_y_re, low_y_re),
-                 result(high_x_im, low_x_im), result(high_x_re, low_x_re)};
+    total_x_re <= shifted(high_x_re, middle_x_re, low_x_re);
+    total_x_im <= shifted(high_x_im, middle_x_im, low_x_im);
+    total_y_re <= shifted(high_y_re, middle_y_re, low_y_re);
+    total_y_im <= shifted(high_y_im, middle_y_im, low_y_im);
   end
+
+  // saturation
+  function automatic logic [VALUE_BITS-1:0] saturated(input logic signed [SHIFTED_BITS-1:0] value);
+    if (value > 32767) begin
+      return 16'h7fff;
+    end
+    if (value < -32768) begin
+      return 16'h8000;
+    end
+    return value[VALUE_BITS-1:0];
+  endfunction
+
+  assign out_pair = {saturated(total_y_im), saturated(total_y_re), saturated(total_x_im), saturated(total_x_re)};
 
 endmodule

@@ -1,18 +1,19 @@
-// Normalization and seed table of the reciprocal square root. The sum of
-// squares is shifted left by an even amount into [2**30, 2**32), and its top
-// six bits address a table of first estimates in Q2.14. The Newton step runs
-// on the multipliers of the vectoring unit.
+// Normalization and seed tables of the reciprocal square root. The sum of
+// squares is shifted left by an even amount into [2**30, 2**32), and the top
+// six bits of the registered result address a table of first estimates x0 in
+// Q2.14 and a table of (x0 * x0) >> 14. The Newton step runs on the
+// multipliers of the vectoring unit.
 module mdet_rsqrt (
   input  logic        clk,
   input  logic        scan_en,
 
   input  logic        normalize,
   input  logic [31:0] sum,
-  input  logic        lookup,
 
   output logic [15:0] mantissa,
   output logic [3:0]  exponent,
-  output logic [14:0] seed
+  output logic [14:0] seed,
+  output logic [15:0] square
 );
 
   // seed table, entry floor(16384 / sqrt((index + 0.5) / 64) + 0.5)
@@ -38,7 +39,20 @@ module mdet_rsqrt (
     return table_value;
   endfunction
 
+  // square table, entry (seed * seed) >> 14
+  function automatic logic [63:0][15:0] square_table();
+    logic [63:0][14:0] seeds;
+    logic [63:0][15:0] table_value;
+
+    seeds = seed_table();
+    for (int index = 0; index < 64; index++) begin
+      table_value[index] = 16'((32'(seeds[index]) * 32'(seeds[index])) >> 14);
+    end
+    return table_value;
+  endfunction
+
   localparam logic [63:0][14:0] SEED_TABLE = seed_table();
+  localparam logic [63:0][15:0] SQUARE_TABLE = square_table();
 
   // Shift by 16, 8, 4 and 2 bits where the top bits are zero. Each level
   // keeps only the bits that can still reach the upper half.
@@ -58,7 +72,6 @@ module mdet_rsqrt (
   assign normalized = shift[0] ? level4[29:14] : level4[31:16];
 
   logic normalize_clk;
-  logic lookup_clk;
 
   mdet_clock_gate u_normalize_gate (
     .clk         (clk),
@@ -67,20 +80,13 @@ module mdet_rsqrt (
     .gclk        (normalize_clk)
   );
 
-  mdet_clock_gate u_lookup_gate (
-    .clk         (clk),
-    .enable      (lookup),
-    .test_enable (scan_en),
-    .gclk        (lookup_clk)
-  );
-
   always_ff @(posedge normalize_clk) begin
     mantissa <= normalized;
     exponent <= shift;
   end
 
-  always_ff @(posedge lookup_clk) begin
-    seed <= SEED_TABLE[mantissa[15:10]];
-  end
+  // table reads
+  assign seed = SEED_TABLE[mantissa[15:10]];
+  assign square = SQUARE_TABLE[mantissa[15:10]];
 
 endmodule

@@ -43,7 +43,10 @@ module mdet_vector_scale
   end
 
   // operands
-  logic [SCALE_BITS-1:0]       scale;
+  // Each pair of lanes has its own copy of the scale, which halves the load
+  // on the scale bits at the multipliers.
+  logic [SCALE_BITS-1:0]       scale_first;
+  logic [SCALE_BITS-1:0]       scale_second;
   logic [LANES*VALUE_BITS-1:0] operand;
   logic [LAYER_BITS-1:0]       next_layer;
 
@@ -56,7 +59,17 @@ module mdet_vector_scale
     .scan_en (scan_en),
     .load    (start),
     .d       ({scale_in, vector[2*LAYER_BITS-1:LAYER_BITS]}),
-    .q       ({scale, operand[2*LAYER_BITS-1:LAYER_BITS]})
+    .q       ({scale_second, operand[2*LAYER_BITS-1:LAYER_BITS]})
+  );
+
+  mdet_feed_register #(
+    .WIDTH (SCALE_BITS)
+  ) u_scale_first (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (start),
+    .d       (scale_in),
+    .q       (scale_first)
   );
 
   mdet_feed_register #(
@@ -76,11 +89,13 @@ module mdet_vector_scale
   logic [LANES*LANE_BITS-1:0] partial_q;
 
   always_comb begin
+    logic [SCALE_BITS-1:0]       scale;
     logic signed [PART_BITS-1:0] value;
     logic signed [PART_BITS-1:0] high;
     logic signed [LOW_KEPT-1:0]  low;
 
     for (int lane = 0; lane < LANES; lane++) begin
+      scale = (lane < 2) ? scale_first : scale_second;
       value = PART_BITS'($signed(operand[lane*VALUE_BITS +: VALUE_BITS]));
       high = value * $signed({1'b0, scale[SCALE_BITS-1:BYTE_BITS]});
       low = LOW_KEPT'((value * $signed({1'b0, scale[BYTE_BITS-1:0]})) >>> BYTE_BITS);

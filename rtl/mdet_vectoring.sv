@@ -1,8 +1,11 @@
-// Vectoring step of one rotation on two shared multipliers, in 13 cycles.
+// Vectoring step of one rotation on two shared multipliers, in 12 cycles.
 // From a (complex) and b (real) it forms s = |a|^2 + b^2, the reciprocal
 // square root x1 with its exponent q, and the coefficients a * x1 and b * x1
 // in Q1.11. The operands are shifted left by q first, so every coefficient
-// is rounded at bit 19. At rest the multipliers scale the loaded values.
+// is rounded at bit 19. A multiplier takes its operands from registers that
+// are loaded a cycle ahead, registers two partial products, and the stage
+// that reads the product adds them. At rest the multipliers scale the
+// loaded values.
 module mdet_vectoring
   import mdet_pkg::*;
 (
@@ -24,11 +27,12 @@ module mdet_vectoring
 
   localparam int OPERAND_BITS = 17;
   localparam int PRODUCT_BITS = 33;
-  localparam logic [3:0] LAST_STEP = 4'd13;
+  localparam logic [3:0] LAST_STEP = 4'd12;
 
   // The steps are: 1 squares of a, 2 square of b, 3 sum s, 4 normalization,
-  // 5 seed and a * 2^q, 6 x0^2 and b * 2^q, 7 m * x0^2, 8 correction,
-  // 9 x0 * correction, 10 x1, 11 a * x1, 12 b * x1, 13 coefficients out.
+  // 5 table reads, 6 m * x0^2 and b * 2^q, 7 a * 2^q and correction,
+  // 8 x0 * correction, 9 x1, 10 a * x1, 11 b * x1, 12 coefficients out.
+  // The product of step n is read in step n + 1.
   logic [3:0] step;
   logic [3:0] step_next;
 
@@ -53,7 +57,7 @@ module mdet_vectoring
   assign busy = step != '0;
   assign coef_valid = step == LAST_STEP;
 
-  // operand and product registers
+  // registers
   logic signed [OPERAND_BITS-1:0] operand_re;
   logic signed [OPERAND_BITS-1:0] operand_im;
   logic signed [OPERAND_BITS-1:0] operand_b;
@@ -63,139 +67,33 @@ module mdet_vectoring
   logic [15:0] factor;
   logic [COEF_BITS-1:0] coef_re;
   logic [COEF_BITS-1:0] coef_im;
-
   logic [15:0] mantissa;
   logic [3:0] exponent;
   logic [14:0] seed;
+  logic [15:0] seed_square;
 
-  // Multiplier operands by step; at rest they scale the loaded values. The
-  // one-hot selects are decoded a cycle ahead, so the multipliers see no
-  // step decoding.
-  logic signed [OPERAND_BITS-1:0] power;
-  logic signed [OPERAND_BITS-1:0] square;
-  logic signed [OPERAND_BITS-1:0] seed_operand;
-  logic signed [OPERAND_BITS-1:0] mantissa_operand;
-  logic signed [OPERAND_BITS-1:0] factor_operand;
-  logic signed [OPERAND_BITS-1:0] multiplier1_a;
-  logic signed [OPERAND_BITS-1:0] multiplier1_b;
-  logic signed [OPERAND_BITS-1:0] multiplier2_a;
-  logic signed [OPERAND_BITS-1:0] multiplier2_b;
-
-  assign power = OPERAND_BITS'(17'd1 << exponent);
-  assign square = {1'b0, product1[29:14]};
-  assign seed_operand = {2'b00, seed};
-  assign mantissa_operand = {1'b0, mantissa};
-  assign factor_operand = {1'b0, factor};
-
-  // selects: multiplier 1 (re, seed, mantissa, b) x (b, re, power, seed,
-  // square, factor), multiplier 2 (im, b) x (b, im, power, factor)
-  logic [3:0] select1_a;
-  logic [5:0] select1_b;
-  logic [1:0] select2_a;
-  logic [3:0] select2_b;
-  logic [3:0] select1_a_next;
-  logic [5:0] select1_b_next;
-  logic [1:0] select2_a_next;
-  logic [3:0] select2_b_next;
-
-  always_comb begin
-    select1_a_next = 4'b0001;
-    select1_b_next = 6'b000001;
-    select2_a_next = 2'b01;
-    select2_b_next = 4'b0001;
-    case (step_next)
-      4'd1: begin
-        select1_b_next = 6'b000010;
-        select2_b_next = 4'b0010;
-      end
-      4'd2: begin
-        select2_a_next = 2'b10;
-      end
-      4'd5: begin
-        select1_b_next = 6'b000100;
-        select2_b_next = 4'b0100;
-      end
-      4'd6: begin
-        select1_a_next = 4'b0010;
-        select1_b_next = 6'b001000;
-        select2_a_next = 2'b10;
-        select2_b_next = 4'b0100;
-      end
-      4'd7: begin
-        select1_a_next = 4'b0100;
-        select1_b_next = 6'b010000;
-      end
-      4'd9: begin
-        select1_a_next = 4'b0010;
-        select1_b_next = 6'b100000;
-      end
-      4'd11: begin
-        select1_b_next = 6'b100000;
-        select2_b_next = 4'b1000;
-      end
-      4'd12: begin
-        select1_a_next = 4'b1000;
-        select1_b_next = 6'b100000;
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      select1_a <= 4'b0001;
-      select1_b <= 6'b000001;
-      select2_a <= 2'b01;
-      select2_b <= 4'b0001;
-    end else begin
-      select1_a <= select1_a_next;
-      select1_b <= select1_b_next;
-      select2_a <= select2_a_next;
-      select2_b <= select2_b_next;
-    end
-  end
-
-  always_comb begin
-    multiplier1_a = ({OPERAND_BITS{select1_a[0]}} & operand_re)
-                  | ({OPERAND_BITS{select1_a[1]}} & seed_operand)
-                  | ({OPERAND_BITS{select1_a[2]}} & mantissa_operand)
-                  | ({OPERAND_BITS{select1_a[3]}} & operand_b);
-    multiplier1_b = ({OPERAND_BITS{select1_b[0]}} & operand_b)
-                  | ({OPERAND_BITS{select1_b[1]}} & operand_re)
-                  | ({OPERAND_BITS{select1_b[2]}} & power)
-                  | ({OPERAND_BITS{select1_b[3]}} & seed_operand)
-                  | ({OPERAND_BITS{select1_b[4]}} & square)
-                  | ({OPERAND_BITS{select1_b[5]}} & factor_operand);
-    multiplier2_a = ({OPERAND_BITS{select2_a[0]}} & operand_im)
-                  | ({OPERAND_BITS{select2_a[1]}} & operand_b);
-    multiplier2_b = ({OPERAND_BITS{select2_b[0]}} & operand_b)
-                  | ({OPERAND_BITS{select2_b[1]}} & operand_im)
-                  | ({OPERAND_BITS{select2_b[2]}} & power)
-                  | ({OPERAND_BITS{select2_b[3]}} & factor_operand);
-  end
-
-  // Operands are shifted left by q in steps 6 and 7. The results fit 17
-  // bits, since each square is at most s and s * 4^q is below 2^32.
+  // a and b, shifted left by q in steps 7 and 8
+  // The results fit 17 bits, since each square is at most s and s * 4^q is
+  // below 2^32.
   logic operand_clk;
   logic operand_b_clk;
 
   mdet_clock_gate u_operand_gate (
     .clk         (core_clk),
-    .enable      (start | load | (step == 4'd6)),
+    .enable      (start | (step == 4'd8)),
     .test_enable (scan_en),
     .gclk        (operand_clk)
   );
 
   mdet_clock_gate u_operand_b_gate (
     .clk         (core_clk),
-    .enable      (start | load | (step == 4'd7)),
+    .enable      (start | (step == 4'd7)),
     .test_enable (scan_en),
     .gclk        (operand_b_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    if (start | load) begin
+    if (start) begin
       operand_re <= OPERAND_BITS'(signed'(a_re));
       operand_im <= OPERAND_BITS'(signed'(a_im));
     end else begin
@@ -205,14 +103,120 @@ module mdet_vectoring
   end
 
   always_ff @(posedge operand_b_clk) begin
-    if (start | load) begin
+    if (start) begin
       operand_b <= b;
     end else begin
       operand_b <= product2[OPERAND_BITS-1:0];
     end
   end
 
-  // products
+  // multiplier operands
+  // Each operand register is loaded in the step before its product. The
+  // second operand of multiplier 1 in steps 8, 10 and 11, and of multiplier
+  // 2 in step 10, is the factor itself, which is written in the step before.
+  logic signed [OPERAND_BITS-1:0] power;
+  logic signed [OPERAND_BITS-1:0] square;
+  logic signed [OPERAND_BITS-1:0] multiplier1_a;
+  logic signed [OPERAND_BITS-1:0] multiplier1_b;
+  logic signed [OPERAND_BITS-1:0] multiplier2_a;
+  logic signed [OPERAND_BITS-1:0] multiplier2_b;
+  logic signed [OPERAND_BITS-1:0] multiplier1_a_next;
+  logic signed [OPERAND_BITS-1:0] multiplier1_b_next;
+  logic signed [OPERAND_BITS-1:0] multiplier2_a_next;
+  logic signed [OPERAND_BITS-1:0] multiplier2_b_next;
+  logic use_factor1;
+  logic use_factor2;
+
+  assign power = OPERAND_BITS'(17'd1 << exponent);
+  assign square = {1'b0, seed_square};
+
+  always_comb begin
+    multiplier1_a_next = operand_re;
+    multiplier1_b_next = operand_b;
+    multiplier2_a_next = operand_im;
+    multiplier2_b_next = operand_b;
+    if (start) begin
+      multiplier1_a_next = OPERAND_BITS'(signed'(a_re));
+      multiplier1_b_next = OPERAND_BITS'(signed'(a_re));
+      multiplier2_a_next = OPERAND_BITS'(signed'(a_im));
+      multiplier2_b_next = OPERAND_BITS'(signed'(a_im));
+    end else if (load) begin
+      multiplier1_a_next = OPERAND_BITS'(signed'(a_re));
+      multiplier1_b_next = b;
+      multiplier2_a_next = OPERAND_BITS'(signed'(a_im));
+      multiplier2_b_next = b;
+    end else begin
+      case (step)
+        4'd1: begin
+          multiplier2_a_next = operand_b;
+        end
+        4'd5: begin
+          multiplier1_a_next = {1'b0, mantissa};
+          multiplier1_b_next = square;
+          multiplier2_a_next = operand_b;
+          multiplier2_b_next = power;
+        end
+        4'd6: begin
+          multiplier1_b_next = power;
+          multiplier2_b_next = power;
+        end
+        4'd7: begin
+          multiplier1_a_next = {2'b00, seed};
+        end
+        4'd10: begin
+          multiplier1_a_next = operand_b;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  logic multiplier_clk;
+
+  mdet_clock_gate u_multiplier_gate (
+    .clk         (core_clk),
+    .enable      (start | load | busy),
+    .test_enable (scan_en),
+    .gclk        (multiplier_clk)
+  );
+
+  always_ff @(posedge multiplier_clk) begin
+    multiplier1_a <= multiplier1_a_next;
+    multiplier1_b <= multiplier1_b_next;
+    multiplier2_a <= multiplier2_a_next;
+    multiplier2_b <= multiplier2_b_next;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      use_factor1 <= 1'b0;
+      use_factor2 <= 1'b0;
+    end else begin
+      use_factor1 <= (step_next == 4'd8) | (step_next == 4'd10) | (step_next == 4'd11);
+      use_factor2 <= step_next == 4'd10;
+    end
+  end
+
+  // partial products
+  // The second operand is split into an unsigned lower part (bits 8:0) and a
+  // signed upper part (bits 16:9).
+  localparam int LOW_BITS = 9;
+  localparam int LOW_PARTIAL_BITS = OPERAND_BITS + LOW_BITS;
+  localparam int HIGH_PARTIAL_BITS = PRODUCT_BITS - LOW_BITS;
+
+  logic signed [OPERAND_BITS-1:0] factor_operand;
+  logic signed [OPERAND_BITS-1:0] second1;
+  logic signed [OPERAND_BITS-1:0] second2;
+  logic signed [LOW_PARTIAL_BITS-1:0] partial1_low;
+  logic signed [LOW_PARTIAL_BITS-1:0] partial2_low;
+  logic signed [HIGH_PARTIAL_BITS-1:0] partial1_high;
+  logic signed [HIGH_PARTIAL_BITS-1:0] partial2_high;
+
+  assign factor_operand = {1'b0, factor};
+  assign second1 = use_factor1 ? factor_operand : multiplier1_b;
+  assign second2 = use_factor2 ? factor_operand : multiplier2_b;
+
   logic product_clk;
 
   mdet_clock_gate u_product_gate (
@@ -223,9 +227,14 @@ module mdet_vectoring
   );
 
   always_ff @(posedge product_clk) begin
-    product1 <= PRODUCT_BITS'(multiplier1_a) * PRODUCT_BITS'(multiplier1_b);
-    product2 <= PRODUCT_BITS'(multiplier2_a) * PRODUCT_BITS'(multiplier2_b);
+    partial1_low <= multiplier1_a * signed'({1'b0, second1[LOW_BITS-1:0]});
+    partial1_high <= multiplier1_a * signed'(second1[OPERAND_BITS-1:LOW_BITS]);
+    partial2_low <= multiplier2_a * signed'({1'b0, second2[LOW_BITS-1:0]});
+    partial2_high <= multiplier2_a * signed'(second2[OPERAND_BITS-1:LOW_BITS]);
   end
+
+  assign product1 = (PRODUCT_BITS'(partial1_high) <<< LOW_BITS) + PRODUCT_BITS'(partial1_low);
+  assign product2 = (PRODUCT_BITS'(partial2_high) <<< LOW_BITS) + PRODUCT_BITS'(partial2_low);
 
   // sum of squares
   logic sum_clk;
@@ -241,16 +250,16 @@ module mdet_vectoring
     sum <= ((step == 4'd2) ? product1[31:0] : sum) + product2[31:0];
   end
 
-  // normalization and seed
+  // normalization and tables
   mdet_rsqrt u_rsqrt (
     .clk       (core_clk),
     .scan_en   (scan_en),
     .normalize (step == 4'd4),
     .sum       (sum),
-    .lookup    (step == 4'd5),
     .mantissa  (mantissa),
     .exponent  (exponent),
-    .seed      (seed)
+    .seed      (seed),
+    .square    (seed_square)
   );
 
   // Newton correction 3 - m * x0^2, then x1
@@ -260,13 +269,13 @@ module mdet_vectoring
 
   mdet_clock_gate u_factor_gate (
     .clk         (core_clk),
-    .enable      ((step == 4'd8) | (step == 4'd10)),
+    .enable      ((step == 4'd7) | (step == 4'd9)),
     .test_enable (scan_en),
     .gclk        (factor_clk)
   );
 
   always_ff @(posedge factor_clk) begin
-    if (step == 4'd8) begin
+    if (step == 4'd7) begin
       factor <= THREE - product1[31:16];
     end else begin
       factor <= {1'b0, product1[29:15]};
@@ -290,7 +299,7 @@ module mdet_vectoring
 
   mdet_clock_gate u_coef_gate (
     .clk         (core_clk),
-    .enable      (step == 4'd12),
+    .enable      (step == 4'd11),
     .test_enable (scan_en),
     .gclk        (coef_clk)
   );
