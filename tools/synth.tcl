@@ -1,4 +1,7 @@
 # gatesyn script: gatesyn tools/synth.tcl TOP OUT_DIR SDC THREADS RTL_FILES...
+# Environment: SYNTH_MACRO_LIBS (Liberty of macros), SYNTH_BLACKBOXES (modules
+# kept as instances, such as a hardened block), SYNTH_AIM (share of the
+# period that synthesis builds for, 1 by default).
 lassign $argv top out_dir sdc threads
 set rtl_files [lrange $argv 4 end]
 source flow/common/platform.tcl
@@ -8,12 +11,23 @@ set_thread_count $threads
 foreach lib [liberty_files ss] {
   read_liberty $lib
 }
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+  foreach lib $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $lib
+  }
+}
 read_lef $tech_lef
 read_lef {*}$cell_lefs
 set_dont_use $dont_use_cells
 
 # design
-read_rtl -top $top {*}$rtl_files
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $module
+  }
+}
+read_rtl -top $top {*}$boxes {*}$rtl_files
 set_keep_hierarchy -all -across
 
 # Registers keep their names and are never joined or dropped as constants,
@@ -28,6 +42,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # must not add its estimate of the clock tree to them. A zero latency ends
 # that estimate.
 set_clock_latency 0 [all_clocks]
+
+# A top whose paths cross the die leaves part of the period to the wire and
+# buffering that layout adds.
+if {[info exists ::env(SYNTH_AIM)]} {
+  set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+}
 
 # units: the instances of the top, for the counts below
 set units {}
@@ -56,6 +76,7 @@ foreach cell [get_cells *] {
     set unit $prefix
   }
   dict incr by_unit $unit
+  set flavor macro
   regexp {_ASAP7_75t_([A-Z]+)$} [get_property $cell ref_name] -> flavor
   dict incr by_vt $flavor
   incr total
