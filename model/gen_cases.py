@@ -1,0 +1,739 @@
+#!/usr/bin/env python3
+"""Write the top-level testbench scenarios tests/cases/top_*.hex."""
+
+import argparse
+import collections
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mdet_model as model
+
+# Each record is a 512-bit line: kind at 511:508, flags at 507:496, gating fields at 495:416
+# (count to wait for, channel sequence number, lead, gap, pair number), and its payload from bit 0.
+# Channel: chan_r and index at 261:256. Vector: vec_y. Prior: prior_llr, prior_index at 125:120 and
+# the expected LLR word at 317:126. Ring: the word sent and, at 63:32, the word expected back.
+# Ring reset: the word lost in reset at 95:64. Ring release: the first word after it and its response.
+RECORD_DIGITS = 128
+
+KIND_CHANNEL = 0x1
+KIND_VECTOR = 0x2
+KIND_PRIOR = 0x3
+KIND_RING = 0x4
+KIND_WAIT = 0x5
+KIND_CORE_RESET = 0x7
+KIND_RING_RESET = 0x8
+KIND_MODE = 0x9
+KIND_RING_RELEASE = 0xA
+KIND_END = 0xF
+
+FLAG_LATENCY = 496
+FLAG_QAM16 = 497
+FLAG_HOLD = 498
+FLAG_RESPONSE = 499
+FLAG_STEADY = 501
+
+FIELD_WAIT_COUNT = 480
+FIELD_CHANNEL_SEQUENCE = 464
+FIELD_LEAD = 448
+FIELD_GAP = 432
+FIELD_PAIR_NUMBER = 416
+
+# ring words
+RING_WRITE = 0
+RING_READ = 1
+RING_RESPONSE = 2
+RING_RESERVED = 3
+QAM_MODE = 0
+NOISE_SCALE = 1
+LLR_CLIP = 2
+REGISTER_MASKS = {QAM_MODE: 0x1, NOISE_SCALE: 0xFFFF, LLR_CLIP: 0x7F}
+RESET_VALUES = {QAM_MODE: 1, NOISE_SCALE: 0x1000, LLR_CLIP: 127}
+
+CHANNEL_LEAD = 150
+CORE_RESET_OFFSET_PS = 300
+
+
+def ring_word(kind, hop, address, data, reserved=0):
+    return (kind << 30) | (hop << 24) | (address << 20) | (reserved << 16) | (data & 0xFFFF)
+
+
+def field(value, lsb, width=16):
+    if not 0 <= value < (1 << width):
+        raise ValueError(f"{value} does not fit a {width}-bit field")
+    return value << lsb
+
+
+class Record:
+    def __init__(self, kind, word=0):
+        self.kind = kind
+        self.word = word
+
+    def value(self):
+        return (self.kind << 508) | self.word
+
+
+class Scenario:
+    def __init__(self, name, seed, check_latency=True):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.check_latency = check_latency
+        self.records = []
+
+        # ring node registers, and the values the core has taken
+        self.ring = dict(RESET_VALUES)
+        self.qam64 = True
+        self.noise_scale = RESET_VALUES[NOISE_SCALE]
+        self.clip = RESET_VALUES[LLR_CLIP]
+
+        # channels by sequence number, the one each index holds, and its last user
+        self.channels = {}
+        self.channel_count = 0
+        self.index_channel = {}
+        self.index_last_pair = {}
+
+        self.pair_count = 0
+        self.unmatched_vectors = collections.deque()
+        self.unmatched_priors = collections.deque()
+        self.priors_since_reset = 0
+        self.statistics = collections.Counter()
+
+    # stimulus
+
+    def random_channel_word(self, gain=None):
+        if gain is None:
+            gain = self.rng.choice((0.75, 1.0, 1.25, 1.5, 2.0))
+        while True:
+            chan_r = model.random_channel(self.rng, gain)
+            if model.smallest_singular_bound(chan_r) >= 0.25 * gain:
+                return chan_r
+
+    def random_prior_values(self, bits, style=None):
+        if style is None:
+            style = self.rng.choice(("zero", "zero", "informative", "informative", "random"))
+        if style == "zero":
+            return [0] * 24
+        if style == "extreme":
+            return [self.rng.choice((-16, 15)) for _ in range(24)]
+        if style == "random":
+            return [self.rng.randint(-16, 15) for _ in range(24)]
+        values = []
+        for bit in bits:
+            agree = self.rng.random() < 0.85
+            favours_zero = (bit == 0) == agree
+            values.append(self.rng.randint(0, 15) if favours_zero else -self.rng.randint(0, 16))
+        return values
+
+    def make_pair(self, index, qam64=None, noise_lsb=None, prior_style=None, chan_r=None):
+        """A vector of the channel at index (as the preprocessor sends it) and its prior."""
+        if qam64 is None:
+            qam64 = self.qam64
+        if chan_r is None:
+            chan_r = self.channels[self.index_channel[index]][1]
+        symbols = model.random_symbols(self.rng, qam64)
+        if noise_lsb is None:
+            noise_lsb = self.rng.choice((0.0, 20.0, 60.0, 120.0, 250.0))
+        noise = [complex(self.rng.gauss(0, noise_lsb), self.rng.gauss(0, noise_lsb)) for _ in range(model.LAYERS)]
+        y_word = model.noiseless_vector(chan_r, symbols, noise)
+        bits = model.bits_of_symbols(symbols, qam64)
+        prior_word = model.pack_values(self.random_prior_values(bits, prior_style), model.PRIOR_BITS)
+        return {"index": index, "y": y_word, "prior": prior_word}
+
+    # records
+
+    def channel(self, index, chan_r=None, gain=None):
+        if chan_r is None:
+            chan_r = self.random_channel_word(gain)
+        self.channel_count += 1
+        sequence = self.channel_count
+        self.channels[sequence] = (index, chan_r, self.noise_scale, model.qr_update(chan_r, self.noise_scale))
+        self.index_channel[index] = sequence
+        word = chan_r | (index << 256)
+        word |= field(self.index_last_pair.get(index, 0), FIELD_WAIT_COUNT)
+        self.records.append(Record(KIND_CHANNEL, word))
+
+    def vector(self, pair, wait_priors=0, gap=0):
+        word = pair["y"] | field(wait_priors, FIELD_WAIT_COUNT) | field(gap, FIELD_GAP)
+        self.records.append(Record(KIND_VECTOR, word))
+        if self.unmatched_priors:
+            self.complete(pair, self.unmatched_priors.popleft())
+        else:
+            self.unmatched_vectors.append(pair)
+
+    def prior(self, pair, lead=CHANNEL_LEAD, wait_vectors=0, gap=0, latency=None, steady=False):
+        index = pair["index"]
+        sequence = self.index_channel[index]
+        self.pair_count += 1
+        if latency is None:
+            latency = self.check_latency and lead >= CHANNEL_LEAD
+        record = Record(KIND_PRIOR)
+        record.word = pair["prior"] | (index << 120)
+        record.word |= field(wait_vectors, FIELD_WAIT_COUNT)
+        record.word |= field(sequence, FIELD_CHANNEL_SEQUENCE)
+        record.word |= field(lead, FIELD_LEAD)
+        record.word |= field(gap, FIELD_GAP)
+        record.word |= field(self.pair_count, FIELD_PAIR_NUMBER)
+        record.word |= int(latency) << FLAG_LATENCY
+        record.word |= int(steady) << FLAG_STEADY
+        self.records.append(record)
+        self.index_last_pair[index] = self.pair_count
+        self.priors_since_reset += 1
+
+        entry = dict(pair, record=record, sequence=sequence)
+        if self.unmatched_vectors:
+            self.complete(self.unmatched_vectors.popleft(), entry)
+        else:
+            self.unmatched_priors.append(entry)
+
+    def complete(self, vector_entry, prior_entry):
+        """The pair completes with the configuration the core holds now."""
+        _, _, _, (r_words, rot) = self.channels[prior_entry["sequence"]]
+        llr = model.detect(r_words, rot, vector_entry["y"], prior_entry["prior"], self.qam64, self.clip)
+        record = prior_entry["record"]
+        record.word |= llr << 126
+        record.word |= int(not self.qam64) << FLAG_QAM16
+        self.count_llrs(llr)
+
+    def count_llrs(self, llr):
+        values = model.unpack_values(llr, 24, model.LLR_BITS)
+        self.statistics["pairs"] += 1
+        self.statistics["llr at clip"] += sum(1 for v in values if self.clip and abs(v) == self.clip)
+        self.statistics["llr zero"] += sum(1 for v in values if v == 0)
+
+    def transfer(self, kind, hop, address, data, hold=None):
+        """A ring word and what the node sends on."""
+        word = ring_word(kind, hop, address, data)
+        response = None
+        taken = False
+        if kind in (RING_WRITE, RING_READ) and hop > 0:
+            response = ring_word(kind, hop - 1, address, data)
+        elif kind == RING_WRITE:
+            taken = address in REGISTER_MASKS
+            if taken:
+                self.ring[address] = data & REGISTER_MASKS[address]
+        elif kind == RING_READ:
+            response = ring_word(RING_RESPONSE, 0, address, self.ring.get(address, 0))
+        else:
+            response = word
+        if hold is None:
+            hold = taken
+        record = Record(KIND_RING, word | int(hold) << FLAG_HOLD)
+        if response is not None:
+            record.word |= response << 32 | 1 << FLAG_RESPONSE
+        self.records.append(record)
+        if hold:
+            self.take_ring_values()
+
+    def write(self, address, data):
+        self.transfer(RING_WRITE, 0, address, data)
+
+    def read(self, address):
+        self.transfer(RING_READ, 0, address, 0)
+
+    def take_ring_values(self):
+        self.qam64 = self.ring[QAM_MODE] == 1
+        self.noise_scale = self.ring[NOISE_SCALE]
+        self.clip = self.ring[LLR_CLIP]
+
+    def wait(self, cycles, resolved=0):
+        """Wait until the given number of pairs has left or been discarded, then some cycles."""
+        self.records.append(Record(KIND_WAIT, cycles | field(resolved, 32)))
+
+    def mode(self, channel_gap=0, vector_gap=0, prior_gap=0, gap_percent=0, llr_ready_percent=100,
+             llr_low_max=1, idle_noise=False):
+        word = channel_gap | vector_gap << 8 | prior_gap << 16 | gap_percent << 24
+        word |= llr_ready_percent << 32 | llr_low_max << 40 | int(idle_noise) << 48
+        self.records.append(Record(KIND_MODE, word))
+
+    def core_reset(self, low_cycles=20):
+        self.records.append(Record(KIND_CORE_RESET, low_cycles | CORE_RESET_OFFSET_PS << 16))
+
+        # pairs not yet complete are discarded, and the channels must be reloaded
+        self.unmatched_vectors.clear()
+        self.unmatched_priors.clear()
+        self.priors_since_reset = 0
+        self.index_channel = {}
+        self.take_ring_values()
+
+    def ring_reset(self):
+        """The node's registers reset, and the core keeps its values until the release."""
+        self.ring = dict(RESET_VALUES)
+        lost = ring_word(RING_READ, 0, NOISE_SCALE, 0)
+        self.records.append(Record(KIND_RING_RESET, lost << 64))
+
+    def ring_release(self, first_address):
+        first = ring_word(RING_READ, 0, first_address, 0)
+        response = ring_word(RING_RESPONSE, 0, first_address, self.ring[first_address])
+        self.records.append(Record(KIND_RING_RELEASE, first | response << 32))
+        self.take_ring_values()
+
+    def end(self):
+        self.records.append(Record(KIND_END))
+
+    def lines(self):
+        if self.unmatched_vectors or self.unmatched_priors:
+            raise ValueError(f"{self.name}: unpaired vectors or priors at the end")
+        return [format(record.value(), f"0{RECORD_DIGITS}x") for record in self.records]
+
+    # common traffic
+
+    def traffic(self, indices, count, order="vectors", **pair_options):
+        """Pairs on random indices, with vectors ahead, priors ahead or the two interleaved."""
+        pairs = [self.make_pair(self.rng.choice(indices), **pair_options) for _ in range(count)]
+        if order == "vectors":
+            for pair in pairs:
+                self.vector(pair)
+            for pair in pairs:
+                self.prior(pair)
+        elif order == "priors":
+            for pair in pairs:
+                self.prior(pair)
+            held = self.priors_since_reset
+            for number, pair in enumerate(pairs):
+                self.vector(pair, wait_priors=held if number == 0 else 0)
+        else:
+            for pair in pairs:
+                self.vector(pair)
+                self.prior(pair)
+        return pairs
+
+    def fresh_indices(self, count):
+        return self.rng.sample(range(model.CHANNELS), count)
+
+
+# scenarios
+
+def workload():
+    s = Scenario("workload", 11)
+    s.mode()
+    indices = s.fresh_indices(8)
+    blocks = 16
+    per_block = 20
+    for load in range(8):
+        s.channel(indices[load])
+
+    # vectors ahead of priors, channels reloaded as their last pairs leave
+    total = blocks * per_block
+    number = 0
+    for block in range(blocks):
+        index = indices[block % 8]
+        pairs = [s.make_pair(index) for _ in range(per_block)]
+        for pair in pairs:
+            s.vector(pair)
+        for pair in pairs:
+            s.prior(pair, steady=16 <= number < total - 16)
+            number += 1
+        if block + 8 < blocks:
+            s.channel(index)
+    s.end()
+    return s
+
+
+def stalls():
+    s = Scenario("stalls", 12, check_latency=False)
+    s.mode(channel_gap=60, vector_gap=30, prior_gap=30, gap_percent=40, llr_ready_percent=65,
+           llr_low_max=14, idle_noise=True)
+    indices = s.fresh_indices(4)
+    for index in indices:
+        s.channel(index)
+    for round_number in range(3):
+        s.traffic(indices, 40, order=("vectors", "interleaved", "priors")[round_number])
+        s.channel(indices[round_number])
+    s.traffic(indices, 12)
+    s.end()
+    return s
+
+
+def qam16():
+    s = Scenario("qam16", 13)
+    s.mode()
+    s.write(QAM_MODE, 0)
+    s.write(NOISE_SCALE, 0x1400)
+    indices = s.fresh_indices(6)
+    for index in indices:
+        s.channel(index, gain=s.rng.choice((1.0, 2.0, 3.0)))
+    s.traffic(indices, 90)
+    s.traffic(indices[:2], 10, prior_style="extreme")
+    s.end()
+    return s
+
+
+def ring():
+    s = Scenario("ring", 14)
+    s.mode()
+
+    # reset values, forwarding and unmapped addresses
+    for address in (QAM_MODE, NOISE_SCALE, LLR_CLIP, 5):
+        s.read(address)
+    s.transfer(RING_READ, 3, NOISE_SCALE, 0)
+    s.transfer(RING_WRITE, 1, LLR_CLIP, 9)
+    s.transfer(RING_RESPONSE, 0, LLR_CLIP, 0x1234)
+    s.transfer(RING_RESERVED, 7, 12, 0xBEEF)
+    s.transfer(RING_WRITE, 0, 9, 0x00FF)
+    s.read(LLR_CLIP)
+
+    stored = s.fresh_indices(3)
+    for index in stored:
+        s.channel(index)
+    s.traffic(stored, 16, order="interleaved")
+
+    # a new noise scale while channels are stored and pairs are in flight
+    s.traffic(stored, 6, order="interleaved")
+    s.write(NOISE_SCALE, 0x0C00)
+    s.read(NOISE_SCALE)
+    later = s.fresh_indices(1)[0]
+    while later in stored:
+        later = s.fresh_indices(1)[0]
+    s.channel(later)
+    s.traffic(stored + [later], 16, order="interleaved")
+
+    # 16-QAM, with an unused bit set
+    s.traffic(stored + [later], 4)
+    s.write(QAM_MODE, 0x0002)
+    s.read(QAM_MODE)
+    s.traffic(stored + [later], 12, qam64=False, order="interleaved")
+
+    # clip, with an unused bit set
+    s.write(LLR_CLIP, 0x00AD)
+    s.read(LLR_CLIP)
+    s.traffic(stored + [later], 12, qam64=False)
+
+    # three writes in consecutive ring cycles
+    s.write(QAM_MODE, 1)
+    s.write(LLR_CLIP, 20)
+    s.write(NOISE_SCALE, 0x1300)
+    s.channel(stored[0])
+    s.traffic(stored + [later], 16, order="interleaved")
+
+    for address in (QAM_MODE, NOISE_SCALE, LLR_CLIP, 3):
+        s.read(address)
+    s.end()
+    return s
+
+
+def core_reset():
+    s = Scenario("core_reset", 15)
+    s.mode()
+    indices = s.fresh_indices(3)
+
+    # one write, then a reset in mid-traffic
+    s.write(NOISE_SCALE, 0x0E00)
+    for index in indices:
+        s.channel(index)
+    s.traffic(indices, 40)
+    s.wait(7, resolved=s.pair_count - 25)
+    s.core_reset()
+    for index in indices:
+        s.channel(index)
+    s.traffic(indices, 16, order="interleaved")
+
+    # two writes, then a reset with priors ahead of vectors
+    s.write(QAM_MODE, 0)
+    s.write(LLR_CLIP, 50)
+    s.traffic(indices, 30, order="priors")
+    s.wait(3, resolved=s.pair_count - 12)
+    s.core_reset(low_cycles=35)
+    for index in indices:
+        s.channel(index)
+    s.traffic(indices, 16)
+
+    # a write while the core is in reset
+    s.traffic(indices, 20)
+    s.wait(11, resolved=s.pair_count - 8)
+    s.core_reset(low_cycles=260)
+    s.write(LLR_CLIP, 90)
+    for index in indices[:2]:
+        s.channel(index)
+    s.traffic(indices[:2], 16, order="interleaved")
+    s.end()
+    return s
+
+
+def ring_reset():
+    s = Scenario("ring_reset", 16)
+    s.mode()
+    indices = s.fresh_indices(4)
+
+    # one write, then a ring reset in mid-traffic, which the core sees only at the release
+    s.write(LLR_CLIP, 33)
+    for index in indices[:2]:
+        s.channel(index)
+    s.traffic(indices[:2], 30, order="interleaved")
+    s.wait(0, resolved=s.pair_count - 16)
+    s.ring_reset()
+    s.traffic(indices[:2], 10, order="interleaved")
+    s.ring_release(LLR_CLIP)
+    s.channel(indices[2])
+    s.traffic(indices[:3], 16)
+
+    # two writes, then a ring reset with a channel accepted while the node is in reset
+    s.write(QAM_MODE, 0)
+    s.write(NOISE_SCALE, 0x0C00)
+    s.channel(indices[3], gain=2.0)
+    s.traffic(indices[2:], 24, qam64=False, order="interleaved")
+    s.wait(0, resolved=s.pair_count - 12)
+    s.ring_reset()
+    s.channel(indices[1], gain=2.0)
+    s.traffic(indices[1:], 12, order="interleaved")
+    s.ring_release(QAM_MODE)
+    s.read(NOISE_SCALE)
+    s.channel(indices[0])
+    s.traffic(indices, 20, order="interleaved")
+    s.end()
+    return s
+
+
+def back_to_back():
+    s = Scenario("back_to_back", 17, check_latency=False)
+    s.mode()
+
+    def triple(index):
+        s.channel(index)
+        pair = s.make_pair(index)
+        s.vector(pair)
+        s.prior(pair, lead=0)
+
+    # from the first cycles after the power-on reset
+    indices = s.fresh_indices(4)
+    for index in indices:
+        triple(index)
+    s.traffic(indices, 8, order="interleaved")
+
+    # an index reloaded right before its next pair
+    triple(indices[0])
+    triple(indices[1])
+    s.traffic(indices, 6)
+
+    # the first cycles after a core reset, on indices that held other channels
+    s.wait(5, resolved=s.pair_count - 2)
+    s.core_reset()
+    triple(indices[0])
+    triple(indices[2])
+    s.traffic([indices[0], indices[2]], 6, order="interleaved")
+    s.end()
+    return s
+
+
+def reload():
+    s = Scenario("reload", 18)
+    s.mode()
+    first, second = s.fresh_indices(2)
+    s.channel(first)
+    s.channel(second)
+    s.traffic([first, second], 20, order="interleaved")
+
+    # reloaded between uses, with vectors for the new channel already stored
+    for _ in range(2):
+        s.traffic([first], 6, order="interleaved")
+        chan_r = s.random_channel_word()
+        others = [s.make_pair(second) for _ in range(4)]
+        pairs = [s.make_pair(first, chan_r=chan_r) for _ in range(6)]
+        for pair in others + pairs:
+            s.vector(pair)
+        for pair in others:
+            s.prior(pair)
+        s.channel(first, chan_r=chan_r)
+        for pair in pairs:
+            s.prior(pair)
+
+    # reloaded with a new noise scale, the other index keeps its own
+    s.write(NOISE_SCALE, 0x0A00)
+    s.channel(second)
+    s.traffic([first, second], 16, order="interleaved")
+
+    # a pair right behind the reload waits while the index is pending
+    s.channel(first)
+    pair = s.make_pair(first)
+    s.vector(pair)
+    s.prior(pair, lead=0)
+    s.check_latency = False
+    s.traffic([first, second], 6, order="interleaved")
+    s.end()
+    return s
+
+
+def prior_burst():
+    s = Scenario("prior_burst", 19)
+    s.mode()
+    indices = s.fresh_indices(4)
+    for index in indices:
+        s.channel(index)
+    depth = 256
+
+    # vectors 256 ahead, priors in bursts
+    pairs = [s.make_pair(s.rng.choice(indices)) for _ in range(depth)]
+    for pair in pairs:
+        s.vector(pair)
+    number = 0
+    while number < depth:
+        burst = min(s.rng.choice((4, 12, 24, 40)), depth - number)
+        for position in range(burst):
+            gap = s.rng.randint(40, 300) if position == 0 and number > 0 else 0
+            s.prior(pairs[number], wait_vectors=depth if number == 0 else 0, gap=gap)
+            number += 1
+
+    # priors 256 ahead, vectors in bursts
+    pairs = [s.make_pair(s.rng.choice(indices)) for _ in range(depth)]
+    for pair in pairs:
+        s.prior(pair)
+    number = 0
+    while number < depth:
+        burst = min(s.rng.choice((4, 12, 24, 40)), depth - number)
+        for position in range(burst):
+            gap = s.rng.randint(40, 300) if position == 0 and number > 0 else 0
+            s.vector(pairs[number], wait_priors=2 * depth if number == 0 else 0, gap=gap)
+            number += 1
+    s.end()
+    return s
+
+
+def saturating_pair(s, index, want):
+    """A vector far from every lattice point, chosen by its minima."""
+    _, _, _, (r_words, rot) = s.channels[s.index_channel[index]]
+    for _ in range(4000):
+        if want == "both":
+            values = [s.rng.choice((-1, 1)) * s.rng.randint(30000, 32767) for _ in range(8)]
+        else:
+            values = [s.rng.choice((-1, 1)) * s.rng.randint(8000, 32767) for _ in range(8)]
+            for place in s.rng.sample(range(8), s.rng.randint(0, 6)):
+                values[place] = s.rng.randint(-3000, 3000)
+        y_word = model.pack_values(values, model.VALUE_BITS)
+        prior_word = model.pack_values(s.random_prior_values([0] * 24, "extreme"), model.PRIOR_BITS)
+        minima = model.vector_minima(r_words, rot, y_word, prior_word, s.qam64)
+        one_side = sum(1 for bit in range(24)
+                       if (minima[2 * bit] == model.METRIC_MAX) != (minima[2 * bit + 1] == model.METRIC_MAX))
+        both = sum(1 for bit in range(24)
+                   if minima[2 * bit] == model.METRIC_MAX and minima[2 * bit + 1] == model.METRIC_MAX)
+        if (want == "one side" and one_side > 0 and both == 0) or (want == "both" and both > 0):
+            s.statistics[f"vectors with {want} saturated"] += 1
+            return {"index": index, "y": y_word, "prior": prior_word}
+    raise RuntimeError(f"no vector with {want} saturated")
+
+
+def diagonal_channel_word(rng):
+    """A channel with no coupling, so orientation 3 sees every level exactly."""
+    matrix = [[0j] * model.LAYERS for _ in range(model.LAYERS)]
+    for t in range(model.LAYERS):
+        matrix[t][t] = complex(rng.uniform(1.0, 3.0))
+    return model.channel_from_matrix(matrix)
+
+
+def exact_pair(s, index, midpoints):
+    """A noiseless vector on levels (odd, or even midpoints between two levels) with no priors."""
+    chan_r = s.channels[s.index_channel[index]][1]
+    levels = model.constellation_levels(s.qam64)
+    if midpoints:
+        levels = [level + 1 for level in levels[:-1]]
+    symbols = [(s.rng.choice(levels), s.rng.choice(levels)) for _ in range(model.LAYERS)]
+    y_word = model.noiseless_vector(chan_r, symbols)
+    s.statistics["vectors on exact levels or midpoints"] += 1
+    return {"index": index, "y": y_word, "prior": 0}
+
+
+def limits():
+    s = Scenario("limits", 20)
+    s.mode()
+    weak, strong = s.fresh_indices(2)
+    s.channel(weak, gain=0.5)
+    s.channel(strong, gain=3.0)
+
+    # ties between the two nearest levels, and values on a threshold
+    diagonal = s.fresh_indices(1)[0]
+    while diagonal in (weak, strong):
+        diagonal = s.fresh_indices(1)[0]
+    s.channel(diagonal, chan_r=diagonal_channel_word(s.rng))
+    for number in range(8):
+        pair = exact_pair(s, diagonal, midpoints=number % 4 != 0)
+        s.vector(pair)
+        s.prior(pair)
+
+    # metric saturation, one-sided and total, at the full clip
+    pairs = [saturating_pair(s, weak, "one side") for _ in range(6)]
+    pairs += [saturating_pair(s, weak, "both") for _ in range(3)]
+    pairs += [s.make_pair(strong, noise_lsb=0.0, prior_style="extreme") for _ in range(6)]
+    for pair in pairs:
+        s.vector(pair)
+        s.prior(pair)
+
+    # clip 0, 1 and 127
+    for clip in (0, 1, 127):
+        s.write(LLR_CLIP, clip)
+        s.traffic([weak, strong], 6, order="interleaved", prior_style="extreme")
+        for _ in range(2):
+            pair = saturating_pair(s, weak, "one side")
+            s.vector(pair)
+            s.prior(pair)
+
+    # noise scales over the whole range, so the vectoring input spans every normalizing shift
+    for scale in (0xFFFF, 0x0000, 0x0001, 0x0010, 0x0080, 0x0400, 0x4000):
+        s.write(NOISE_SCALE, scale)
+        index = s.fresh_indices(1)[0]
+        while index in (weak, strong):
+            index = s.fresh_indices(1)[0]
+        s.channel(index, gain=s.rng.choice((0.5, 1.0, 3.0)))
+        s.traffic([index], 4, order="interleaved", prior_style="extreme")
+        s.traffic([index, strong], 2, order="interleaved", prior_style="random")
+
+    # 16-QAM at the clip
+    s.write(QAM_MODE, 0)
+    s.write(LLR_CLIP, 127)
+    s.write(NOISE_SCALE, 0x1000)
+    s.channel(weak, gain=0.5)
+    s.channel(diagonal, chan_r=diagonal_channel_word(s.rng))
+    for number in range(6):
+        pair = exact_pair(s, diagonal, midpoints=number % 3 != 0)
+        s.vector(pair)
+        s.prior(pair)
+    pairs = [saturating_pair(s, weak, "one side") for _ in range(3)]
+    pairs += [saturating_pair(s, weak, "both") for _ in range(2)]
+    for pair in pairs:
+        s.vector(pair)
+        s.prior(pair)
+    s.traffic([strong], 6, order="interleaved", prior_style="extreme")
+    s.end()
+    return s
+
+
+SCENARIOS = {
+    "workload": workload,
+    "stalls": stalls,
+    "qam16": qam16,
+    "ring": ring,
+    "core_reset": core_reset,
+    "ring_reset": ring_reset,
+    "back_to_back": back_to_back,
+    "reload": reload,
+    "prior_burst": prior_burst,
+    "limits": limits,
+}
+
+
+def write_scenario(path, scenario):
+    lines = scenario.lines()
+    with open(path, "w") as handle:
+        handle.write("// Generated by model/gen_cases.py. Do not edit.\n")
+        for line in lines:
+            handle.write(line + "\n")
+    return len(lines)
+
+
+def main():
+    repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description="Write the top-level testbench scenarios.")
+    parser.add_argument("names", nargs="*", default=list(SCENARIOS), help="scenarios to write")
+    parser.add_argument("--output-dir", default=os.path.join(repository, "tests", "cases"))
+    arguments = parser.parse_args()
+
+    os.makedirs(arguments.output_dir, exist_ok=True)
+    for name in arguments.names:
+        scenario = SCENARIOS[name]()
+        path = os.path.join(arguments.output_dir, f"top_{name}.hex")
+        count = write_scenario(path, scenario)
+        details = ", ".join(f"{key} {value}" for key, value in sorted(scenario.statistics.items()))
+        print(f"{path}: {count} records, {details}")
+
+
+if __name__ == "__main__":
+    main()

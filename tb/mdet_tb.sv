@@ -1,0 +1,829 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench, driven by the scenario files in tests/cases
+module mdet_tb;
+  import mdet_pkg::*;
+
+  // record kinds and fields
+  localparam int RECORD_BITS = 512;
+  localparam int MAX_RECORDS = 8192;
+
+  localparam logic [3:0] KIND_CHANNEL = 4'h1;
+  localparam logic [3:0] KIND_VECTOR = 4'h2;
+  localparam logic [3:0] KIND_PRIOR = 4'h3;
+  localparam logic [3:0] KIND_RING = 4'h4;
+  localparam logic [3:0] KIND_WAIT = 4'h5;
+  localparam logic [3:0] KIND_CORE_RESET = 4'h7;
+  localparam logic [3:0] KIND_RING_RESET = 4'h8;
+  localparam logic [3:0] KIND_MODE = 4'h9;
+  localparam logic [3:0] KIND_RING_RELEASE = 4'hA;
+  localparam logic [3:0] KIND_END = 4'hF;
+
+  localparam int FLAG_LATENCY = 496;
+  localparam int FLAG_QAM16 = 497;
+  localparam int FLAG_HOLD = 498;
+  localparam int FLAG_RESPONSE = 499;
+  localparam int FLAG_STEADY = 501;
+  localparam int FLAG_IN_RESET = 502;
+
+  localparam int FIELD_WAIT_COUNT = 480;
+  localparam int FIELD_CHANNEL_SEQUENCE = 464;
+  localparam int FIELD_LEAD = 448;
+  localparam int FIELD_GAP = 432;
+  localparam int FIELD_PAIR_NUMBER = 416;
+  localparam int FIELD_SEQUENCE = 400;
+
+  // timing of the bench
+  localparam realtime DISPATCH_DELAY = 0.05;
+  localparam realtime DRIVE_DELAY = 0.1;
+  localparam realtime RING_PERIOD = 5.0;
+  localparam realtime RING_PHASE = 1.3;
+  localparam int LATENCY_BOUND = (TILES_PER_ORIENTATION == 3) ? 70 : 64;
+  localparam int APPLY_CYCLES = 8;
+  localparam int OUTPUT_WORDS = 4;
+  localparam int HOLD_CYCLES = 12;
+  localparam int READY_RING_CYCLES = 32;
+  localparam int STALL_LIMIT = 4000;
+  localparam int CYCLE_LIMIT = 200000;
+  localparam int QUIET_CYCLES = 100;
+
+  // ports
+  logic                       core_clk = 1'b0;
+  logic                       ring_clk = 1'b0;
+  logic                       core_rst_n = 1'b0;
+  logic                       ring_rst_n = 1'b0;
+
+  logic                       chan_valid = 1'b0;
+  logic                       chan_ready;
+  logic [R_WORD_BITS-1:0]     chan_r = '0;
+  logic [INDEX_BITS-1:0]      chan_index = '0;
+
+  logic                       vec_valid = 1'b0;
+  logic                       vec_ready;
+  logic [Y_WORD_BITS-1:0]     vec_y = '0;
+
+  logic                       prior_valid = 1'b0;
+  logic                       prior_ready;
+  logic [PRIOR_WORD_BITS-1:0] prior_llr = '0;
+  logic [INDEX_BITS-1:0]      prior_index = '0;
+
+  logic                       llr_valid;
+  logic                       llr_ready = 1'b0;
+  logic [LLR_WORD_BITS-1:0]   llr_data;
+
+  logic                       ring_in_valid = 1'b0;
+  logic [31:0]                ring_in_data = '0;
+  logic                       ring_out_valid;
+  logic [31:0]                ring_out_data;
+
+  logic [SCAN_CHAINS-1:0]     scan_out;
+
+  mdet dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .chan_valid     (chan_valid),
+    .chan_ready     (chan_ready),
+    .chan_r         (chan_r),
+    .chan_index     (chan_index),
+    .vec_valid      (vec_valid),
+    .vec_ready      (vec_ready),
+    .vec_y          (vec_y),
+    .prior_valid    (prior_valid),
+    .prior_ready    (prior_ready),
+    .prior_llr      (prior_llr),
+    .prior_index    (prior_index),
+    .llr_valid      (llr_valid),
+    .llr_ready      (llr_ready),
+    .llr_data       (llr_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_in        ({SCAN_CHAINS{1'b0}}),
+    .scan_out       (scan_out)
+  );
+
+  // scenario
+  string test_name;
+  int seed;
+  logic [RECORD_BITS-1:0] records [MAX_RECORDS];
+
+  logic [RECORD_BITS-1:0] channel_queue [$];
+  logic [RECORD_BITS-1:0] vector_queue [$];
+  logic [RECORD_BITS-1:0] prior_queue [$];
+  logic [RECORD_BITS-1:0] expect_queue [$];
+  logic [RECORD_BITS-1:0] ring_queue [$];
+
+  // core side state
+  realtime core_period = 0.889;
+  int cycle = 0;
+  int last_progress = 0;
+  int channel_sequence = 0;
+  int channel_accept_edge [int];
+  int resolved_pairs = 0;
+  int checked_pairs = 0;
+  int vector_count = 0;
+  int prior_count = 0;
+  int vector_edges [$];
+  int prior_edges [$];
+  int completion_edges [$];
+
+  bit channel_offered = 1'b0;
+  bit vector_offered = 1'b0;
+  bit prior_offered = 1'b0;
+  int channel_last_fire = -1000000;
+  int vector_last_fire = -1000000;
+  int prior_last_fire = -1000000;
+  int channel_extra_gap = 0;
+  int vector_extra_gap = 0;
+  int prior_extra_gap = 0;
+
+  int llr_first_valid = -1;
+  bit llr_waiting = 1'b0;
+  logic [LLR_WORD_BITS-1:0] llr_held;
+  int llr_low_left = 0;
+  int worst_latency = 0;
+  int latency_pairs = 0;
+  int steady_first_edge = -1;
+  int steady_last_edge = -1;
+  int steady_words = 0;
+  int most_outstanding = 0;
+
+  int core_assert_edge = 1;
+  int core_release_edge = 1000000000;
+  int core_release_at = 40;
+  int ready_deadline = 0;
+  bit chan_ready_seen = 1'b0;
+  bit vec_ready_seen = 1'b0;
+
+  // stream pacing
+  int gap_max_channel = 0;
+  int gap_max_vector = 0;
+  int gap_max_prior = 0;
+  int gap_percent = 0;
+  int llr_ready_percent = 100;
+  int llr_low_max = 1;
+  bit idle_noise = 1'b0;
+
+  // ring side state
+  int ring_cycle = 0;
+  int ring_assert_edge = 1;
+  int ring_release_edge = 1000000000;
+  int ring_release_at = 4;
+  logic [RECORD_BITS-1:0] ring_driven;
+  bit ring_driving = 1'b0;
+  int ring_words_sent = 0;
+  int ring_words_taken = 0;
+  int ring_taken_cycle = 0;
+  int ring_responses = 0;
+  logic [31:0] ring_expected [int];
+
+  // sampled outputs
+  logic s_chan_valid, s_chan_ready;
+  logic s_vec_valid, s_vec_ready;
+  logic s_prior_valid, s_prior_ready;
+  logic s_llr_valid, s_llr_ready;
+  logic [LLR_WORD_BITS-1:0] s_llr_data;
+  logic s_ring_out_valid;
+  logic [31:0] s_ring_out_data;
+
+  // outputs right after the edge, before the bench drives
+  logic e_chan_ready, e_vec_ready, e_prior_ready, e_llr_valid;
+  logic [LLR_WORD_BITS-1:0] e_llr_data;
+  logic e_ring_out_valid;
+  logic [31:0] e_ring_out_data;
+
+  // random numbers
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    if (limit <= 0) return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic int draw_gap(input int limit);
+    if (limit == 0) return 0;
+    if (random_below(100) >= gap_percent) return 0;
+    return 1 + random_below(limit);
+  endfunction
+
+  function automatic logic [255:0] random_bits();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) value[32*i +: 32] = random32();
+    return value;
+  endfunction
+
+  // fields
+  function automatic int field16(input logic [RECORD_BITS-1:0] record, input int lsb);
+    return int'(record[lsb +: 16]);
+  endfunction
+
+  function automatic logic [3:0] kind_of(input logic [RECORD_BITS-1:0] record);
+    return record[RECORD_BITS-1 -: 4];
+  endfunction
+
+  // failure
+  bit failed = 1'b0;
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("[%0t] cycle %0d: %s", $realtime, cycle, message);
+      $display("BENCH FAIL");
+      $error("%s", message);
+      $finish;
+    end
+
+    // $finish ends the run only after this time step, so keep the caller from going on
+    forever @(posedge core_clk);
+  endtask
+
+  function automatic string llr_difference(input logic [LLR_WORD_BITS-1:0] got,
+                                           input logic [LLR_WORD_BITS-1:0] expected);
+    string text;
+    text = "";
+    for (int b = 0; b < 24; b++) begin
+      if (got[8*b +: 8] !== expected[8*b +: 8])
+        text = {text, $sformatf(" B%0d got %0d expected %0d", b, $signed(got[8*b +: 8]),
+                                $signed(expected[8*b +: 8]))};
+    end
+    return text;
+  endfunction
+
+  function automatic bit core_in_reset(input int edge_number);
+    return edge_number >= core_assert_edge + 2 && edge_number <= core_release_edge + 1;
+  endfunction
+
+  // clocks
+  initial begin : core_clock
+    real period;
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", period)) period = 0.889;
+    period_ps = int'(period * 1000.0);
+    high_ps = period_ps / 2;
+    core_period = period;
+    forever begin
+      #((period_ps - high_ps) * 0.001) core_clk = 1'b1;
+      #(high_ps * 0.001) core_clk = 1'b0;
+    end
+  end
+
+  initial begin : ring_clock
+    #(RING_PHASE);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0) ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // core edge accounting
+  task automatic complete_pair();
+    completion_edges.push_back(cycle);
+  endtask
+
+  task automatic check_llr_word();
+    logic [RECORD_BITS-1:0] record;
+    logic [LLR_WORD_BITS-1:0] expected;
+    int pair_number;
+    int latency;
+    if (expect_queue.size() == 0) fail($sformatf("LLR word %h with no pair outstanding", s_llr_data));
+    if (completion_edges.size() == 0) fail("LLR word before its pair was completed");
+    record = expect_queue.pop_front();
+    expected = record[317:126];
+    pair_number = field16(record, FIELD_PAIR_NUMBER);
+    if (s_llr_data !== expected)
+      fail($sformatf("pair %0d (index %0d): LLR mismatch:%s", pair_number, int'(record[125:120]),
+                     llr_difference(s_llr_data, expected)));
+    if (record[FLAG_QAM16]) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        if (s_llr_data[48*layer+32 +: 16] !== 16'h0000)
+          fail($sformatf("pair %0d: 16-QAM LLRs 4 and 5 of layer %0d are not 0", pair_number, layer));
+      end
+    end
+    latency = llr_first_valid - completion_edges.pop_front();
+    if (record[FLAG_LATENCY]) begin
+      latency_pairs++;
+      if (latency > worst_latency) worst_latency = latency;
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("pair %0d: latency %0d cycles, above %0d", pair_number, latency, LATENCY_BOUND));
+    end
+    if (record[FLAG_STEADY]) begin
+      if (steady_first_edge < 0) steady_first_edge = cycle;
+      steady_last_edge = cycle;
+      steady_words++;
+    end
+    resolved_pairs++;
+    checked_pairs++;
+  endtask
+
+  task automatic core_edge();
+    bit chan_fire;
+    bit vec_fire;
+    bit prior_fire;
+    bit llr_fire;
+    int seq;
+
+    if (cycle >= 3 && $isunknown({s_chan_ready, s_vec_ready, s_prior_ready, s_llr_valid}))
+      fail("unknown value on a ready or valid output");
+
+    // no transfer while the core is in reset
+    if (core_in_reset(cycle)) begin
+      assert (!s_chan_ready && !s_vec_ready && !s_prior_ready && !s_llr_valid)
+      else fail($sformatf("ready or llr_valid high at edge %0d while the core is in reset", cycle));
+    end
+
+    chan_fire = s_chan_valid === 1'b1 && s_chan_ready === 1'b1;
+    vec_fire = s_vec_valid === 1'b1 && s_vec_ready === 1'b1;
+    prior_fire = s_prior_valid === 1'b1 && s_prior_ready === 1'b1;
+    llr_fire = s_llr_valid === 1'b1 && s_llr_ready === 1'b1;
+
+    // ready after a core reset
+    if (cycle > core_release_edge + 1) begin
+      if (s_chan_ready === 1'b1 && !chan_ready_seen)
+        $display("core reset released before edge %0d: chan_ready high at edge %0d, channel %s",
+                 core_release_edge, cycle, s_chan_valid === 1'b1 ? "taken there" : "not offered");
+      if (s_chan_ready === 1'b1) chan_ready_seen = 1'b1;
+      if (s_vec_ready === 1'b1) vec_ready_seen = 1'b1;
+      if (cycle == ready_deadline && !(chan_ready_seen && vec_ready_seen))
+        fail($sformatf("ready outputs still low %0d ring cycles after the core reset", READY_RING_CYCLES));
+    end
+
+    if (chan_fire) begin
+      seq = field16(channel_queue[0], FIELD_SEQUENCE);
+      channel_accept_edge[seq] = cycle;
+      void'(channel_queue.pop_front());
+      channel_offered = 1'b0;
+      channel_last_fire = cycle;
+      channel_extra_gap = draw_gap(gap_max_channel);
+      last_progress = cycle;
+    end
+
+    if (vec_fire) begin
+      void'(vector_queue.pop_front());
+      vector_offered = 1'b0;
+      vector_last_fire = cycle;
+      vector_extra_gap = draw_gap(gap_max_vector);
+      vector_count++;
+      if (prior_edges.size() > 0) begin
+        void'(prior_edges.pop_front());
+        complete_pair();
+      end else begin
+        vector_edges.push_back(cycle);
+      end
+      last_progress = cycle;
+    end
+
+    if (prior_fire) begin
+      void'(prior_queue.pop_front());
+      prior_offered = 1'b0;
+      prior_last_fire = cycle;
+      prior_extra_gap = draw_gap(gap_max_prior);
+      prior_count++;
+      if (vector_edges.size() > 0) begin
+        void'(vector_edges.pop_front());
+        complete_pair();
+      end else begin
+        prior_edges.push_back(cycle);
+      end
+      last_progress = cycle;
+    end
+
+    // LLR output
+    if (llr_waiting && !core_in_reset(cycle)) begin
+      if (s_llr_valid !== 1'b1 || s_llr_data !== llr_held)
+        fail("LLR word changed or withdrawn before it was taken");
+    end
+    llr_waiting = 1'b0;
+    if (s_llr_valid === 1'b1 && llr_first_valid < 0) llr_first_valid = cycle;
+    if (llr_fire) begin
+      check_llr_word();
+      llr_first_valid = -1;
+      last_progress = cycle;
+    end else if (s_llr_valid === 1'b1) begin
+      llr_waiting = 1'b1;
+      llr_held = s_llr_data;
+    end
+
+    // every accepted pair has room in the output buffer
+    if (completion_edges.size() > most_outstanding) most_outstanding = completion_edges.size();
+    if (completion_edges.size() > OUTPUT_WORDS)
+      fail($sformatf("%0d pairs completed and not yet sent, above the output buffer of %0d words",
+                     completion_edges.size(), OUTPUT_WORDS));
+  endtask
+
+  // core drivers
+  function automatic bit channel_allowed();
+    logic [RECORD_BITS-1:0] record;
+    record = channel_queue[0];
+    if (resolved_pairs < field16(record, FIELD_WAIT_COUNT)) return 1'b0;
+    return cycle + 1 >= channel_last_fire + 1 + field16(record, FIELD_GAP) + channel_extra_gap;
+  endfunction
+
+  function automatic bit vector_allowed();
+    logic [RECORD_BITS-1:0] record;
+    record = vector_queue[0];
+    if (prior_count < field16(record, FIELD_WAIT_COUNT)) return 1'b0;
+    return cycle + 1 >= vector_last_fire + 1 + field16(record, FIELD_GAP) + vector_extra_gap;
+  endfunction
+
+  function automatic bit prior_allowed();
+    logic [RECORD_BITS-1:0] record;
+    int needed;
+    int lead;
+    record = prior_queue[0];
+    if (vector_count < field16(record, FIELD_WAIT_COUNT)) return 1'b0;
+    needed = field16(record, FIELD_CHANNEL_SEQUENCE);
+    if (needed != 0) begin
+      if (!channel_accept_edge.exists(needed)) return 1'b0;
+      lead = field16(record, FIELD_LEAD);
+      if (lead < 1) lead = 1;
+      if (cycle + 1 < channel_accept_edge[needed] + lead) return 1'b0;
+    end
+    return cycle + 1 >= prior_last_fire + 1 + field16(record, FIELD_GAP) + prior_extra_gap;
+  endfunction
+
+  task automatic core_drive();
+    logic [255:0] noise;
+
+    if (cycle == core_release_at) begin
+      core_rst_n = 1'b1;
+      core_release_edge = cycle + 1;
+      ready_deadline = core_release_edge + 2 + int'(READY_RING_CYCLES * RING_PERIOD / core_period) + 2;
+      chan_ready_seen = 1'b0;
+      vec_ready_seen = 1'b0;
+    end
+
+    if (!channel_offered && channel_queue.size() > 0 && channel_allowed()) channel_offered = 1'b1;
+    if (channel_offered) begin
+      chan_valid = 1'b1;
+      chan_r = channel_queue[0][255:0];
+      chan_index = channel_queue[0][261:256];
+    end else begin
+      chan_valid = 1'b0;
+      if (idle_noise) begin
+        noise = random_bits();
+        chan_r = noise;
+        chan_index = noise[5:0];
+      end
+    end
+
+    if (!vector_offered && vector_queue.size() > 0 && vector_allowed()) vector_offered = 1'b1;
+    if (vector_offered) begin
+      vec_valid = 1'b1;
+      vec_y = vector_queue[0][127:0];
+    end else begin
+      vec_valid = 1'b0;
+      if (idle_noise) begin
+        noise = random_bits();
+        vec_y = noise[127:0];
+      end
+    end
+
+    if (!prior_offered && prior_queue.size() > 0 && prior_allowed()) prior_offered = 1'b1;
+    if (prior_offered) begin
+      prior_valid = 1'b1;
+      prior_llr = prior_queue[0][119:0];
+      prior_index = prior_queue[0][125:120];
+    end else begin
+      prior_valid = 1'b0;
+      if (idle_noise) begin
+        noise = random_bits();
+        prior_llr = noise[119:0];
+        prior_index = noise[125:120];
+      end
+    end
+
+    // decoder back pressure
+    if (llr_ready_percent >= 100) begin
+      llr_ready = 1'b1;
+    end else if (llr_low_left > 0) begin
+      llr_ready = 1'b0;
+      llr_low_left--;
+    end else if (random_below(100) < llr_ready_percent) begin
+      llr_ready = 1'b1;
+    end else begin
+      llr_ready = 1'b0;
+      llr_low_left = random_below(llr_low_max);
+    end
+  endtask
+
+  initial begin : core_loop
+    forever begin
+      @(negedge core_clk);
+      s_chan_valid = chan_valid;
+      s_chan_ready = chan_ready;
+      s_vec_valid = vec_valid;
+      s_vec_ready = vec_ready;
+      s_prior_valid = prior_valid;
+      s_prior_ready = prior_ready;
+      s_llr_valid = llr_valid;
+      s_llr_ready = llr_ready;
+      s_llr_data = llr_data;
+      if (cycle >= 3 && ({s_chan_ready, s_vec_ready, s_prior_ready, s_llr_valid}
+                         !== {e_chan_ready, e_vec_ready, e_prior_ready, e_llr_valid}
+                         || (e_llr_valid === 1'b1 && s_llr_data !== e_llr_data)))
+        fail("a ready or LLR output changed within the cycle, after the inputs did");
+      @(posedge core_clk);
+      cycle++;
+      core_edge();
+      #(DRIVE_DELAY / 2.0);
+      e_chan_ready = chan_ready;
+      e_vec_ready = vec_ready;
+      e_prior_ready = prior_ready;
+      e_llr_valid = llr_valid;
+      e_llr_data = llr_data;
+      #(DRIVE_DELAY / 2.0);
+      core_drive();
+    end
+  end
+
+  // ring side
+  task automatic ring_edge();
+    logic [RECORD_BITS-1:0] record;
+
+    if (ring_cycle >= 4) begin
+      if (ring_expected.exists(ring_cycle)) begin
+        if (s_ring_out_valid !== 1'b1 || s_ring_out_data !== ring_expected[ring_cycle])
+          fail($sformatf("ring edge %0d: expected word %h, got valid %b word %h", ring_cycle,
+                         ring_expected[ring_cycle], s_ring_out_valid, s_ring_out_data));
+        ring_expected.delete(ring_cycle);
+        ring_responses++;
+      end else if (s_ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring edge %0d: unexpected ring word, valid %b word %h", ring_cycle,
+                       s_ring_out_valid, s_ring_out_data));
+      end
+    end
+
+    if (ring_driving) begin
+      record = ring_driven;
+      ring_driving = 1'b0;
+      ring_words_taken++;
+      ring_taken_cycle = cycle;
+      if (record[FLAG_RESPONSE]) ring_expected[ring_cycle + 1] = record[63:32];
+    end
+  endtask
+
+  task automatic ring_drive();
+    if (ring_cycle == ring_release_at) begin
+      ring_rst_n = 1'b1;
+      ring_release_edge = ring_cycle + 1;
+    end
+
+    if (ring_queue.size() > 0 && (ring_cycle >= ring_release_edge + 1 || ring_queue[0][FLAG_IN_RESET])) begin
+      ring_driven = ring_queue.pop_front();
+      ring_driving = 1'b1;
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_driven[31:0];
+    end else begin
+      ring_in_valid = 1'b0;
+      if (idle_noise) ring_in_data = random32();
+    end
+  endtask
+
+  initial begin : ring_loop
+    forever begin
+      @(negedge ring_clk);
+      s_ring_out_valid = ring_out_valid;
+      s_ring_out_data = ring_out_data;
+      if (ring_cycle >= 4 && (s_ring_out_valid !== e_ring_out_valid
+                              || (e_ring_out_valid === 1'b1 && s_ring_out_data !== e_ring_out_data)))
+        fail("a ring output changed within the ring cycle, after the inputs did");
+      @(posedge ring_clk);
+      ring_cycle++;
+      ring_edge();
+      #(DRIVE_DELAY / 2.0);
+      e_ring_out_valid = ring_out_valid;
+      e_ring_out_data = ring_out_data;
+      #(DRIVE_DELAY / 2.0);
+      ring_drive();
+    end
+  end
+
+  // dispatcher helpers
+  task automatic wait_core_edges(input int count);
+    repeat (count) @(posedge core_clk);
+    #(DISPATCH_DELAY);
+  endtask
+
+  task automatic wait_ring_edges(input int count);
+    repeat (count) @(posedge ring_clk);
+    #(DISPATCH_DELAY);
+  endtask
+
+  function automatic bit ring_idle();
+    return ring_queue.size() == 0 && !ring_driving && ring_expected.num() == 0;
+  endfunction
+
+  function automatic bit inputs_drained();
+    return channel_queue.size() == 0 && vector_queue.size() == 0 && prior_queue.size() == 0;
+  endfunction
+
+  task automatic wait_drained(input bit outputs);
+    while (!inputs_drained() || (outputs && (expect_queue.size() > 0 || !ring_idle())))
+      wait_core_edges(1);
+  endtask
+
+  task automatic flush_core();
+    channel_queue.delete();
+    vector_queue.delete();
+    prior_queue.delete();
+    channel_offered = 1'b0;
+    vector_offered = 1'b0;
+    prior_offered = 1'b0;
+    resolved_pairs += expect_queue.size();
+    expect_queue.delete();
+    vector_count = 0;
+    prior_count = 0;
+    vector_edges.delete();
+    prior_edges.delete();
+    completion_edges.delete();
+    llr_first_valid = -1;
+    llr_waiting = 1'b0;
+  endtask
+
+  // ring writes in consecutive ring cycles, which no pair or channel may straddle
+  task automatic ring_write_held(inout int index);
+    int target;
+    wait_drained(1'b0);
+    while (!ring_idle()) wait_core_edges(1);
+    wait_core_edges(HOLD_CYCLES);
+    while (kind_of(records[index]) == KIND_RING && records[index][FLAG_HOLD]) begin
+      ring_queue.push_back(records[index]);
+      ring_words_sent++;
+      index++;
+    end
+    index--;
+    target = ring_words_sent;
+    while (ring_words_taken < target) wait_core_edges(1);
+    while (cycle < ring_taken_cycle + APPLY_CYCLES + 2) wait_core_edges(1);
+  endtask
+
+  task automatic core_reset(input logic [RECORD_BITS-1:0] record);
+    int low_cycles;
+    low_cycles = field16(record, 0);
+    if (low_cycles < 3) low_cycles = 3;
+    #(0.001 * field16(record, 16));
+    core_rst_n = 1'b0;
+    core_assert_edge = cycle + 1;
+    core_release_edge = 1000000000;
+    core_release_at = core_assert_edge + low_cycles;
+    while (cycle < core_assert_edge + 1) wait_core_edges(1);
+    flush_core();
+  endtask
+
+  // the ring reset asserts in mid-traffic, since the core keeps its values until the node leaves reset
+  task automatic ring_reset(input logic [RECORD_BITS-1:0] record);
+    logic [RECORD_BITS-1:0] lost;
+    while (!ring_idle()) wait_core_edges(1);
+    @(posedge ring_clk);
+    #(0.3);
+    ring_rst_n = 1'b0;
+    ring_assert_edge = ring_cycle + 1;
+    ring_release_edge = 1000000000;
+    ring_release_at = 1000000000;
+    $display("ring reset asserted before ring edge %0d, core edge %0d, after %0d pairs", ring_assert_edge,
+             cycle + 1, resolved_pairs);
+
+    // a word in reset is lost
+    while (ring_cycle < ring_assert_edge + 2) wait_ring_edges(1);
+    lost = '0;
+    lost[31:0] = record[95:64];
+    lost[FLAG_IN_RESET] = 1'b1;
+    ring_queue.push_back(lost);
+    ring_words_sent++;
+  endtask
+
+  // the release, which no pair or channel may straddle
+  task automatic ring_release(input logic [RECORD_BITS-1:0] record);
+    logic [RECORD_BITS-1:0] first;
+    wait_drained(1'b0);
+    while (!ring_idle()) wait_core_edges(1);
+    wait_core_edges(HOLD_CYCLES);
+    ring_release_at = ring_cycle + 1;
+
+    // first ring cycle after the node leaves reset
+    while (ring_cycle < ring_release_edge + 1) wait_ring_edges(1);
+    $display("ring reset released before ring edge %0d, core edge %0d", ring_release_edge, cycle);
+    first = '0;
+    first[63:0] = record[63:0];
+    first[FLAG_RESPONSE] = 1'b1;
+    ring_queue.push_back(first);
+    ring_words_sent++;
+    while (ring_words_taken < ring_words_sent) wait_core_edges(1);
+    while (cycle < ring_taken_cycle + APPLY_CYCLES + 2) wait_core_edges(1);
+  endtask
+
+  task automatic set_mode(input logic [RECORD_BITS-1:0] record);
+    gap_max_channel = int'(record[7:0]);
+    gap_max_vector = int'(record[15:8]);
+    gap_max_prior = int'(record[23:16]);
+    gap_percent = int'(record[31:24]);
+    llr_ready_percent = int'(record[39:32]);
+    llr_low_max = int'(record[47:40]);
+    if (llr_low_max < 1) llr_low_max = 1;
+    idle_noise = record[48];
+  endtask
+
+  task automatic finish_run();
+    int interval_hundredths;
+    wait_drained(1'b1);
+    wait_core_edges(QUIET_CYCLES);
+    $display("test %s: %0d pairs checked, %0d ring words answered, worst latency %0d cycles over %0d pairs",
+             test_name, checked_pairs, ring_responses, worst_latency, latency_pairs);
+    $display("test %s: at most %0d pairs accepted and not yet sent", test_name, most_outstanding);
+    if (steady_words > 1) begin
+      interval_hundredths = (100 * (steady_last_edge - steady_first_edge) + (steady_words - 1) / 2)
+                            / (steady_words - 1);
+      if (interval_hundredths % 100 == 0)
+        $display("FIGURE cycles_per_vector %0d", interval_hundredths / 100);
+      else
+        $display("FIGURE cycles_per_vector %0d.%02d", interval_hundredths / 100, interval_hundredths % 100);
+      $display("FIGURE latency_cycles %0d", worst_latency);
+    end
+    if (!failed) $display("BENCH PASS");
+    $finish;
+    forever @(posedge core_clk);
+  endtask
+
+  // dispatcher
+  initial begin : dispatcher
+    logic [RECORD_BITS-1:0] record;
+    string path;
+    int index;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = random_state ^ (32'h9e37_79b9 * seed);
+    if (random_state == 0) random_state = 32'h2545_f491;
+    for (int i = 0; i < MAX_RECORDS; i++) records[i] = '0;
+    path = {"tests/cases/top_", test_name, ".hex"};
+    $readmemh(path, records);
+    if (kind_of(records[0]) == 4'h0) fail({"no records in ", path});
+    $display("test %s seed %0d from %s", test_name, seed, path);
+
+    index = 0;
+    while (index < MAX_RECORDS) begin
+      record = records[index];
+      case (kind_of(record))
+        KIND_CHANNEL: begin
+          channel_sequence++;
+          record[FIELD_SEQUENCE +: 16] = 16'(channel_sequence);
+          channel_queue.push_back(record);
+        end
+        KIND_VECTOR: vector_queue.push_back(record);
+        KIND_PRIOR: begin
+          prior_queue.push_back(record);
+          expect_queue.push_back(record);
+        end
+        KIND_RING: begin
+          if (record[FLAG_HOLD]) begin
+            ring_write_held(index);
+          end else begin
+            ring_queue.push_back(record);
+            ring_words_sent++;
+          end
+        end
+        KIND_WAIT: begin
+          while (resolved_pairs < field16(record, 32)) wait_core_edges(1);
+          wait_core_edges(int'(record[31:0]));
+        end
+        KIND_CORE_RESET: core_reset(record);
+        KIND_RING_RESET: ring_reset(record);
+        KIND_RING_RELEASE: ring_release(record);
+        KIND_MODE: set_mode(record);
+        KIND_END: finish_run();
+        default: fail($sformatf("record %0d has unknown kind %h", index, kind_of(record)));
+      endcase
+      index++;
+    end
+    fail("records ended without an end record");
+  end
+
+  // watchdog
+  initial begin : watchdog
+    forever begin
+      wait_core_edges(64);
+      if (cycle > CYCLE_LIMIT) fail("cycle limit reached");
+      if (cycle - last_progress > STALL_LIMIT) begin
+        if (!inputs_drained() || expect_queue.size() > 0)
+          fail($sformatf("no progress for %0d cycles: %0d channels, %0d vectors, %0d priors, %0d pairs waiting",
+                         STALL_LIMIT, channel_queue.size(), vector_queue.size(), prior_queue.size(),
+                         expect_queue.size()));
+        last_progress = cycle;
+      end
+    end
+  end
+
+endmodule
