@@ -1,0 +1,20 @@
+# Top layout picture: openroad -exit flow/mdet/image.tcl, with IMAGE_DEF and IMAGE_PNG set
+source flow/common/platform.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $lef_dir/fakeram7_64x256.lef $lef_dir/fakeram_256x128.lef $::env(TILE_LEF)] {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Supply nets, placement regions and the tiles' own M3 to M5 shapes are
+# hidden, so that the standard cells show between the macros.
+save_image -width 4000 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Layers/M3 false} \
+  -display_option {Layers/M4 false} \
+  -display_option {Layers/M5 false} \
+  -display_option {Misc/Instances/names false} \
+  -display_option {Misc/Regions false} \
+  $::env(IMAGE_PNG)

@@ -1,0 +1,96 @@
+# top
+
+TOP := mdet
+TOP_BUILD := build/mdet
+TOP_SDC := constraints/mdet.func.sdc constraints/mdet.shift.sdc
+TOP_TCL := flow/mdet/setup.tcl
+
+# The tile is a black box in synthesis and a hard macro in the layout. Its
+# views come from the tile's build, one Liberty file a corner.
+TOP_RTL := rtl/mdet_pkg.sv $(filter-out rtl/mdet_pkg.sv rtl/mdet_tile%,$(sort $(wildcard rtl/*.sv))) rtl/mdet_tile.sv
+TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+TOP_BLACKBOXES := mdet_tile
+export TILE_LEF ?= $(TILE_BUILD)/mdet_tile.floorplan.lef
+export TILE_LIB_SS ?= $(TOP_BUILD)/tile_views/mdet_tile_SS.lib
+export TILE_LIB_FF ?= $(TOP_BUILD)/tile_views/mdet_tile_FF.lib
+TILE_VIEWS = $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
+
+.PHONY: synth-top floorplan-top gpl-top place-top image-top clean-top
+synth-top: $(TOP_BUILD)/synth/$(TOP).v
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+gpl-top: $(TOP_BUILD)/gpl.odb
+place-top: $(TOP_BUILD)/place.odb
+image-top: doc/images/mdet_placed.png
+
+# synthesis
+$(TOP_BUILD)/synth.inputs: FORCE
+	$(call stage_inputs,$(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl flow/common/platform.tcl,$(SYNTH_RUN) $(TOP_BLACKBOXES) $(TOP_RTL))
+
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.inputs
+	rm -rf $(TOP_BUILD)/synth
+	mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
+	SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
+	  $(SYNTH_RUN) $(TOP) $(TOP_BUILD)/synth constraints/mdet.func.sdc $(TOOL_THREADS) $(TOP_RTL) \
+	  > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -40 $(TOP_BUILD)/logs/synth.log; exit 1; }
+	cat $(TOP_BUILD)/synth/synth_cells.txt
+
+# tile timing views
+# Each corner's view is written in a session of its own from the placed tile,
+# under the tile's constraints without their driving cells.
+$(TOP_BUILD)/tile_views.inputs: $(TILE_BUILD)/place.odb FORCE
+	$(call stage_inputs,$< $(TILE_SDC) flow/common/platform.tcl flow/mdet/tile_views.tcl,$(PNR_RUN))
+
+$(TOP_BUILD)/tile_views/mdet_tile_%.lib: $(TOP_BUILD)/tile_views.inputs
+	mkdir -p $(@D) $(TOP_BUILD)/logs
+	grep -v set_driving_cell $(TILE_SDC) > $(@D)/mdet_tile.views.sdc
+	VIEW_CORNER=$(subst SS,ss,$(subst FF,ff,$*)) FLOW_BLOCK=$(TILE) FLOW_BUILD=$(TOP_BUILD) FLOW_SCRIPT=flow/mdet/tile_views.tcl \
+	  $(PNR_RUN) > $(TOP_BUILD)/logs/tile_views_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/tile_views_$*.log; exit 1; }
+
+# SRAM views by corner
+# Each corner reads the typical view under a library name of its own.
+TOP_SRAM_VIEWS := $(foreach corner,ss ff,$(foreach sram,fakeram7_64x256 fakeram_256x128,$(TOP_BUILD)/views/$(sram)_$(corner).lib))
+
+$(TOP_BUILD)/views/fakeram7_64x256_%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+	mkdir -p $(@D)
+	sed 's/^library(fakeram7_64x256)/library(fakeram7_64x256_$*)/' $< > $@
+
+$(TOP_BUILD)/views/fakeram_256x128_%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+	mkdir -p $(@D)
+	sed 's/^library(fakeram_256x128)/library(fakeram_256x128_$*)/' $< > $@
+
+# layout stages
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth/$(TOP).v $(TOP_SRAM_VIEWS) $(TILE_VIEWS) FORCE
+	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TILE_VIEWS) $(COMMON_TCL) $(PNR_HOOKS) $(TOP_TCL) flow/mdet/floorplan.tcl flow/mdet/pdn.tcl,$(PNR_RUN))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
+	$(call run_layout,$(TOP),$(TOP_BUILD),flow/mdet/floorplan.tcl)
+
+$(TOP_BUILD)/gpl.inputs: $(TOP_BUILD)/floorplan.odb FORCE
+	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TILE_VIEWS) $(COMMON_TCL) $(PNR_HOOKS) $(TOP_TCL) flow/mdet/global_place.tcl flow/mdet/scan_chains.tcl,$(PNR_RUN))
+
+$(TOP_BUILD)/gpl.odb: $(TOP_BUILD)/gpl.inputs
+	$(call run_layout,$(TOP),$(TOP_BUILD),flow/mdet/global_place.tcl)
+
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/gpl.odb FORCE
+	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TILE_VIEWS) $(COMMON_TCL) $(PNR_HOOKS) $(TOP_TCL) flow/mdet/place.tcl,$(PNR_RUN))
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
+	$(call run_layout,$(TOP),$(TOP_BUILD),flow/mdet/place.tcl)
+	cat $(TOP_BUILD)/reports/place_summary.txt
+
+# picture
+$(TOP_BUILD)/image.inputs: $(TOP_BUILD)/place.odb FORCE
+	$(call stage_inputs,$(TOP_BUILD)/place.def $(TILE_LEF) flow/mdet/image.tcl flow/common/platform.tcl,openroad)
+
+doc/images/mdet_placed.png: $(TOP_BUILD)/image.inputs
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$@ \
+	  openroad -no_splash -exit flow/mdet/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
+
+clean-top:
+	rm -rf $(TOP_BUILD)
+
+all: place-top
+clean: clean-top

@@ -1,0 +1,71 @@
+include = "signoff/mdet.limits.toml"
+design = "design.json"
+patience = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mdet.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mdet.shift.sdc"]
+
+[files]
+synth = "build/mdet/synth/mdet.v"
+def = "build/mdet/place.def"
+gds = "build/mdet/final/mdet.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "mdet_tile"
+lef = "build/mdet_tile/mdet_tile.floorplan.lef"
+gds = "build/mdet_tile/final/mdet_tile.gds"
+lib = { slow = "build/mdet/tile_views/mdet_tile_SS.lib", typical = "build/mdet/tile_views/mdet_tile_TT.lib", fast = "build/mdet/tile_views/mdet_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized on both edges in its own domain"
+
+# Ports that the specification's budgets leave out: clocks and resets, scan
+# in functional mode, and every functional port in shift mode, where the
+# tester holds them to the scan ports' 40% of the period.
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
