@@ -288,8 +288,9 @@ The tile captures its operands at ``feed_start`` and feeds one root
 candidate per cycle into its pipeline: root distance, then cancellation,
 slicing and the prior-weighted choice for positions 2, 1 and 0, then the
 metric sum. The minima update (24 compare-selects, one cycle) comes last.
-``min_valid`` rises 29 cycles after ``feed_start`` is sampled (35 with three
-tiles per orientation) and stays high for 8 cycles.
+``min_valid`` is first sampled high by the top 28 edges after the edge that
+samples ``feed_start`` (34 with three tiles per orientation), that is the
+slot length plus 12, and stays high for 8 cycles.
 
 Latency
 ~~~~~~~
@@ -309,14 +310,70 @@ Latency
      - 3
    * - 16 candidates into the tile pipeline
      - 16
-   * - Tile pipeline after the last candidate
+   * - Tile pipeline after the last candidate, with the readout register
      - 12
    * - Minima readout, 8 slices
      - 8
    * - First level, transit, final level, LLR forming, output register
      - 5
    * - Total, against the bound of 64
-     - 58
+     - 57
 
-With three tiles per orientation the tile takes 22 candidates, for 64 cycles
+The admission rule issues a completing pair in the cycle after its transfer
+whenever a slot is free, so the bench's workload run, which counts to the
+first edge at which ``llr_valid`` is sampled high, measures 58 cycles. With
+three tiles per orientation the tile takes 22 candidates, for 64 cycles
 against a bound of 70.
+
+Sizes and margins
+-----------------
+
+The first synthesis gave 26,437 cells for the tile and 32,525 for the top
+without its tiles, against the plan's 24,000 and 20,000. The run records
+break both down by unit. Sixteen tiles and the top come to about 455,000
+cells at synthesis. Four tiles per orientation stay, since three would miss
+the 16 cycles per vector that the hand-off run must show, and the two counts
+lie about equally far from the 400,000 of the first estimate.
+
+Tile outline. The tile's cells cover 3,941 um2 after synthesis and 4,362
+um2 once its 5,781 flops are replaced by scan flops. At 58% utilization the
+core needs 7,521 um2. The die is 82.944 x 97.2 um, a multiple of 1.728 um
+across and 2.16 um high, so that every copy, mirrored or not, has its pins
+and M5 straps on the top's tracks. Taller than wide, it keeps the die near
+3:1 with two rows of eight.
+
+Top outline. Eight tiles with channels of 10 um take 733.6 um. The west end
+is 55.7 um wide: the vector, prior and ROT stores stand in a column at the
+west edge with their pins facing east, and the input stage, QR update,
+rotator and issue unit sit east of them. ROT (33.25 um wide) with its gap,
+halo and 16 um of rows sets this width; the area of those units at 50%
+density would need only 46 um. The spine between the rows is 72.9 um high:
+an R store of 46.8 um, its halos, and a strip of 10.8 um above and below for
+the feed and minima buffers. With strips of 4.3 um global routing overflowed
+around R store 0. The die is 799.632 x 267.84 um, a ratio of 2.99. The
+output buffer sits in the spine's east end, so the 10 um east end needs only
+the LLR pins.
+
+Boundary budgets. Port budgets count from the mean clock arrival at the
+registers, since the preprocessor and decoder are balanced to the same
+insertion delay. At the tile boundary the feed paths give the top 55% of the
+period (489 ps for the launch and the wire) and the tile 45% (400 ps into a
+flop at the pin). The minima paths give the tile 20% (178 ps from a flop at
+the pin) and the top 80% (711 ps for the wire and the four-way minimum). The
+feed to clusters 2 and 3 and the minima from every cluster to the center are
+registered at both ends.
+
+Clock plan. The tile's own tree is planned at about 200 ps. The clock pin
+sits on the south edge in the channel between the fourth and fifth south
+tiles; a trunk rises through that channel to the spine's center and branches
+east and west along the spine, with one tap per cluster for its four tiles
+and its spine flops. The top delays its spine leaves to match the tile flops,
+so that insertion stays at most 595 ps and skew within 100 ps at every flop,
+tiles included.
+
+Power and IR drop. The tile carries M1 rails and M5 straps, its power pins.
+The top adds M5 straps in the spine and over the SRAMs, whose supply pins are
+on M4, and a mesh on M8 and M9. The static drop limit of 3% per rail is
+shared as 1% in the tile and 2% at the top, since the two drops add. The
+top's drop is judged from feed points at the bump pitch that the integration
+notes state, with each SRAM taken at 3 mW.

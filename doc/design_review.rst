@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each looking for one kind of failure (ordinary
+operation, limits and errors, mode changes, budgets). Each finding below was
+shown with a failing case, the plan was changed for it, and the last column
+names the test or run that shows the fix. Bench runs are the ``+test=`` runs
+of the top testbench; model tests are in the model's test script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Priors taken freely: two priors accepted in consecutive cycles with
+       their vectors stored leave the second at about 72 cycles, and with
+       ``prior_valid`` held high the last of a full store waits over 4,000
+       cycles. The latency table also missed a feed stage and the cluster to
+       center stage.
+     - serious
+     - The transfer that completes a pair is admitted only when the pair can
+       issue within 6 cycles and an output credit is free. Unpaired words
+       wait in their store. Latency counts from the completing transfer. The
+       table was recounted to 58 cycles.
+     - Bench runs ``workload`` (``prior_valid`` held high, vectors ahead,
+       worst latency of every pair) and ``prior_burst``.
+   * - DR-2
+     - A pair right behind its channel, or the first traffic after reset,
+       reads R and ROT before the QR update writes them.
+     - serious
+     - A 64-bit pending mask is set at channel acceptance and cleared by the
+       store write; issue waits while the prior's index is pending. The
+       interface states the spacing the sources keep for the latency bound.
+     - Bench run ``back_to_back``, also in the first cycles after reset.
+   * - DR-3
+     - A noise-scale write between a channel's load and its vectors puts R
+       and y on different scales, so a noiseless 64-QAM level 5 slices as 7.
+     - serious
+     - The channel's scale is stored in its ROT word (coefficients of 13
+       bits); vectors are stored unscaled and scaled at issue. QAM mode and
+       clip are taken at issue and travel with the pair.
+     - Bench run ``ring``.
+   * - DR-4
+     - The determinant-one Givens form leaves the last diagonal negative
+       after an odd number of rotations, which breaks slicing against a
+       positive diagonal.
+     - serious
+     - The unitary reflection is used, so every diagonal stays real and
+       positive.
+     - Model test of stored diagonals over random channels (seen to fail on
+       the determinant-one form); the bench compares LLRs with the model.
+   * - DR-5
+     - The top's cells summed to about 23,200 against the specification's
+       20,000 once the feed stage, hold buffers and port buffers were
+       counted.
+     - serious
+     - Vectoring unit on two shared multipliers, R sent straight from the
+       store output, cluster feed registers removed: about 20,700, to be
+       confirmed at the first synthesis.
+     - Cell count by unit at the first synthesis of both levels, in the run
+       records.
+   * - DR-6
+     - The apply flag toggles per ring write and resets with its domain, so a
+       reset of either domain alone made the core take reset or stale values,
+       or none.
+     - serious
+     - After either domain's reset ends one apply reaches the core: the node
+       sends one after its own reset, and the core requests one through a
+       synchronizer; the core's input ``ready`` outputs stay low until its
+       first capture.
+     - Bench runs ``core_reset`` and ``ring_reset``, each after one and after
+       two ring writes.
+   * - DR-7
+     - ``chan_ready`` straight from a flop is still high in the cycle in which
+       the synchronized reset asserts, so a channel that the reset then
+       discards is retired by the preprocessor.
+     - serious
+     - Every ``ready`` is its flop ANDed with the domain's synchronized reset;
+       the interface states which transfers a reset discards.
+     - Assertion in the reset runs that no transfer completes while a domain
+       is in reset.
+   * - DR-8
+     - With 55% of the period on the top's side of the minima paths, about
+       339 ps remain for the wire and a two-level four-way minimum of 18-bit
+       values, which needs about 500 ps.
+     - serious
+     - Minima paths split 20% tile (a flop at the pin) and 80% top; the first
+       level compares all six pairs at once and selects one-hot.
+     - Placed timing of the top's first reduction level at SS; flat timing
+       across both levels after routing.
+   * - DR-9
+     - The tile's cost lines summed to 24,000 with no clock tree, and four
+       chains of 1,500 flops hold fewer than the tile's flops.
+     - minor
+     - Tile logic planned at about 23,700 plus its tree; five chains per
+       tile.
+     - Tile cell and flop counts at the first synthesis; the scan shift
+       simulation through every chain.
+   * - DR-10
+     - The outline's widths summed to 693 um against the stated 685, and the
+       heights left 2 um.
+     - minor
+     - First cut of about 700 x 232 um, set again at the first synthesis
+       from the tile's area at 58%.
+     - The floorplan check in CI (outline ratio, channels, utilization, pin
+       sides).
