@@ -13,8 +13,9 @@ TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
 TOP_BLACKBOXES := mdet_tile
 export TILE_LEF ?= $(TILE_BUILD)/mdet_tile.floorplan.lef
 export TILE_LIB_SS ?= $(TOP_BUILD)/tile_views/mdet_tile_SS.lib
+export TILE_LIB_TT ?= $(TOP_BUILD)/tile_views/mdet_tile_TT.lib
 export TILE_LIB_FF ?= $(TOP_BUILD)/tile_views/mdet_tile_FF.lib
-TILE_VIEWS = $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
+TILE_VIEWS = $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
 
 .PHONY: synth-top floorplan-top gpl-top place-top image-top clean-top
 synth-top: $(TOP_BUILD)/synth/$(TOP).v
@@ -24,13 +25,18 @@ place-top: $(TOP_BUILD)/place.odb
 image-top: doc/images/mdet_placed.png
 
 # synthesis
+# The rotator and the vectoring unit fill the period with arithmetic. Built
+# for the whole period, their adders came out as ripple chains that missed by
+# 55 ps once placed, so synthesis builds the top for 85% of it.
+TOP_SYNTH_AIM := 0.85
+
 $(TOP_BUILD)/synth.inputs: FORCE
-	$(call stage_inputs,$(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl flow/common/platform.tcl,$(SYNTH_RUN) $(TOP_BLACKBOXES) $(TOP_RTL))
+	$(call stage_inputs,$(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl flow/common/platform.tcl,$(SYNTH_RUN) aim $(TOP_SYNTH_AIM) $(TOP_BLACKBOXES) $(TOP_RTL))
 
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.inputs
 	rm -rf $(TOP_BUILD)/synth
 	mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
-	SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
+	SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" SYNTH_AIM=$(TOP_SYNTH_AIM) \
 	  $(SYNTH_RUN) $(TOP) $(TOP_BUILD)/synth constraints/mdet.func.sdc $(TOOL_THREADS) $(TOP_RTL) \
 	  > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -40 $(TOP_BUILD)/logs/synth.log; exit 1; }
 	cat $(TOP_BUILD)/synth/synth_cells.txt
@@ -44,7 +50,7 @@ $(TOP_BUILD)/tile_views.inputs: $(TILE_BUILD)/place.odb FORCE
 $(TOP_BUILD)/tile_views/mdet_tile_%.lib: $(TOP_BUILD)/tile_views.inputs
 	mkdir -p $(@D) $(TOP_BUILD)/logs
 	grep -v set_driving_cell $(TILE_SDC) > $(@D)/mdet_tile.views.sdc
-	VIEW_CORNER=$(subst SS,ss,$(subst FF,ff,$*)) FLOW_BLOCK=$(TILE) FLOW_BUILD=$(TOP_BUILD) FLOW_SCRIPT=flow/mdet/tile_views.tcl \
+	VIEW_CORNER=$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$*))) FLOW_BLOCK=$(TILE) FLOW_BUILD=$(TOP_BUILD) FLOW_SCRIPT=flow/mdet/tile_views.tcl \
 	  $(PNR_RUN) > $(TOP_BUILD)/logs/tile_views_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/tile_views_$*.log; exit 1; }
 
 # SRAM views by corner
@@ -73,8 +79,10 @@ $(TOP_BUILD)/gpl.odb: $(TOP_BUILD)/gpl.inputs
 	$(call run_layout,$(TOP),$(TOP_BUILD),flow/mdet/global_place.tcl)
 
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/gpl.odb FORCE
-	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TILE_VIEWS) $(COMMON_TCL) $(PNR_HOOKS) $(TOP_TCL) flow/mdet/place.tcl,$(PNR_RUN))
+	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TILE_VIEWS) $(COMMON_TCL) $(PNR_HOOKS) $(PNR_TOP_PLACE_SETTINGS) $(TOP_TCL) flow/mdet/place.tcl,$(PNR_RUN))
 
+# The repair's settings of the layout tool's own, which place.tcl sources
+$(TOP_BUILD)/place.odb: private export FLOW_STAGE_SETTINGS = $(PNR_TOP_PLACE_SETTINGS)
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 	$(call run_layout,$(TOP),$(TOP_BUILD),flow/mdet/place.tcl)
 	cat $(TOP_BUILD)/reports/place_summary.txt
