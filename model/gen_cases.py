@@ -612,6 +612,31 @@ def saturating_pair(s, index, want):
     raise RuntimeError(f"no vector with {want} saturated")
 
 
+def near_saturated_pair(s, index):
+    """A vector whose best metric sits just below saturation, so some bits have one side saturated
+    and the other within a few LLR units of it."""
+    _, _, _, (r_words, rot) = s.channels[s.index_channel[index]]
+    for _ in range(200):
+        signs = [s.rng.choice((-1, 1)) for _ in range(8)]
+        low, high = 12000, 32767
+        while high - low > 1:
+            middle = (low + high) // 2
+            y_word = model.pack_values([sign * middle for sign in signs], model.VALUE_BITS)
+            if min(model.vector_minima(r_words, rot, y_word, 0, s.qam64)) >= model.METRIC_MAX - 250:
+                high = middle
+            else:
+                low = middle
+        y_word = model.pack_values([sign * low for sign in signs], model.VALUE_BITS)
+        minima = model.vector_minima(r_words, rot, y_word, 0, s.qam64)
+        window = model.METRIC_MAX - 4 * s.clip
+        for bit in range(24):
+            m0, m1 = minima[2 * bit], minima[2 * bit + 1]
+            if (m0 == model.METRIC_MAX) != (m1 == model.METRIC_MAX) and min(m0, m1) > window:
+                s.statistics["vectors with one side saturated and the other near it"] += 1
+                return {"index": index, "y": y_word, "prior": 0}
+    raise RuntimeError("no vector with one side saturated and the other near it")
+
+
 def diagonal_channel_word(rng):
     """A channel with no coupling, so orientation 3 sees every level exactly."""
     matrix = [[0j] * model.LAYERS for _ in range(model.LAYERS)]
@@ -620,16 +645,17 @@ def diagonal_channel_word(rng):
     return model.channel_from_matrix(matrix)
 
 
-def exact_pair(s, index, midpoints):
-    """A noiseless vector on levels (odd, or even midpoints between two levels) with no priors."""
+def exact_pair(s, index, midpoints, prior_style="zero"):
+    """A noiseless vector on levels, or on the midpoints between two levels."""
     chan_r = s.channels[s.index_channel[index]][1]
     levels = model.constellation_levels(s.qam64)
     if midpoints:
         levels = [level + 1 for level in levels[:-1]]
     symbols = [(s.rng.choice(levels), s.rng.choice(levels)) for _ in range(model.LAYERS)]
     y_word = model.noiseless_vector(chan_r, symbols)
+    prior_word = model.pack_values(s.random_prior_values([0] * 24, prior_style), model.PRIOR_BITS)
     s.statistics["vectors on exact levels or midpoints"] += 1
-    return {"index": index, "y": y_word, "prior": 0}
+    return {"index": index, "y": y_word, "prior": prior_word}
 
 
 def limits():
@@ -644,14 +670,15 @@ def limits():
     while diagonal in (weak, strong):
         diagonal = s.fresh_indices(1)[0]
     s.channel(diagonal, chan_r=diagonal_channel_word(s.rng))
-    for number in range(8):
-        pair = exact_pair(s, diagonal, midpoints=number % 4 != 0)
+    for number in range(16):
+        pair = exact_pair(s, diagonal, midpoints=number % 2 == 0, prior_style=("zero", "extreme", "random")[number % 3])
         s.vector(pair)
         s.prior(pair)
 
     # metric saturation, one-sided and total, at the full clip
     pairs = [saturating_pair(s, weak, "one side") for _ in range(6)]
     pairs += [saturating_pair(s, weak, "both") for _ in range(3)]
+    pairs += [near_saturated_pair(s, weak) for _ in range(4)]
     pairs += [s.make_pair(strong, noise_lsb=0.0, prior_style="extreme") for _ in range(6)]
     for pair in pairs:
         s.vector(pair)
@@ -682,8 +709,8 @@ def limits():
     s.write(NOISE_SCALE, 0x1000)
     s.channel(weak, gain=0.5)
     s.channel(diagonal, chan_r=diagonal_channel_word(s.rng))
-    for number in range(6):
-        pair = exact_pair(s, diagonal, midpoints=number % 3 != 0)
+    for number in range(8):
+        pair = exact_pair(s, diagonal, midpoints=number % 2 == 0, prior_style=("zero", "extreme")[number % 2])
         s.vector(pair)
         s.prior(pair)
     pairs = [saturating_pair(s, weak, "one side") for _ in range(3)]
