@@ -12,6 +12,11 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -threads $(TOOL_THREADS) -no_splash --no-guess --allow STA-1122 -exit tools/laypnr_stage.tcl
 PNR_HOOKS = tools/laypnr_stage.tcl
 
+# Repair settings that only laypnr has, for the top's placement. The stage's
+# script sources the file named by FLOW_STAGE_SETTINGS once the design is
+# loaded, since set_opt_config stores them in the design.
+PNR_TOP_PLACE_SETTINGS = tools/laypnr_top_place.tcl
+
 # simulation: poppy sim's own arguments follow
 SIM_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
