@@ -174,9 +174,8 @@ foreach inst [$top getInsts] {
 # 3 take their operands through the center feed register. Both are held to
 # the spine between columns 3 and 4. Left free, the placer drew the final
 # reduction 100 um east toward the output FIFO and stretched its own paths.
-# The core reset synchronizer joins them, since its output gates the ready
-# outputs on the west edge and llr_valid on the east edge within 417 ps each,
-# and only the middle reaches both.
+# The core reset synchronizer joins them, since its core copy resets units
+# along the whole spine. The port copies move to their edges below.
 set center_channel [expr {$west_width + 4 * $pitch - $channel / 2}]
 set center_region [odb::dbRegion_create $top center]
 $center_region setRegionType INCLUSIVE
@@ -202,6 +201,30 @@ odb::dbBox_create $east_region \
 foreach inst [$top getInsts] {
   if {[regexp {^u_output[./]} [$inst getName]]} {
     $east_region addInst $inst
+  }
+}
+
+# port gates
+# Each ready output, and llr_valid, is its flop ANDed with a copy of the
+# synchronized core reset. From the center, a copy's path to the west ports
+# ran 400 um and missed the 417 ps that the port budget leaves by 60 ps. So
+# the gate on each port's net and the reset copy that feeds it join the
+# region at that port's edge.
+foreach {port region} [list chan_ready $west_region vec_ready $west_region \
+    prior_ready $west_region llr_valid $east_region] {
+  set gate [[[[$top findBTerm $port] getNet] getFirstOutput] getInst]
+  $region addInst $gate
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^u_core_reset[./]} [[$driver getInst] getName]]} {
+      set copy [$driver getInst]
+      [$copy getRegion] removeInst $copy
+      $region addInst $copy
+      puts "port $port: gate [$gate getName], reset copy [$copy getName]"
+    }
   }
 }
 

@@ -22,7 +22,7 @@ synth-top: $(TOP_BUILD)/synth/$(TOP).v
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 gpl-top: $(TOP_BUILD)/gpl.odb
 place-top: $(TOP_BUILD)/place.odb
-image-top: doc/images/mdet_placed.png
+image-top: doc/images/mdet_placed.png doc/images/mdet_placed_small.png
 
 # synthesis
 # The rotator and the vectoring unit fill the period with arithmetic. Built
@@ -91,11 +91,14 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 $(TOP_BUILD)/image.inputs: $(TOP_BUILD)/place.odb FORCE
 	$(call stage_inputs,$(TOP_BUILD)/place.def $(TILE_LEF) flow/mdet/image.tcl flow/common/platform.tcl,openroad)
 
-doc/images/mdet_placed.png: $(TOP_BUILD)/image.inputs
+# The README's copy is scaled down from the full picture, since a picture
+# drawn at its width leaves out the standard cells.
+doc/images/mdet_placed.png doc/images/mdet_placed_small.png &: $(TOP_BUILD)/image.inputs
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$@ \
-	  openroad -no_splash -exit flow/mdet/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=doc/images/mdet_placed.png \
+	  openroad -threads $(TOOL_THREADS) -no_splash -exit flow/mdet/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
+	magick doc/images/mdet_placed.png -resize 1200x doc/images/mdet_placed_small.png
 
 clean-top:
 	rm -rf $(TOP_BUILD)

@@ -6,6 +6,11 @@ read_db $build/gpl.odb
 read_constraints
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
+# repair settings that only the layout tool has
+if {[info exists ::env(FLOW_STAGE_SETTINGS)]} {
+  source $::env(FLOW_STAGE_SETTINGS)
+}
+
 buffer_ports
 estimate_parasitics -placement
 repair_design
