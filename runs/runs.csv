@@ -5,3 +5,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 004,2026-12-19,mdet,8fc2162,synthesis,,,,,,31766,,tiles as black boxes; well over the 20000-cell plan
 005,2026-12-19,mdet,8fc2162,placement,-193.7,-12397.9,,107944,,47599,,vectoring multiplier and rotator stages 700 to 775 ps of logic
 006,2026-12-20,mdet,537a050,placement,-91.7,-8087.7,,,,52532,,rotator and vectoring restaged; synthesis spends the new slack on area
+007,2026-12-20,mdet,96bd9ac,placement,17.0,0,-0.02,0,,53188,146622,reset copies at their ports; synthesis aim 0.85; repair settings; 77 slew misses left
