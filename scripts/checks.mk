@@ -75,10 +75,10 @@ ci-model:
 	python3 model/test_model.py
 
 ci-signoff-tile:
-	signoff run signoff/mdet_tile.toml -j $(CHECK_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_mdet_tile
+	signoff run signoff/mdet_tile.toml -j $(CHECK_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_mdet_tile
 
 ci-signoff-top:
-	signoff run signoff/mdet.toml -j $(CHECK_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_mdet
+	signoff run signoff/mdet.toml -j $(CHECK_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_mdet
 
 ci-eqcheck-tile: gpl-tile
 	$(MAKE) --no-print-directory eqcheck-tile TILE_EQUIV_STAGE=gpl
