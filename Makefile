@@ -38,12 +38,12 @@ TILE_RTL := rtl/mdet_pkg.sv rtl/mdet_clock_gate.sv $(sort $(wildcard rtl/mdet_ti
 TILE_SDC := constraints/mdet_tile.func.sdc
 TILE_EQUIV_STAGE := place
 
-.PHONY: synth-tile floorplan-tile gpl-tile place-tile eqcheck-tile image-tile clean-tile
+.PHONY: synth-tile floorplan-tile gpl-tile place-tile equiv-tile image-tile clean-tile
 synth-tile: $(TILE_BUILD)/synth/$(TILE).v
 floorplan-tile: $(TILE_BUILD)/floorplan.odb
 gpl-tile: $(TILE_BUILD)/gpl.odb
 place-tile: $(TILE_BUILD)/place.odb
-eqcheck-tile: $(TILE_BUILD)/eqcheck/equivalent
+equiv-tile: $(TILE_BUILD)/equiv/equivalent
 image-tile: doc/images/mdet_tile_placed.png
 
 $(TILE_BUILD)/synth.inputs: FORCE
@@ -76,17 +76,17 @@ $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.inputs
 	cat $(TILE_BUILD)/reports/place_summary.txt
 
 # Equivalence of the last layout netlist with the RTL. CI checks the netlist
-# of global placement: make eqcheck-tile TILE_EQUIV_STAGE=gpl
-$(TILE_BUILD)/eqcheck.inputs: $(TILE_BUILD)/$(TILE_EQUIV_STAGE).odb FORCE
+# of global placement: make equiv-tile TILE_EQUIV_STAGE=gpl
+$(TILE_BUILD)/equiv.inputs: $(TILE_BUILD)/$(TILE_EQUIV_STAGE).odb FORCE
 	$(call stage_inputs,$(TILE_BUILD)/$(TILE_EQUIV_STAGE).v $(TILE_RTL) tools/equiv.sh flow/common/platform.tcl,$(EQUIV_RUN) $(TILE_EQUIV_STAGE))
 
-$(TILE_BUILD)/eqcheck/equivalent: $(TILE_BUILD)/eqcheck.inputs
+$(TILE_BUILD)/equiv/equivalent: $(TILE_BUILD)/equiv.inputs
 	rm -f $@
 	mkdir -p $(TILE_BUILD)/logs
-	$(EQUIV_RUN) $(TILE) $(TILE_BUILD)/$(TILE_EQUIV_STAGE).v $(TILE_BUILD)/eqcheck $(TILE_BUILD)/synth/stages \
-	  $(TOOL_THREADS) core_clk $(TILE_RTL) > $(TILE_BUILD)/logs/eqcheck.log 2>&1 \
-	  || { tail -20 $(TILE_BUILD)/logs/eqcheck.log; exit 1; }
-	tail -1 $(TILE_BUILD)/logs/eqcheck.log
+	$(EQUIV_RUN) $(TILE) $(TILE_BUILD)/$(TILE_EQUIV_STAGE).v $(TILE_BUILD)/equiv $(TILE_BUILD)/synth/stages \
+	  $(TOOL_THREADS) core_clk $(TILE_RTL) > $(TILE_BUILD)/logs/equiv.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/equiv.log; exit 1; }
+	tail -1 $(TILE_BUILD)/logs/equiv.log
 	touch $@
 
 $(TILE_BUILD)/image.inputs: $(TILE_BUILD)/place.odb FORCE

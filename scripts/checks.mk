@@ -14,7 +14,7 @@ TOP_SETTINGS = $(sort $(wildcard flow/common/*.tcl flow/mdet/*.tcl))
 
 .PHONY: check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top
 .PHONY: xcheck xcheck-tile xcheck-top check-faults check-faults-tile check-faults-top
-.PHONY: ci ci-model ci-signoff-tile ci-signoff-top ci-eqcheck-tile ci-early-tile ci-early-top
+.PHONY: ci ci-model ci-signoff-tile ci-signoff-top ci-equiv-tile ci-early-tile ci-early-top
 
 # $(call run_check,LOG,COMMAND)
 define run_check
@@ -80,8 +80,8 @@ ci-signoff-tile:
 ci-signoff-top:
 	signoff run signoff/mdet.toml -j $(CHECK_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_mdet
 
-ci-eqcheck-tile: gpl-tile
-	$(MAKE) --no-print-directory eqcheck-tile TILE_EQUIV_STAGE=gpl
+ci-equiv-tile: gpl-tile
+	$(MAKE) --no-print-directory equiv-tile TILE_EQUIV_STAGE=gpl
 
 ci-early-tile: gpl-tile
 	signoff run signoff/mdet_tile.toml -j $(CHECK_JOBS) --early $(TILE_BUILD)/gpl.def --out build/signoff/ci_mdet_tile_early
@@ -91,6 +91,6 @@ ci-early-top: synth-top
 
 # Cheap pieces come first, so that a broken model or bench shows within minutes.
 ci: ci-model xcheck-tile xcheck-top \
-  gpl-tile check-floorplan-tile check-scan-tile check-faults-tile ci-eqcheck-tile ci-early-tile \
+  gpl-tile check-floorplan-tile check-scan-tile check-faults-tile ci-equiv-tile ci-early-tile \
   synth-top ci-early-top \
   ci-signoff-tile ci-signoff-top
