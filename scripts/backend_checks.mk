@@ -1,0 +1,183 @@
+# Checks of what sign-off leaves out: scan shift, clock insertion, the other
+# targets and flat timing. Included after flow/mdet/mdet.mk and scripts/checks.mk.
+
+BACKEND_CHECKS := build/backend_checks
+comma := ,
+
+.PHONY: scan-shift-tile scan-shift-top clock-report-tile clock-report-top check-targets flat-timing
+.PHONY: check-faults-backend
+
+# The latest of a level's stages that exists, or the first one named.
+# $(call latest_stage,BUILD,STAGES,SUFFIX)
+latest_stage = $(or $(firstword $(wildcard $(addprefix $(1)/,$(addsuffix $(3),$(2))))),$(1)/$(firstword $(2))$(3))
+
+# scan shift
+# The chains are stitched at global placement, and a later netlist takes over
+# once it exists. The top runs with the tile's netlist in every tile.
+SCAN_STAGES = eco route cts place gpl
+SCAN_TILE_NETLIST = $(call latest_stage,$(TILE_BUILD),$(SCAN_STAGES),.v)
+SCAN_TOP_NETLIST = $(call latest_stage,$(TOP_BUILD),$(SCAN_STAGES),.v)
+SCAN_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_TILE_ARGUMENTS = mdet_tile --netlist $(SCAN_TILE_NETLIST) --chains $(TILE_BUILD)/reports/scan_chains.txt
+SCAN_TOP_ARGUMENTS = mdet --netlist $(SCAN_TOP_NETLIST) --chains $(TOP_BUILD)/reports/scan_chains.txt \
+  --tile-netlist $(SCAN_TILE_NETLIST) --tile-chains $(TILE_BUILD)/reports/scan_chains.txt \
+  --macro-models $(sort $(wildcard tb/macros/*.sv))
+
+# Writes the bench's files into DIR and simulates. The simulator's exit code
+# alone is not enough, since a bench that stops early exits cleanly too.
+# $(call scan_shift_run,DIR,GENERATOR_ARGUMENTS)
+scan_shift_run = python3 scripts/scan_shift.py $(2) --models $(SCAN_CELL_MODELS) --bench tests/scan/scan_shift_tb.sv \
+  --out $(1) > $(1)/setup.log && $(SIM_RUN) --top scan_shift_tb -f $(1)/files.f > $(1)/sim.log 2>&1 \
+  && grep -q '^SCAN SHIFT PASS' $(1)/sim.log
+
+# $(call scan_shift,DIR,GENERATOR_ARGUMENTS)
+define scan_shift
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@if $(call scan_shift_run,$(1),$(2)); then cat $(1)/setup.log; grep -E '^(chain |SCAN SHIFT)' $(1)/sim.log; \
+	  else cat $(1)/setup.log; grep -E '^(chain |SCAN SHIFT)' $(1)/sim.log || tail -20 $(1)/sim.log; exit 1; fi
+endef
+
+scan-shift-tile:
+	$(call scan_shift,$(BACKEND_CHECKS)/scan_tile,$(SCAN_TILE_ARGUMENTS))
+
+scan-shift-top:
+	$(call scan_shift,$(BACKEND_CHECKS)/scan_top,$(SCAN_TOP_ARGUMENTS))
+
+# clock insertion
+# From the latest database with a clock tree, at the slow corner. The top's
+# tiles count from their clock pins with the tile's own report.
+CLOCK_STAGES = eco route cts
+CLOCK_TOP_LIBERTY = $(TOP_BUILD)/views/fakeram7_64x256_ss.lib $(TOP_BUILD)/views/fakeram_256x128_ss.lib $(TILE_LIB_SS)
+
+# $(call clock_report,BLOCK,DIR,DATABASES,LIBERTY)
+define clock_report
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@FLOW_BLOCK=$(1) FLOW_SCRIPT=scripts/clock_report.tcl CLOCK_DATABASES="$(3)" CLOCK_LIBERTY="$(4)" CLOCK_OUT=$(2) \
+	  $(PNR_RUN) > $(2)/clock_report.log 2>&1 || { grep -E '^Error|ERROR' $(2)/clock_report.log || tail -20 $(2)/clock_report.log; \
+	  echo "CLOCK FAIL"; exit 1; }
+	@grep '^clock report' $(2)/clock_report.log
+endef
+
+clock-report-tile:
+	$(call clock_report,mdet_tile,$(BACKEND_CHECKS)/clock_tile,$(addprefix $(TILE_BUILD)/,$(addsuffix .odb,$(CLOCK_STAGES))))
+	@set -o pipefail; python3 scripts/clock_insertion.py --flops $(BACKEND_CHECKS)/clock_tile/insertion.tsv \
+	  --table $(BACKEND_CHECKS)/clock_tile/mdet_tile_insertion_ss.tsv | tee $(BACKEND_CHECKS)/clock_tile/summary.txt
+
+clock-report-top: clock-report-tile
+	$(call clock_report,mdet,$(BACKEND_CHECKS)/clock_top,$(addprefix $(TOP_BUILD)/,$(addsuffix .odb,$(CLOCK_STAGES))),$(CLOCK_TOP_LIBERTY))
+	@set -o pipefail; python3 scripts/clock_insertion.py --flops $(BACKEND_CHECKS)/clock_top/insertion.tsv \
+	  --tile-pins $(BACKEND_CHECKS)/clock_top/tile_pins.tsv --tile-flops $(BACKEND_CHECKS)/clock_tile/insertion.tsv \
+	  --table $(BACKEND_CHECKS)/clock_top/mdet_insertion_ss.tsv | tee $(BACKEND_CHECKS)/clock_top/summary.txt
+
+# targets
+# The floorplan check's output is read as it stands, with the DEF it checked.
+TARGET_STAGES = eco route cts place
+TARGET_ARGUMENTS = --tile-def $(addprefix $(TILE_BUILD)/,$(addsuffix .def,$(TARGET_STAGES))) \
+  --top-def $(addprefix $(TOP_BUILD)/,$(addsuffix .def,$(TARGET_STAGES)))
+TARGET_FLOORPLAN_TILE = $(CHECKS_BUILD)/floorplan_tile.txt $(TILE_BUILD)/gpl.def
+TARGET_FLOORPLAN_TOP = $(CHECKS_BUILD)/floorplan_top.txt $(TOP_BUILD)/floorplan.def
+
+check-targets:
+	@mkdir -p $(BACKEND_CHECKS)
+	@set -o pipefail; python3 scripts/check_targets.py $(TARGET_ARGUMENTS) --floorplan-tile $(TARGET_FLOORPLAN_TILE) \
+	  --floorplan-top $(TARGET_FLOORPLAN_TOP) | tee $(BACKEND_CHECKS)/targets.txt
+
+# flat timing
+# Both levels' final netlists and parasitics, setup and hold at the slow and
+# at the fast corner, one session each. The slow session also gives the
+# clock insertion at every flop of the chip, which is judged here too.
+FLAT_TILE_NETLIST = $(TILE_BUILD)/eco.v
+FLAT_TILE_SPEF = $(TILE_BUILD)/parasitics/eco.spef
+FLAT_TOP_NETLIST = $(TOP_BUILD)/eco.v
+FLAT_TOP_SPEF = $(TOP_BUILD)/parasitics/eco.spef
+FLAT_VIEWS = FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)
+
+# $(call flat_session,CORNER,DIR,VIEWS)
+define flat_session
+	@FLOW_SCRIPT=scripts/flat_timing.tcl FLAT_CORNER=$(1) FLAT_OUT=$(2) $(3) \
+	  FLAT_LIBERTY="$(TOP_BUILD)/views/fakeram7_64x256_$(1).lib $(TOP_BUILD)/views/fakeram_256x128_$(1).lib" \
+	  $(PNR_RUN) > $(2)/flat_$(1).log 2>&1; status=$$?; \
+	  grep -E '^(parasitics|first|PASS|FAIL|FLAT TIMING)' $(2)/flat_$(1).log; \
+	  if [ $$status != 0 ]; then grep -E '^Error|ERROR' $(2)/flat_$(1).log; echo "corner $(1) failed"; touch $(2)/failed_$(1); fi
+endef
+
+# Both corners run, whatever the first shows.
+flat-timing:
+	@rm -rf $(BACKEND_CHECKS)/flat
+	@mkdir -p $(BACKEND_CHECKS)/flat
+	$(call flat_session,ss,$(BACKEND_CHECKS)/flat,$(FLAT_VIEWS))
+	$(call flat_session,ff,$(BACKEND_CHECKS)/flat,$(FLAT_VIEWS))
+	@if [ -f $(BACKEND_CHECKS)/flat/insertion.tsv ]; then set -o pipefail; python3 scripts/clock_insertion.py \
+	  --flops $(BACKEND_CHECKS)/flat/insertion.tsv --table $(BACKEND_CHECKS)/flat/mdet_insertion_ss.tsv \
+	  | tee $(BACKEND_CHECKS)/flat/clock_summary.txt; fi
+	@if ls $(BACKEND_CHECKS)/flat/failed_* > /dev/null 2>&1; then echo "FLAT TIMING FAIL"; exit 1; fi
+	@echo "FLAT TIMING PASS"
+
+# bad inputs
+# Each check must fail on a bad copy of the tile's inputs, with the line that
+# names the fault, and pass the same item on the good input.
+FAULTS_BACKEND := $(BACKEND_CHECKS)/faults
+FAULT_NETLIST = $(SCAN_TILE_NETLIST)
+FAULT_DEF = $(call latest_stage,$(TILE_BUILD),$(TARGET_STAGES),.def)
+FAULT_DATABASE = $(call latest_stage,$(TILE_BUILD),$(CLOCK_STAGES),.odb)
+
+# $(call fault_caught,NAME,LOG,PATTERN,COMMAND)
+define fault_caught
+	@if $(4); then echo "MISSED $(1): the check passed"; exit 1; fi; \
+	  found=$$(grep -m1 -E '$(3)' $(2)) || { echo "MISSED $(1): nothing in $(2) matches $(3)"; exit 1; }; \
+	  echo "caught $(1): $$found"
+endef
+
+# $(call good_passes,NAME,LOG,PATTERN,COMMAND)
+define good_passes
+	@$(4); found=$$(grep -m1 -E '$(3)' $(2)) || { echo "good input fails $(1): nothing in $(2) matches $(3)"; exit 1; }; \
+	  echo "good input passes $(1): $$found"
+endef
+
+# $(call clock_run,DIR,DATABASES): the clock report and its summary into DIR/summary.txt
+clock_run = mkdir -p $(1) && FLOW_BLOCK=mdet_tile FLOW_SCRIPT=scripts/clock_report.tcl CLOCK_DATABASES="$(2)" CLOCK_LIBERTY= \
+  CLOCK_OUT=$(1) $(PNR_RUN) > $(1)/summary.txt 2>&1 && python3 scripts/clock_insertion.py --flops $(1)/insertion.tsv \
+  --table $(1)/insertion_table.tsv >> $(1)/summary.txt
+
+# $(call targets_run,LOG,TILE_DEF,FLOORPLAN_TILE)
+targets_run = python3 scripts/check_targets.py --tile-def $(2) --top-def $(addprefix $(TOP_BUILD)/,$(addsuffix .def,$(TARGET_STAGES))) \
+  --floorplan-tile $(3) --floorplan-top $(TARGET_FLOORPLAN_TOP) > $(1)
+
+check-faults-backend:
+	@rm -rf $(FAULTS_BACKEND)
+	@mkdir -p $(FAULTS_BACKEND)
+	python3 tests/faults/backend_faults.py --out $(FAULTS_BACKEND) --netlist $(FAULT_NETLIST) --tile-def $(FAULT_DEF) \
+	  --floorplan $(CHECKS_BUILD)/floorplan_tile.txt
+	FAULT_DATABASE=$(FAULT_DATABASE) FAULT_OUT=$(FAULTS_BACKEND)/clock_delay.odb FLOW_SCRIPT=tests/faults/clock_delay.tcl \
+	  $(PNR_RUN) > $(FAULTS_BACKEND)/clock_delay.log 2>&1 || { tail -20 $(FAULTS_BACKEND)/clock_delay.log; exit 1; }
+	@grep 'takes its clock' $(FAULTS_BACKEND)/clock_delay.log
+
+	@mkdir -p $(addprefix $(FAULTS_BACKEND)/,scan_good scan_bypass scan_tied)
+	$(call good_passes,scan shift,$(FAULTS_BACKEND)/scan_good/sim.log,^SCAN SHIFT PASS,\
+	  $(call scan_shift_run,$(FAULTS_BACKEND)/scan_good,$(SCAN_TILE_ARGUMENTS)))
+	$(call fault_caught,scan_bypass,$(FAULTS_BACKEND)/scan_bypass/sim.log,^chain [0-9]+: [0-9]+ flops$(comma) .*expected,\
+	  $(call scan_shift_run,$(FAULTS_BACKEND)/scan_bypass,$(subst $(FAULT_NETLIST),$(FAULTS_BACKEND)/scan_bypass.v,$(SCAN_TILE_ARGUMENTS))))
+	$(call fault_caught,scan_tied,$(FAULTS_BACKEND)/scan_tied/sim.log,does not flush,\
+	  $(call scan_shift_run,$(FAULTS_BACKEND)/scan_tied,$(subst $(FAULT_NETLIST),$(FAULTS_BACKEND)/scan_tied.v,$(SCAN_TILE_ARGUMENTS))))
+
+	$(call good_passes,clock insertion,$(FAULTS_BACKEND)/clock_good/summary.txt,^PASS core_clk insertion,\
+	  $(call clock_run,$(FAULTS_BACKEND)/clock_good,$(FAULT_DATABASE)))
+	$(call fault_caught,clock_delay,$(FAULTS_BACKEND)/clock_delay/summary.txt,^FAIL core_clk insertion,\
+	  $(call clock_run,$(FAULTS_BACKEND)/clock_delay,$(FAULTS_BACKEND)/clock_delay.odb))
+	$(call fault_caught,clock_untreed,$(FAULTS_BACKEND)/clock_untreed/summary.txt,no clock tree,\
+	  $(call clock_run,$(FAULTS_BACKEND)/clock_untreed,$(TILE_BUILD)/place.odb))
+
+	$(call good_passes,SLVT share,$(FAULTS_BACKEND)/targets_good.txt,^PASS SLVT share$(comma) tile,\
+	  $(call targets_run,$(FAULTS_BACKEND)/targets_good.txt,$(FAULT_DEF),$(TARGET_FLOORPLAN_TILE)))
+	$(call fault_caught,tile_slvt,$(FAULTS_BACKEND)/targets_slvt.txt,^FAIL SLVT share$(comma) tile,\
+	  $(call targets_run,$(FAULTS_BACKEND)/targets_slvt.txt,$(FAULTS_BACKEND)/tile_slvt.def,$(TARGET_FLOORPLAN_TILE)))
+	$(call fault_caught,floorplan_failed,$(FAULTS_BACKEND)/targets_floorplan.txt,^FAIL tile utilization,\
+	  $(call targets_run,$(FAULTS_BACKEND)/targets_floorplan.txt,$(FAULT_DEF),$(FAULTS_BACKEND)/floorplan_tile_failed.txt $(TILE_BUILD)/gpl.def))
+
+	$(call fault_caught,flat_missing_spef,$(FAULTS_BACKEND)/flat_missing.log,cannot run: missing .*absent/mdet.spef,\
+	  FLOW_SCRIPT=scripts/flat_timing.tcl FLAT_CORNER=ss FLAT_OUT=$(FAULTS_BACKEND)/flat \
+	  $(subst $(FLAT_TOP_SPEF),$(FAULTS_BACKEND)/absent/mdet.spef,$(FLAT_VIEWS)) FLAT_LIBERTY= \
+	  $(PNR_RUN) > $(FAULTS_BACKEND)/flat_missing.log 2>&1)
