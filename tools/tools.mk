@@ -12,6 +12,13 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -threads $(TOOL_THREADS) -no_splash --no-guess --allow STA-1122 -exit tools/laypnr_stage.tcl
 PNR_HOOKS = tools/laypnr_stage.tcl
 
+# The stages after placement, from the clock tree to the timing views, run
+# through a hook of their own at 6 threads, since detailed routing takes
+# most of the time.
+BACKEND_THREADS := 6
+PNR_BACKEND_RUN = laypnr -threads $(BACKEND_THREADS) -no_splash --no-guess --allow STA-1122 -exit tools/laypnr_backend.tcl
+PNR_BACKEND_HOOKS = tools/laypnr_backend.tcl
+
 # Repair settings that only laypnr has, for the top's placement. The stage's
 # script sources the file named by FLOW_STAGE_SETTINGS once the design is
 # loaded, since set_opt_config stores them in the design.
