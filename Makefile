@@ -98,6 +98,100 @@ doc/images/mdet_tile_placed.png: $(TILE_BUILD)/image.inputs
 	  openroad -threads $(TOOL_THREADS) -no_splash -exit flow/common/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/logs/image.log; exit 1; }
 
+# tile: clock tree, routing, ECO, GDS, views and sign-off
+TILE_BACKEND_TCL := $(addprefix flow/$(TILE)/,setup.tcl backend.tcl backend_reports.tcl)
+TILE_VIEW_CORNERS := SS TT FF
+TILE_VIEWS_DIR := $(TILE_BUILD)/views
+TILE_HANDOFF := $(TILE_VIEWS_DIR)/$(TILE).lef $(TILE_VIEWS_DIR)/$(TILE).v \
+  $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS_DIR)/$(TILE)_$(corner).lib) \
+  $(TILE_VIEWS_DIR)/$(TILE).func.sdc $(TILE_VIEWS_DIR)/$(TILE).shift.sdc \
+  $(TILE_VIEWS_DIR)/$(TILE)_insertion_ss.txt $(TILE_VIEWS_DIR)/$(TILE)_insertion_ff.txt
+
+.PHONY: cts-tile route-tile eco-tile gds-tile views-tile signoff-tile
+cts-tile: $(TILE_BUILD)/cts.odb
+route-tile: $(TILE_BUILD)/route.odb
+eco-tile: $(TILE_BUILD)/eco.odb
+gds-tile: $(TILE_BUILD)/final/$(TILE).gds
+views-tile: $(TILE_HANDOFF)
+signoff-tile: build/signoff/$(TILE)/report.json
+
+# $(call run_backend,BLOCK,BUILD,SCRIPT)
+define run_backend
+	@mkdir -p $(2)/logs
+	FLOW_BLOCK=$(1) FLOW_BUILD=$(2) FLOW_SCRIPT=$(3) $(PNR_BACKEND_RUN) > $(2)/logs/$(basename $(notdir $(3))).log 2>&1 \
+	  || { tail -40 $(2)/logs/$(basename $(notdir $(3))).log; exit 1; }
+endef
+
+$(TILE_BUILD)/cts.inputs: $(TILE_BUILD)/place.odb FORCE
+	$(call stage_inputs,$< $(TILE_SDC) $(COMMON_TCL) $(PNR_BACKEND_HOOKS) $(TILE_BACKEND_TCL) flow/$(TILE)/cts.tcl,$(PNR_BACKEND_RUN))
+
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
+	$(call run_backend,$(TILE),$(TILE_BUILD),flow/$(TILE)/cts.tcl)
+	cat $(TILE_BUILD)/reports/cts_corners.txt $(TILE_BUILD)/reports/cts_clock.txt
+
+$(TILE_BUILD)/route.inputs: $(TILE_BUILD)/cts.odb FORCE
+	$(call stage_inputs,$< $(TILE_SDC) $(COMMON_TCL) $(PNR_BACKEND_HOOKS) $(TILE_BACKEND_TCL) flow/$(TILE)/route.tcl,$(PNR_BACKEND_RUN))
+
+$(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.inputs
+	$(call run_backend,$(TILE),$(TILE_BUILD),flow/$(TILE)/route.tcl)
+	cat $(TILE_BUILD)/reports/route_corners.txt
+
+$(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/route.odb FORCE
+	$(call stage_inputs,$< $(TILE_SDC) $(COMMON_TCL) $(PNR_BACKEND_HOOKS) $(TILE_BACKEND_TCL) flow/$(TILE)/eco.tcl,$(PNR_BACKEND_RUN))
+
+$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.inputs
+	$(call run_backend,$(TILE),$(TILE_BUILD),flow/$(TILE)/eco.tcl)
+	cat $(TILE_BUILD)/reports/eco_corners.txt $(TILE_BUILD)/reports/eco_clock.txt
+
+# GDS
+# The routed DEF is streamed with the kit's cell layouts as instances.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LYT := $(ASAP7_DIR)/KLayout/asap7.lyt
+ASAP7_STREAM_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_CELL_GDS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_BUILD)/gds.inputs: $(TILE_BUILD)/eco.odb FORCE
+	$(call stage_inputs,$(TILE_BUILD)/eco.def flow/common/gds.py $(ASAP7_LYT) $(ASAP7_STREAM_LEFS) $(ASAP7_CELL_GDS),klayout)
+
+$(TILE_BUILD)/final/$(TILE).gds: $(TILE_BUILD)/gds.inputs
+	mkdir -p $(@D) $(TILE_BUILD)/logs
+	klayout -zz -r flow/common/gds.py -rd def_file=$(TILE_BUILD)/eco.def -rd out=$@ -rd tech=$(ASAP7_LYT) \
+	  -rd lefs="$(ASAP7_STREAM_LEFS)" -rd layouts="$(ASAP7_CELL_GDS)" > $(TILE_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; }
+	tail -1 $(TILE_BUILD)/logs/gds.log
+
+# views for the top
+# Each corner's timing view is written in a session of its own from the
+# routed tile, under the tile's constraints without their driving cells.
+$(TILE_BUILD)/views.inputs: $(TILE_BUILD)/eco.odb FORCE
+	$(call stage_inputs,$< $(TILE_SDC) flow/common/platform.tcl $(PNR_BACKEND_HOOKS) flow/$(TILE)/backend.tcl flow/$(TILE)/views.tcl flow/$(TILE)/abstract.tcl,$(PNR_BACKEND_RUN))
+
+$(TILE_VIEWS_DIR)/$(TILE).views.sdc: $(TILE_BUILD)/views.inputs
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(TILE_SDC) > $@
+
+$(TILE_VIEWS_DIR)/$(TILE)_%.lib: $(TILE_VIEWS_DIR)/$(TILE).views.sdc
+	@mkdir -p $(TILE_BUILD)/logs
+	VIEW_CORNER=$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$*))) FLOW_BLOCK=$(TILE) FLOW_BUILD=$(TILE_BUILD) FLOW_SCRIPT=flow/$(TILE)/views.tcl \
+	  $(PNR_BACKEND_RUN) > $(TILE_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
+
+$(TILE_VIEWS_DIR)/$(TILE).lef $(TILE_VIEWS_DIR)/$(TILE).v &: $(TILE_BUILD)/views.inputs
+	mkdir -p $(TILE_VIEWS_DIR)
+	$(call run_backend,$(TILE),$(TILE_BUILD),flow/$(TILE)/abstract.tcl)
+
+$(TILE_VIEWS_DIR)/$(TILE).%.sdc: constraints/$(TILE).%.sdc $(TILE_BUILD)/views.inputs
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TILE_VIEWS_DIR)/$(TILE)_insertion_%.txt: $(TILE_BUILD)/views.inputs
+	mkdir -p $(@D)
+	cp $(TILE_BUILD)/reports/eco_insertion_$*.txt $@
+
+# sign-off of the routed tile
+TILE_SIGNOFF_JOBS := 6
+build/signoff/$(TILE)/report.json: $(TILE_BUILD)/final/$(TILE).gds FORCE
+	signoff run signoff/$(TILE).toml -j $(TILE_SIGNOFF_JOBS) --out build/signoff/$(TILE)
+
 clean-tile:
 	rm -rf $(TILE_BUILD)
 
