@@ -200,6 +200,7 @@ clean-tile:
 
 # project checks and CI
 -include scripts/checks.mk
+-include scripts/backend_checks.mk
 
 clean: clean-tile
 
