@@ -25,9 +25,9 @@ model = ["tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "mdet_tile"
-lef = "build/mdet_tile/mdet_tile.floorplan.lef"
+lef = "build/mdet_tile/views/mdet_tile.lef"
 gds = "build/mdet_tile/final/mdet_tile.gds"
-lib = { slow = "build/mdet/tile_views/mdet_tile_SS.lib", typical = "build/mdet/tile_views/mdet_tile_TT.lib", fast = "build/mdet/tile_views/mdet_tile_FF.lib" }
+lib = { slow = "build/mdet_tile/views/mdet_tile_SS.lib", typical = "build/mdet_tile/views/mdet_tile_TT.lib", fast = "build/mdet_tile/views/mdet_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -11,7 +11,7 @@ sdc = ["constraints/mdet_tile.shift.sdc"]
 
 [files]
 synth = "build/mdet_tile/synth/mdet_tile.v"
-def = "build/mdet_tile/place.def"
+def = "build/mdet_tile/eco.def"
 gds = "build/mdet_tile/final/mdet_tile.gds"
 
 [[inserted]]
