@@ -95,6 +95,7 @@ class Scenario:
         self.index_last_pair = {}
 
         self.pair_count = 0
+        self.completed_since_reset = 0
         self.unmatched_vectors = collections.deque()
         self.unmatched_priors = collections.deque()
         self.priors_since_reset = 0
@@ -194,6 +195,7 @@ class Scenario:
         record = prior_entry["record"]
         record.word |= llr << 126
         record.word |= int(not self.qam64) << FLAG_QAM16
+        self.completed_since_reset += 1
         self.count_llrs(llr)
 
     def count_llrs(self, llr):
@@ -237,9 +239,10 @@ class Scenario:
         self.noise_scale = self.ring[NOISE_SCALE]
         self.clip = self.ring[LLR_CLIP]
 
-    def wait(self, cycles, resolved=0):
-        """Wait until the given number of pairs has left or been discarded, then some cycles."""
-        self.records.append(Record(KIND_WAIT, cycles | field(resolved, 32)))
+    def wait(self, cycles, resolved=0, completed=0):
+        """Wait until the given number of pairs has left or been discarded, and the given number has
+        completed since the last core reset, then some cycles."""
+        self.records.append(Record(KIND_WAIT, cycles | field(resolved, 32) | field(completed, 48)))
 
     def mode(self, channel_gap=0, vector_gap=0, prior_gap=0, gap_percent=0, llr_ready_percent=100,
              llr_low_max=1, idle_noise=False):
@@ -254,6 +257,7 @@ class Scenario:
         self.unmatched_vectors.clear()
         self.unmatched_priors.clear()
         self.priors_since_reset = 0
+        self.completed_since_reset = 0
         self.index_channel = {}
         self.take_ring_values()
 
@@ -264,6 +268,7 @@ class Scenario:
         self.records.append(Record(KIND_RING_RESET, lost << 64))
 
     def ring_release(self, first_address):
+        """The node leaves reset. A core that left its own reset meanwhile takes the values now."""
         first = ring_word(RING_READ, 0, first_address, 0)
         response = ring_word(RING_RESPONSE, 0, first_address, self.ring[first_address])
         self.records.append(Record(KIND_RING_RELEASE, first | response << 32))
@@ -342,6 +347,12 @@ def stalls():
         s.traffic(indices, 40, order=("vectors", "interleaved", "priors")[round_number])
         s.channel(indices[round_number])
     s.traffic(indices, 12)
+
+    # long spells of llr_ready low, so the output buffer fills and stops the admission of pairs
+    s.wait(0, resolved=s.pair_count)
+    s.mode(vector_gap=30, prior_gap=30, gap_percent=20, llr_ready_percent=15, llr_low_max=150, idle_noise=True)
+    for order in ("vectors", "priors", "interleaved"):
+        s.traffic(indices, 12, order=order)
     s.end()
     return s
 
@@ -447,6 +458,16 @@ def core_reset():
     for index in indices[:2]:
         s.channel(index)
     s.traffic(indices[:2], 16, order="interleaved")
+
+    # short resets from the issue of a lone pair to the end of its minima readout
+    for delay in range(8, 51, 3):
+        pair = s.make_pair(indices[0])
+        s.vector(pair)
+        s.prior(pair)
+        s.wait(delay, completed=s.completed_since_reset)
+        s.core_reset(low_cycles=3)
+        s.channel(indices[0])
+    s.traffic(indices[:1], 6, order="interleaved")
     s.end()
     return s
 
@@ -455,6 +476,11 @@ def ring_reset():
     s = Scenario("ring_reset", 16)
     s.mode()
     indices = s.fresh_indices(4)
+
+    # power-up with the ring node held in reset until long after the core leaves reset
+    s.ring_reset()
+    s.wait(300)
+    s.ring_release(QAM_MODE)
 
     # one write, then a ring reset in mid-traffic, which the core sees only at the release
     s.write(LLR_CLIP, 33)
@@ -481,6 +507,27 @@ def ring_reset():
     s.read(NOISE_SCALE)
     s.channel(indices[0])
     s.traffic(indices, 20, order="interleaved")
+
+    # a core reset in mid-traffic while the node is in reset, with streams offered until the release
+    s.write(QAM_MODE, 0)
+    s.write(NOISE_SCALE, 0x0A00)
+    s.write(LLR_CLIP, 40)
+    for index in indices[:3]:
+        s.channel(index, gain=2.0)
+    s.traffic(indices[:3], 24, qam64=False, order="interleaved")
+    s.wait(0, resolved=s.pair_count - 12)
+    s.ring_reset()
+    s.traffic(indices[:3], 8, qam64=False, order="interleaved")
+    s.wait(9, resolved=s.pair_count - 14)
+    s.core_reset()
+    for index in indices[:3]:
+        s.channel(index)
+    s.traffic(indices[:3], 8, order="interleaved")
+    s.wait(250)
+    s.ring_release(LLR_CLIP)
+    s.read(NOISE_SCALE)
+    s.read(QAM_MODE)
+    s.traffic(indices[:3], 12, order="interleaved")
     s.end()
     return s
 
@@ -658,6 +705,19 @@ def exact_pair(s, index, midpoints, prior_style="zero"):
     return {"index": index, "y": y_word, "prior": prior_word}
 
 
+def near_limit_pair(s, index, noise_scale):
+    """A vector with some values that the noise scale takes just past or just short of a limit."""
+    pair = s.make_pair(index)
+    values = model.unpack_values(pair["y"], 8, model.VALUE_BITS)
+    for place in s.rng.sample(range(8), s.rng.randint(2, 6)):
+        target = s.rng.choice((-1, 1)) * (32768 + s.rng.randint(-128, 128))
+        values[place] = max(-32768, min(32767, round(target * 4096 / noise_scale)))
+    pair["y"] = model.pack_values(values, model.VALUE_BITS)
+    s.statistics["values scaled to within 128 of a limit"] += sum(
+        1 for v in values if abs(model.rnd(v * noise_scale, 12)) >= 32768 - 128)
+    return pair
+
+
 def limits():
     s = Scenario("limits", 20)
     s.mode()
@@ -719,6 +779,15 @@ def limits():
         s.vector(pair)
         s.prior(pair)
     s.traffic([strong], 6, order="interleaved", prior_style="extreme")
+
+    # vectors whose scaled values land within 128 of either 16-bit limit
+    s.write(QAM_MODE, 1)
+    s.write(NOISE_SCALE, 0x1400)
+    s.channel(strong, gain=3.0)
+    for _ in range(12):
+        pair = near_limit_pair(s, strong, 0x1400)
+        s.vector(pair)
+        s.prior(pair)
     s.end()
     return s
 

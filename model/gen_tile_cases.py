@@ -39,16 +39,26 @@ def random_priors(rng, style):
     return [rng.randint(-16, 15) for _ in range(24)]
 
 
-def channel_operands(rng, qam64, orient, gain, noise_lsb, noise_scale, prior_style):
+def channel_operands(rng, qam64, orient, gain, noise_lsb, noise_scale, prior_style, priors=None):
     chan_r = model.random_channel(rng, gain)
     symbols = model.random_symbols(rng, qam64)
     noise = [complex(rng.gauss(0, noise_lsb), rng.gauss(0, noise_lsb)) for _ in range(model.LAYERS)]
     y_word = model.noiseless_vector(chan_r, symbols, noise)
-    prior_word = model.pack_values(random_priors(rng, prior_style), model.PRIOR_BITS)
+    if priors is None:
+        priors = random_priors(rng, prior_style)
+    prior_word = model.pack_values(priors, model.PRIOR_BITS)
 
     r_words, rot = model.qr_update(chan_r, noise_scale)
     y_words = model.rotate_vector(y_word, rot)
     return r_words[orient], y_words[orient], model.tree_priors(prior_word, orient)
+
+
+def small_prior_sets(rng):
+    """Three prior words of small magnitude. The first two carry +1 and -1 on every bit, in opposite
+    places, so each bit of each position meets a prior of exactly +1 and one of exactly -1."""
+    signs = [rng.choice((-1, 1)) for _ in range(24)]
+    mixed = [rng.choice((-2, -1, -1, 0, 1, 1, 2)) for _ in range(24)]
+    return (signs, [-sign for sign in signs], mixed)
 
 
 def huge_residual_operands(rng, qam64, orient, noise_scale):
@@ -84,7 +94,7 @@ def raw_operands(rng):
     return feed_r, feed_y, feed_prior
 
 
-def build_cases(qam64, channel_count, huge_count, clamped_count, raw_count, seed,
+def build_cases(qam64, channel_count, huge_count, clamped_count, raw_count, small_prior_rounds, seed,
                 tiles_per_orientation):
     rng = random.Random(seed)
     slots = [(k, p) for k in range(model.ORIENTATIONS) for p in range(tiles_per_orientation)]
@@ -118,6 +128,16 @@ def build_cases(qam64, channel_count, huge_count, clamped_count, raw_count, seed
         orient, part = slots[(5 * n + 2) % len(slots)]
         records.append(raw_operands(rng) + (orient, part))
 
+    # small priors on realistic channels, where a penalty of 4 metric units moves minima
+    for _ in range(small_prior_rounds):
+        for orient, part in slots:
+            noise_scale = rng.choice(NOISE_SCALES)
+            for priors in small_prior_sets(rng):
+                gain = rng.choice((0.5, 1.0, 1.0, 2.0))
+                noise_lsb = rng.choice((20.0, 40.0, 80.0, 120.0))
+                operands = channel_operands(rng, qam64, orient, gain, noise_lsb, noise_scale, None, priors)
+                records.append(operands + (orient, part))
+
     lines = []
     for feed_r, feed_y, feed_prior, orient, part in records:
         slices = model.tile_slices(feed_r, feed_y, feed_prior, qam64, orient, part,
@@ -147,11 +167,12 @@ def main():
 
     os.makedirs(arguments.output_dir, exist_ok=True)
     cases = (
-        ("tile_basic.hex", True, 32, 8, 8, 8, 101),
-        ("tile_qam16.hex", False, 24, 4, 4, 4, 202),
+        ("tile_basic.hex", True, 32, 8, 8, 8, 1, 101),
+        ("tile_qam16.hex", False, 24, 4, 4, 4, 1, 202),
     )
-    for name, qam64, channel_count, huge_count, clamped_count, raw_count, seed in cases:
-        lines = build_cases(qam64, channel_count, huge_count, clamped_count, raw_count, seed, tiles)
+    for name, qam64, channel_count, huge_count, clamped_count, raw_count, small_prior_rounds, seed in cases:
+        lines = build_cases(qam64, channel_count, huge_count, clamped_count, raw_count, small_prior_rounds,
+                            seed, tiles)
         path = os.path.join(arguments.output_dir, name)
         write_cases(path, lines, tiles)
         print(f"{path}: {len(lines) - 1} records")

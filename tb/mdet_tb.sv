@@ -124,6 +124,7 @@ module mdet_tb;
   int channel_sequence = 0;
   int channel_accept_edge [int];
   int resolved_pairs = 0;
+  int completed_pairs = 0;
   int checked_pairs = 0;
   int vector_count = 0;
   int prior_count = 0;
@@ -156,6 +157,7 @@ module mdet_tb;
   int core_release_edge = 1000000000;
   int core_release_at = 40;
   int ready_deadline = 0;
+  bit core_waits_for_ring = 1'b0;
   bit chan_ready_seen = 1'b0;
   bit vec_ready_seen = 1'b0;
 
@@ -264,6 +266,10 @@ module mdet_tb;
     return edge_number >= core_assert_edge + 2 && edge_number <= core_release_edge + 1;
   endfunction
 
+  function automatic bit ring_node_in_reset();
+    return ring_rst_n !== 1'b1 || ring_cycle <= ring_release_edge;
+  endfunction
+
   // clocks
   initial begin : core_clock
     real period;
@@ -291,6 +297,7 @@ module mdet_tb;
   // core edge accounting
   task automatic complete_pair();
     completion_edges.push_back(cycle);
+    completed_pairs++;
   endtask
 
   task automatic check_llr_word();
@@ -335,7 +342,10 @@ module mdet_tb;
     bit llr_fire;
     int seq;
 
-    if (cycle >= 3 && $isunknown({s_chan_ready, s_vec_ready, s_prior_ready, s_llr_valid}))
+    // outputs mean nothing before the power-on reset has reached the core
+    if (cycle < 3) return;
+
+    if ($isunknown({s_chan_ready, s_vec_ready, s_prior_ready, s_llr_valid}))
       fail("unknown value on a ready or valid output");
 
     // no transfer while the core is in reset
@@ -348,6 +358,20 @@ module mdet_tb;
     vec_fire = s_vec_valid === 1'b1 && s_vec_ready === 1'b1;
     prior_fire = s_prior_valid === 1'b1 && s_prior_ready === 1'b1;
     llr_fire = s_llr_valid === 1'b1 && s_llr_ready === 1'b1;
+
+    // A core that left reset while the ring node was in reset has no values to take, so its ready
+    // outputs stay low until the node has left reset too. The bound then counts from the node.
+    if (core_waits_for_ring) begin
+      if (ring_cycle > ring_release_edge + 1) begin
+        core_waits_for_ring = 1'b0;
+        ready_deadline = cycle + int'(READY_RING_CYCLES * RING_PERIOD / core_period) + 2;
+        $display("ring node out of reset before core edge %0d, after the core's release at edge %0d", cycle,
+                 core_release_edge);
+      end else if (cycle > core_release_edge + 1 && (s_chan_ready !== 1'b0 || s_vec_ready !== 1'b0
+                                                     || s_prior_ready !== 1'b0)) begin
+        fail($sformatf("ready output high at edge %0d, out of core reset but with the ring node in reset", cycle));
+      end
+    end
 
     // ready after a core reset
     if (cycle > core_release_edge + 1) begin
@@ -463,6 +487,8 @@ module mdet_tb;
       ready_deadline = core_release_edge + 2 + int'(READY_RING_CYCLES * RING_PERIOD / core_period) + 2;
       chan_ready_seen = 1'b0;
       vec_ready_seen = 1'b0;
+      core_waits_for_ring = ring_node_in_reset();
+      if (core_waits_for_ring) ready_deadline = -1;
     end
 
     if (!channel_offered && channel_queue.size() > 0 && channel_allowed()) channel_offered = 1'b1;
@@ -649,6 +675,7 @@ module mdet_tb;
     vector_edges.delete();
     prior_edges.delete();
     completion_edges.delete();
+    completed_pairs = 0;
     llr_first_valid = -1;
     llr_waiting = 1'b0;
   endtask
@@ -679,6 +706,7 @@ module mdet_tb;
     core_assert_edge = cycle + 1;
     core_release_edge = 1000000000;
     core_release_at = core_assert_edge + low_cycles;
+    core_waits_for_ring = 1'b0;
     while (cycle < core_assert_edge + 1) wait_core_edges(1);
     flush_core();
   endtask
@@ -705,12 +733,13 @@ module mdet_tb;
     ring_words_sent++;
   endtask
 
-  // the release, which no pair or channel may straddle
+  // The release, which no pair or channel may straddle. A core that waits for the node's values
+  // takes no word before them, so its streams stay offered.
   task automatic ring_release(input logic [RECORD_BITS-1:0] record);
     logic [RECORD_BITS-1:0] first;
-    wait_drained(1'b0);
+    if (!core_waits_for_ring) wait_drained(1'b0);
     while (!ring_idle()) wait_core_edges(1);
-    wait_core_edges(HOLD_CYCLES);
+    if (!core_waits_for_ring) wait_core_edges(HOLD_CYCLES);
     ring_release_at = ring_cycle + 1;
 
     // first ring cycle after the node leaves reset
@@ -796,7 +825,7 @@ module mdet_tb;
           end
         end
         KIND_WAIT: begin
-          while (resolved_pairs < field16(record, 32)) wait_core_edges(1);
+          while (resolved_pairs < field16(record, 32) || completed_pairs < field16(record, 48)) wait_core_edges(1);
           wait_core_edges(int'(record[31:0]));
         end
         KIND_CORE_RESET: core_reset(record);
