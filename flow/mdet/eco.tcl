@@ -1,24 +1,42 @@
-# Top ECO round on the routed database
-# ECO_EDITS names the script of cell and net changes. It runs between the
-# start and end of an incremental global route, and destroys the wires of
-# every net whose pins it changes or moves.
+# Top ECO on the routed database
+# Timing is repaired once more on the extracted wires of the route. Only
+# the cells that the repair adds, sizes or moves get new wires, so a design
+# that meets timing passes through unchanged.
 source flow/common/setup.tcl
+source flow/common/reports.tcl
 source flow/mdet/setup.tcl
+source flow/mdet/clock_report.tcl
+source flow/mdet/backend.tcl
 
 read_db $build/route.odb
 read_constraints
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
-set ::clock_tree_built 1
-read_sdc constraints/$block.func.sdc
+read_clocked_constraints
 foreach corner $corners {
-  read_spef -corner $corner $build/parasitics/$corner.spef
+  read_spef -corner $corner $build/parasitics/route.spef
 }
+report_corners eco_before
 
+# repair
+remove_fillers
 global_route -start_incremental
-source $::env(ECO_EDITS)
+repair_timing -setup
+repair_timing -hold -hold_margin $top_hold_margin
+repair_shift_hold $top_hold_margin
 detailed_placement
 global_route -end_incremental
-detailed_route
-global_connect
+detailed_route -output_drc $build/reports/eco_drc.rpt
+
+place_fillers
+check_placement -verbose
 
 save_stage eco
+
+extract_stage eco
+report_stage eco
+report_corners eco
+report_clock_insertion eco
+foreach corner $corners {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner > $build/reports/eco_limits_$corner.txt
+}
+report_failing_paths -format tsv -scene ss -max_count 200 -file $build/reports/eco_failing.tsv

@@ -100,6 +100,75 @@ doc/images/mdet_placed.png doc/images/mdet_placed_small.png &: $(TOP_BUILD)/imag
 	  || { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
 	magick doc/images/mdet_placed.png -resize 1200x doc/images/mdet_placed_small.png
 
+# clock tree, routing, ECO and GDS
+# The placement above starts from the placed tile's views, so that it can
+# run before the tile is routed. From the clock tree on, the top takes the
+# routed tile's views, whose clock pin carries the tile's own tree.
+TOP_BACKEND_TCL := $(TOP_TCL) $(addprefix flow/mdet/,backend.tcl clock_report.tcl)
+TOP_BACKEND_VIEWS := $(TILE_VIEWS_DIR)/$(TILE).lef $(foreach corner,SS TT FF,$(TILE_VIEWS_DIR)/$(TILE)_$(corner).lib)
+TOP_BACKEND_ENV := TILE_LEF=$(TILE_VIEWS_DIR)/$(TILE).lef TILE_LIB_SS=$(TILE_VIEWS_DIR)/$(TILE)_SS.lib \
+  TILE_LIB_TT=$(TILE_VIEWS_DIR)/$(TILE)_TT.lib TILE_LIB_FF=$(TILE_VIEWS_DIR)/$(TILE)_FF.lib
+
+# $(call run_top_backend,SCRIPT,RUN)
+define run_top_backend
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_BACKEND_ENV) FLOW_BLOCK=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_SCRIPT=$(1) $(2) \
+	  > $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log 2>&1 || { tail -40 $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log; exit 1; }
+endef
+
+.PHONY: cts-top groute-top route-top eco-top gds-top
+cts-top: $(TOP_BUILD)/cts.odb
+groute-top: $(TOP_BUILD)/groute.odb
+route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
+gds-top: $(TOP_BUILD)/final/$(TOP).gds
+
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb $(TOP_BACKEND_VIEWS) FORCE
+	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TOP_BACKEND_VIEWS) $(COMMON_TCL) $(PNR_BACKEND_HOOKS) $(TOP_BACKEND_TCL) flow/mdet/cts.tcl flow/mdet/clock_balance.tcl,$(PNR_BACKEND_RUN))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call run_top_backend,flow/mdet/cts.tcl,$(PNR_BACKEND_RUN))
+	cat $(TOP_BUILD)/reports/cts_corners.txt $(TOP_BUILD)/reports/cts_clock.txt
+
+$(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/cts.odb FORCE
+	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TOP_BACKEND_VIEWS) $(COMMON_TCL) $(PNR_BACKEND_HOOKS) $(TOP_BACKEND_TCL) flow/mdet/groute.tcl,$(PNR_BACKEND_RUN))
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.inputs
+	$(call run_top_backend,flow/mdet/groute.tcl,$(PNR_BACKEND_RUN))
+	cat $(TOP_BUILD)/reports/groute_corners.txt $(TOP_BUILD)/reports/groute_clock.txt
+
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/groute.odb FORCE
+	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TOP_BACKEND_VIEWS) $(COMMON_TCL) $(PNR_BACKEND_HOOKS) $(TOP_BACKEND_TCL) flow/mdet/route.tcl,$(PNR_BACKEND_RUN))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
+	$(call run_top_backend,flow/mdet/route.tcl,$(PNR_BACKEND_RUN))
+	cat $(TOP_BUILD)/reports/route_corners.txt $(TOP_BUILD)/reports/route_clock.txt
+
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb FORCE
+	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TOP_BACKEND_VIEWS) $(COMMON_TCL) $(PNR_BACKEND_HOOKS) $(TOP_BACKEND_TCL) flow/mdet/eco.tcl,$(PNR_BACKEND_RUN))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
+	$(call run_top_backend,flow/mdet/eco.tcl,$(PNR_BACKEND_RUN))
+	cat $(TOP_BUILD)/reports/eco_corners.txt $(TOP_BUILD)/reports/eco_clock.txt
+
+# GDS
+# The SRAMs are abstracts without a layout, so their cells stay empty. The
+# streamer counts relative LEF paths from the DEF's folder, so the tile's
+# files are named by their full paths.
+TOP_GDS_LEFS := $(ASAP7_STREAM_LEFS) $(addprefix $(ASAP7_DIR)/lef/,fakeram7_64x256.lef fakeram_256x128.lef) \
+  $(abspath $(TILE_VIEWS_DIR)/$(TILE).lef)
+TOP_GDS_LAYOUTS := $(ASAP7_CELL_GDS) $(abspath $(TILE_BUILD)/final/$(TILE).gds)
+
+$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/eco.odb $(TILE_BUILD)/final/$(TILE).gds FORCE
+	$(call stage_inputs,$(TOP_BUILD)/eco.def flow/common/gds.py $(ASAP7_LYT) $(TOP_GDS_LEFS) $(TOP_GDS_LAYOUTS),klayout)
+
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/gds.inputs
+	mkdir -p $(@D) $(TOP_BUILD)/logs
+	klayout -zz -r flow/common/gds.py -rd def_file=$(TOP_BUILD)/eco.def -rd out=$@ -rd tech=$(ASAP7_LYT) \
+	  -rd lefs="$(TOP_GDS_LEFS)" -rd layouts="$(TOP_GDS_LAYOUTS)" -rd allow_empty="fakeram.*" > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	tail -1 $(TOP_BUILD)/logs/gds.log
+
 clean-top:
 	rm -rf $(TOP_BUILD)
 
