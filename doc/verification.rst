@@ -88,13 +88,24 @@ Other checks
   on the top's floorplan, and each fails on the bad copies that
   ``tests/faults/`` makes.
 
+The tile's whole sign-off run
+-----------------------------
+
+One whole run of the sign-off command on the routed tile (run record 004)
+passed gate-level simulation from random and all-ones starts, both
+equivalence checks, structure, crossings, LVS, routing, power and every
+timing check. It failed IR drop (1.09% against 1%) and one DRC rule (13 V1.S.3
+markers), both from the first power grid and both fixed since in a trial,
+and the record row, which needs a run with ``--record``. The scan shift
+simulation flushes all five of the tile's chains and all 88 of the top's.
+
 Not run yet
 -----------
 
-Gate-level simulation, the crossing check, the structure and equivalence
-checks of the sign-off command, the scan shift simulation through every
-chain, clock trees, routing, flat timing across the hierarchy, power and IR
-drop, DRC and LVS. None of these has a result yet, and none is claimed.
+At the top: the whole sign-off run (so gate-level simulation, crossings,
+structure and equivalence at the top), flat timing across the hierarchy on
+routed netlists, IR drop, DRC and LVS. None of these has a result yet, and
+none is claimed.
 
 Known weaknesses
 ----------------

@@ -6,3 +6,6 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 005,2026-12-19,mdet,8fc2162,placement,-193.7,-12397.9,,107944,,47599,,vectoring multiplier and rotator stages 700 to 775 ps of logic
 006,2026-12-20,mdet,537a050,placement,-91.7,-8087.7,,,,52532,,rotator and vectoring restaged; synthesis spends the new slack on area
 007,2026-12-20,mdet,96bd9ac,placement,17.0,0,-0.02,0,,53188,146622,reset copies at their ports; synthesis aim 0.85; repair settings; 77 slew misses left
+008,2026-12-20,mdet_tile,cdf6f74,eco (routed),3.8,0,15.0,0,0,32486,,router clean; insertion 207 ps mean at SS, skew 16 ps
+009,2026-12-20,mdet_tile,cdf6f74,whole sign-off,23.4,0,14.1,0,13,32486,,SIGNOFF FAIL on ir (1.09%),drc (13 V1.S.3),record; every timing check passes
+010,2026-12-20,mdet,6642921,route (extracted),21.1,0,10.6,0,0,,,insertion 566 ps at a tile's registers, skew 40 ps; flow's figures, no sign-off run
