@@ -88,16 +88,18 @@ Other checks
   on the top's floorplan, and each fails on the bad copies that
   ``tests/faults/`` makes.
 
-The tile's whole sign-off run
------------------------------
+The tile's whole sign-off runs
+------------------------------
 
-One whole run of the sign-off command on the routed tile (run record 004)
-passed gate-level simulation from random and all-ones starts, both
+The first whole run of the sign-off command on the routed tile (run record
+004) passed gate-level simulation from random and all-ones starts, both
 equivalence checks, structure, crossings, LVS, routing, power and every
-timing check. It failed IR drop (1.09% against 1%) and one DRC rule (13 V1.S.3
-markers), both from the first power grid and both fixed since in a trial,
-and the record row, which needs a run with ``--record``. The scan shift
-simulation flushes all five of the tile's chains and all 88 of the top's.
+timing check. It failed IR drop (1.09% against 1%) and one DRC rule (13
+V1.S.3 markers), both from the first power grid. With M2 rails added, the
+second whole run (run 011) passed every check, IR drop at 0.33%; it failed
+only on the open-item rows for those checks, which had nothing left under
+them and were removed. The scan shift simulation flushes all five of the
+tile's chains and all 88 of the top's.
 
 Not run yet
 -----------

@@ -63,3 +63,41 @@ the stock markers on two draws of windows, slack, electrical, clocks, grid,
 LVS, routing and placement passed, and the abstract LEF was unchanged. The
 whole sign-off run has not been repeated on the new grid, and the record row
 needs that run with ``--record``.
+
+Second whole sign-off (run 011)
+-------------------------------
+
+The whole flow from the floorplan on the new grid, then a whole run with
+``--record``. Every check passed, and the three checks that had failed now
+failed only because their open-item rows had nothing left under them::
+
+    ir      drop/VDD   0.329 % (at most 1), 2.3 mV at clkbuf_leaf_37_core_clk
+    ir      drop/VSS   0.32629 % (at most 1), 2.28 mV at clkbuf_leaf_40_core_clk
+    drc     ran 258 rules; no marker beyond the stock blocks' rules
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 009 (first grid)
+     - Run 011 (M2 rails)
+   * - Setup slack SS / hold slack
+     - +23.4 ps / +14.1 ps
+     - +18.5 ps / +14.6 ps
+   * - IR drop VDD / VSS
+     - 1.09% / 1.05%
+     - 0.33% / 0.33%
+   * - DRC markers beyond stock
+     - 13 (V1.S.3)
+     - 0
+   * - Clock latency / skew
+     - 205 ps / 16 ps
+     - 219 ps / 15 ps
+   * - Power
+     -
+     - 8.96 mW
+   * - Placed cells, utilization
+     - 32,486
+     - 31,885, 63.8%
+
+The rows were removed and the figures recorded in ``runs/signoff.csv``.
