@@ -71,8 +71,18 @@ commit 9f7aa31). The mutant check passes at both levels (commit 537a050):
      - 20 of 20
      - ``mdet_tile_penalty.sv:16`` (a prior of +1 no longer counted)
 
-Each survivor is answered by a better test, or, where no stimulus at the
-ports can show it, by the reasoning in the run records.
+The reset runs now hold the ring node in reset across the core's release,
+which catches the first top survivor. The tile's records now put priors of
+exactly +1 and -1 on every bit; the model's version of the penalty mutant
+fails 37 of them, but the mutated RTL still passes them and thousands of
+random records, and the proof that it changes no output ended undecided, so
+it stays a listed survivor. No stimulus at the top's ports can show the
+stuck tile reset: after a core reset the next pair reaches the tiles at
+least about 35 cycles after the release (the ring handshake, the completing
+transfer and 17 cycles of feed), by which time the un-reset tile has ended
+the vector it held, and its minima restart at their maximum for every
+vector. With a second draw (``--seed 2``) the top catches 26 of 30 and 17 of
+20 once the ``stalls`` run fills the output buffer.
 
 Other checks
 ------------

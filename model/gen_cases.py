@@ -350,7 +350,7 @@ def stalls():
 
     # long spells of llr_ready low, so the output buffer fills and stops the admission of pairs
     s.wait(0, resolved=s.pair_count)
-    s.mode(vector_gap=30, prior_gap=30, gap_percent=20, llr_ready_percent=15, llr_low_max=150, idle_noise=True)
+    s.mode(vector_gap=30, prior_gap=30, gap_percent=20, llr_ready_percent=40, llr_low_max=100, idle_noise=True)
     for order in ("vectors", "priors", "interleaved"):
         s.traffic(indices, 12, order=order)
     s.end()
