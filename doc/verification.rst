@@ -52,7 +52,7 @@ Coverage and mutants
 
 By the sign-off command's coverage check, both levels' benches cover 100% of
 lines and branches (top 730 lines and 297 branches, tile 181 and 65,
-commit 9f7aa31). The mutant check passes at both levels (commit 537a050):
+commit 9f7aa31). The mutant check passes at both levels (commit 5b36430):
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +62,10 @@ commit 9f7aa31). The mutant check passes at both levels (commit 537a050):
      - Control logic
      - Survivors
    * - ``mdet``
-     - 28 of 30
+     - 29 of 30
      - 20 of 20
-     - ``mdet_config_sync.sv:70`` (the core's request after reset stuck at
-       0); ``mdet.sv:420`` (one tile's reset stuck at 1)
+     - ``mdet.sv:420`` (one tile's reset stuck at 1); before the reset runs
+       held the ring node in reset, also ``mdet_config_sync.sv:70``
    * - ``mdet_tile``
      - 29 of 30
      - 20 of 20
