@@ -108,7 +108,8 @@ timing check. It failed IR drop (1.09% against 1%) and one DRC rule (13
 V1.S.3 markers), both from the first power grid. With M2 rails added, the
 second whole run (run 011) passed every check, IR drop at 0.33%; it failed
 only on the open-item rows for those checks, which had nothing left under
-them and were removed. The scan shift simulation flushes all five of the
+them and were removed. The confirming run on the same layout (run 012)
+gave SIGNOFF PASS. The scan shift simulation flushes all five of the
 tile's chains and all 88 of the top's.
 
 Not run yet

@@ -101,3 +101,14 @@ failed only because their open-item rows had nothing left under them::
      - 31,885, 63.8%
 
 The rows were removed and the figures recorded in ``runs/signoff.csv``.
+
+Confirming run (run 012)
+------------------------
+
+The same layout, with the rows removed, run again whole::
+
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       14 of 14 items passed
+    SIGNOFF PASS mdet_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults

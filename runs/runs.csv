@@ -10,3 +10,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 009,2026-12-20,mdet_tile,cdf6f74,whole sign-off,23.4,0,14.1,0,13,32486,,SIGNOFF FAIL on ir (1.09%),drc (13 V1.S.3),record; every timing check passes
 010,2026-12-20,mdet,6642921,route (extracted),21.1,0,10.6,0,0,,,insertion 566 ps at a tile's registers, skew 40 ps; flow's figures, no sign-off run
 011,2026-12-20,mdet_tile,aae2be6,whole sign-off,18.5,0,14.6,0,0,31885,4888,new grid: ir 0.33%; every check passed but the stale open-item rows, removed for the next run
+012,2026-12-20,mdet_tile,aae2be6,whole sign-off,18.5,0,14.6,0,0,31885,4888,SIGNOFF PASS: 27 checks passed, none open
