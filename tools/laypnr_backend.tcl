@@ -5,6 +5,7 @@ set stage [file rootname [file tail $::env(FLOW_SCRIPT)]]
 # A view session loads one corner only.
 set stage_checks {
   cts       {placement power_grid clocked timed}
+  groute    {placement power_grid clocked timed}
   route     {placement power_grid routed route_violations clocked timed}
   eco       {placement power_grid routed route_violations clocked timed}
   views     {routed timed}

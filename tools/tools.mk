@@ -15,8 +15,11 @@ PNR_HOOKS = tools/laypnr_stage.tcl
 # The stages after placement, from the clock tree to the timing views, run
 # through a hook of their own at 6 threads, since detailed routing takes
 # most of the time.
+# The top's case analysis holds scan_en at the tiles' pins, which their
+# timing views cannot pass on inside (STA-3793). Each view is written under
+# the same case analysis, so nothing is lost in the function mode.
 BACKEND_THREADS := 6
-PNR_BACKEND_RUN = laypnr -threads $(BACKEND_THREADS) -no_splash --no-guess --allow STA-1122 -exit tools/laypnr_backend.tcl
+PNR_BACKEND_RUN = laypnr -threads $(BACKEND_THREADS) -no_splash --no-guess --allow STA-1122 --allow STA-3793 -exit tools/laypnr_backend.tcl
 PNR_BACKEND_HOOKS = tools/laypnr_backend.tcl
 
 # Repair settings that only laypnr has, for the top's placement. The stage's
