@@ -84,7 +84,8 @@
       "+test=back_to_back",
       "+test=reload",
       "+test=prior_burst",
-      "+test=limits"
+      "+test=limits",
+      "+test=together"
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,3 +110,73 @@ of the top testbench; model tests are in the model's test script.
        from the tile's area at 58%.
      - The floorplan check in CI (outline ratio, channels, utilization, pin
        sides).
+
+A second review of the plan, by the same method, gave the cases below. For
+DR-12 the failing case could not be shown: the input stage already handles
+it, and a run now checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - After a core reset alone, with vectors 100 to 104 stored and prior
+       100 held valid while ``prior_ready`` is low, the reset discards the
+       stored vectors. A decoder that goes on offering prior 100 while the
+       preprocessor goes on with vector 105 pairs every later vector with
+       the wrong prior and channel.
+     - serious
+     - Pairing restarts at a core reset. The interface requires both sources
+       to withdraw the word they offer when the reset is asserted and to
+       restart from the same vector after it.
+     - Bench run ``core_reset``, last two resets. In the first a prior and in
+       the second a vector is held for 60 cycles with its ``ready`` low behind
+       a full output buffer, while five words of the other stream are
+       stored. Both sources withdraw and
+       resend from the first pair without LLRs, the first vector moves at
+       the first edge with ``vec_ready`` high, and the LLRs match the model.
+   * - DR-12
+     - A vector and its prior arriving in one cycle, right after a pair
+       issues and with as many vectors stored as priors, might bypass the
+       admission check and miss the latency bound, also with no output
+       credit free.
+     - none
+     - No change. The input stage counts a prior as completing when the
+       stored counts are equal, so the pair is admitted by the prior's rule.
+       A copy of the input stage without that rule failed the run below.
+     - Bench run ``together`` (every vector offered in the cycle of its
+       prior, the next pair swept over two slots, ``llr_ready`` low for up
+       to 90 cycles). Every run now holds every pair to the bound of 64
+       cycles.
+   * - DR-13
+     - A saturated minimum also meant "no candidate", so a bit whose minimum
+       for one side saturated took the full clip even when the other side was
+       within a few LLR units of saturation.
+     - serious
+     - A saturated minimum is an ordinary metric. After the reduction every
+       used bit has candidates on both sides, since the orientation with its
+       layer at the root tries every level, so only the unused 16-QAM bits
+       lack a side. They take plus the clip (0 before).
+     - Bench run ``limits`` (vectors with every metric saturated, and with
+       one side saturated and the other less than the clip below it, four of
+       them within 3 LLR units). Model tests of the LLR rule and of both
+       sides at the root.
+   * - DR-14
+     - The ring reset synchronizer keeps the node in reset for two ring
+       cycles after ``ring_rst_n`` rises. A write in that time was lost, and
+       since a taken write left nothing on the ring either, the controller
+       could not tell a lost write from a taken one.
+     - serious
+     - A taken write leaves as a write acknowledge (kind 3, reserved
+       before). Words that reach the node in reset are lost with no
+       acknowledge, and the controller repeats a write until it is
+       acknowledged.
+     - Bench run ``ring_reset``, in which noise-scale writes in the first
+       and second ring cycles after the pin rises are lost, repeated until
+       acknowledged, and the next channel's LLRs match the model with the
+       new scale. The ring checks of every run expect the acknowledge.

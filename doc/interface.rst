@@ -114,8 +114,11 @@ Vectors and priors
   ahead of the other by up to 256 words, and those words wait in the
   detector. The word that completes a pair (usually the prior) is accepted
   only when the pair can be issued to the tiles within 6 cycles and the output
-  has room for its LLRs. The latency bound of 64 cycles below is therefore
-  counted from the transfer that completes a pair.
+  has room for its LLRs. A vector and its prior may also arrive in the same
+  cycle. If both move, that cycle completes the pair, and both were accepted
+  under this rule. If only one moves, it waits as an unpaired word and the
+  other completes the pair later. The latency bound of 64 cycles below is
+  therefore counted from the transfer that completes a pair.
 
 LLRs
   One LLR word leaves for every pair, in pair order. ``llr_ready`` low holds
@@ -126,9 +129,11 @@ LLRs
 Throughput and latency
   With both streams ahead of the detector and ``llr_ready`` high, one LLR word
   leaves every 16 cycles. A pair's LLR word has ``llr_valid`` high at most 64
-  cycles after the transfer that completes the pair, provided that the rules
-  under "Channel index rules" hold and ``llr_ready`` was high for the previous
-  words.
+  cycles after the transfer that completes the pair. Cycles in which an
+  earlier word is held on the port (``llr_valid`` high, ``llr_ready`` low) are
+  not counted. For a pair whose channel was accepted less than 150 cycles
+  before that transfer, the count starts 150 cycles after the channel's
+  acceptance (see "Channel index rules").
 
 Channel index rules
 -------------------
@@ -224,22 +229,23 @@ imaginary level ``b1``, ``b3``, ``b5``:
 ``prior_llr`` holds 24 signed 5-bit LLRs, LLR ``B`` at bits ``[5B+4:5B]``.
 ``llr_data`` holds 24 signed 8-bit LLRs, LLR ``B`` at bits ``[8B+7:8B]``.
 Both use one sign convention: a positive LLR favours the bit being 0. In
-16-QAM the priors ``B`` with ``B mod 6`` of 4 or 5 are ignored and those
-output LLRs are 0.
+16-QAM the priors ``B`` with ``B mod 6`` of 4 or 5 are ignored, and those
+output LLRs are plus the clip (see below).
 
 The LLR of a bit is the smallest metric of the candidates that have the bit
 at 1, minus the smallest of those that have it at 0, divided by 4, rounded
-half away from zero and limited to plus or minus the clip. A bit that no
-candidate sets to 1 takes plus the clip, and one that no candidate sets to 0
-takes minus the clip. A bit with neither (every candidate saturated) gives 0.
-The metric and the candidates are defined in the specification.
+half away from zero and limited to plus or minus the clip. A saturated metric
+counts like any other, so a bit whose candidates all saturate gives 0. Every
+used bit has candidates on both sides. Only the unused bits of 16-QAM have
+none at 1, and they take plus the clip. The metric and the candidates are
+defined in the specification.
 
 Ring registers
 --------------
 
 The ring is a chain of nodes on ``ring_clk``. Every word that enters with
 ``ring_in_valid`` high leaves, changed or not, one cycle later with
-``ring_out_valid`` high, except a write that this node takes.
+``ring_out_valid`` high, unless the node is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +253,7 @@ The ring is a chain of nodes on ``ring_clk``. Every word that enters with
    * - Bits
      - Field
    * - 31:30
-     - kind: 0 write, 1 read request, 2 read response, 3 reserved
+     - kind: 0 write, 1 read request, 2 read response, 3 write acknowledge
    * - 29:24
      - hop count
    * - 23:20
@@ -258,11 +264,17 @@ The ring is a chain of nodes on ``ring_clk``. Every word that enters with
      - data
 
 A request (kind 0 or 1) with a hop count of 0 is for this node. A write is
-taken and leaves nothing. A read leaves as a read response with the
-register's value in the data field and the other fields unchanged. A request
-with a hop count above 0 leaves with the hop count less one. Responses and
-reserved words leave unchanged. A write to an address not in the table is
-taken and ignored, and a read of one returns 0.
+taken and leaves as a write acknowledge, with the other fields unchanged, so
+the controller sees that it was taken. A read leaves as a read response with
+the register's value in the data field and the other fields unchanged. A
+request with a hop count above 0 leaves with the hop count less one.
+Responses and acknowledges leave unchanged. A write to an address not in the
+table is taken, acknowledged and ignored, and a read of one returns 0.
+
+A word that arrives while the node is in reset is lost and nothing leaves
+for it (see "Resets"). A write whose acknowledge does not come back was
+therefore not taken, and the controller sends it again until the
+acknowledge returns. Sending a write twice has the effect of sending it once.
 
 .. list-table::
    :header-rows: 1
@@ -320,13 +332,36 @@ it takes the ring node's current register values, and only then raises its
 ``ready`` outputs, within 32 ``ring_clk`` cycles. The first transfer after that
 is handled like any other.
 
+Pairing restarts at a core reset. The first vector accepted after it pairs
+with the first prior accepted after it, whatever either stream held before.
+Both sources must withdraw any word they offer when ``core_rst_n`` is
+asserted, at the latest while the core is in reset. This is the one case in
+which ``valid`` may fall before the word has moved. After the reset both
+must restart from the same vector, normally the first whose LLR word has not
+left. For example, with vectors 100 to 104 stored and prior 100 held with
+``prior_ready`` low, the reset discards the stored vectors, and both sources
+resend from vector 100 and prior 100. A decoder that kept offering prior 100
+while the preprocessor went on with vector 105 would shift every later pair
+by one.
+
 Ring reset (``ring_rst_n``). The ring registers return to their reset
 values and ``ring_out_valid`` is low while the ring node is in reset. A word
-on ``ring_in`` in that time is lost. The core keeps the values it has while
-the node is in reset. After the node leaves reset the core takes the reset
-values, as for a write, within 8 ``core_clk`` cycles of the node's first
-``ring_clk`` edge out of reset, and the rules above apply. The core
-keeps running throughout, and its ``ready`` outputs stay high.
+on ``ring_in`` in that time is lost, with no acknowledge or response. The
+core keeps the values it has while the node is in reset. After the node
+leaves reset the core takes the reset values, as for a write, within 8
+``core_clk`` cycles of the node's first ``ring_clk`` edge out of reset, and
+the rules above apply. The core keeps running throughout, and its ``ready``
+outputs stay high.
+
+The node stays in reset for two ``ring_clk`` edges after the pin rises, so a
+word sampled at either of them is lost as well. The first word taken is the
+one sampled at the third edge (the fourth, if the pin rises too close to an
+edge for the synchronizer). A controller that writes at once after a ring
+reset therefore repeats each write until it is acknowledged, and the core
+then takes the written value as for any write. For example, a
+``NOISE_SCALE`` write in the first ring cycle after the pin rises is lost,
+a repeat sampled at the third edge or later is acknowledged, and channels
+accepted after the core has taken it use the new scale.
 
 Requests that meet
 ------------------
@@ -349,9 +384,14 @@ Requests that meet
        cycle.
    * - A ring write and a pair that completes within 8 cycles of it
      - Order free, as stated above.
+   * - A vector and its prior in one cycle, as many of each stored
+     - They move together only when the pair can be issued within 6 cycles
+       and the output has room. Otherwise one of them may move alone, and
+       the other completes the pair later. Latency counts from the cycle
+       that completes the pair.
    * - A ring write and a reset of either domain
      - The reset wins; the node or the core then takes the values as stated
-       under "Resets".
+       under "Resets". A write lost to the node's reset is not acknowledged.
 
 Scan
 ----

@@ -166,20 +166,27 @@ Minima and LLRs
 
 Each tile keeps two minima per bit, for the bit at 0 and at 1, in channel bit
 order ``B = 6*perm_k[t] + k'``, so all tiles agree. Minima start at
-``2**18 - 1``, which also means "no candidate". In 16-QAM the bits ``k'`` of 4
-and 5 are labelled 0. After the last candidate of a vector the 48 minima
-leave as 8 slices: slice ``j`` carries bits ``3j .. 3j+2``, bit ``3j+m`` with
-its minimum for 0 at ``[36m+17 : 36m]`` and for 1 at ``[36m+35 : 36m+18]``.
+``2**18 - 1``, which is also the saturated metric, and a minimum at that value
+is treated as an ordinary metric. In 16-QAM the bits ``k'`` of 4 and 5 are
+labelled 0. After the last candidate of a vector the 48 minima leave as 8
+slices: slice ``j`` carries bits ``3j .. 3j+2``, bit ``3j+m`` with its minimum
+for 0 at ``[36m+17 : 36m]`` and for 1 at ``[36m+35 : 36m+18]``.
 
 The reduction takes the minimum of each over all tiles (``m0``, ``m1``) and
-forms the LLR with the vector's clip ``L`` (``MAX = 2**18 - 1``)::
+forms the LLR with the vector's clip ``L``::
 
-    16-QAM and B mod 6 in (4, 5)    0
-    m0 = MAX and m1 = MAX           0
-    m1 = MAX                        +L
-    m0 = MAX                        -L
+    16-QAM and B mod 6 in (4, 5)    +L
     otherwise                       d = m1 - m0,
                                     sign(d) * min((|d| + 2) >> 2, L)
+
+After the reduction every used bit has candidates on both sides. Orientation
+``k`` brings layer ``k`` to the root and tries every level of it there, and
+each bit of a layer is 0 on some levels and 1 on others. Only the unused bits
+of 16-QAM have no candidate at 1, since they are labelled 0 everywhere, and
+they take plus the clip like any bit with no candidate on one side. A minimum
+of ``2**18 - 1`` is therefore a candidate whose metric saturated. Two
+saturated minima give 0, and one saturated minimum against another a few
+units below it gives a small LLR, not the clip.
 
 The fixed fraction of the metric is 2 bits, so an LLR unit is 4 metric units
 and a prior's magnitude counts 4 metric units per LLR unit.

@@ -10,7 +10,8 @@ Reference model
 ---------------
 
 ``python3 model/test_model.py`` checks the model against the specification
-and against floating point. It ends in ``MODEL PASS`` (commit df342c8):
+and against floating point. It ends in ``MODEL PASS`` (commit df342c8, and
+again with the LLR rule of DR-13):
 
 - Design review DR-4: over 2,000 random channels at five noise scales every
   stored diagonal is non-negative and the dropped imaginary part is at most
@@ -21,38 +22,150 @@ and against floating point. It ends in ``MODEL PASS`` (commit df342c8):
 - The QR update against a floating-point unitary transform, within 3.7 LSB
   for channels whose smallest singular value is at least 64 LSB.
 - Noiseless detection in 64-QAM and 16-QAM gives every LLR its transmitted
-  bit's sign; 16-QAM positions 4 and 5 give 0.
-- The LLR rule's special cases, the prior penalty's sign convention, and the
-  candidate enumeration with three and with four tiles per orientation.
+  bit's sign; 16-QAM positions 4 and 5 give plus the clip.
+- The LLR rule's special cases (33 minima pairs, saturated minima among
+  them), the prior penalty's sign convention, and the candidate enumeration
+  with three and with four tiles per orientation.
+- Design review DR-13: among the root points of the orientation that puts
+  its layer at the root, every used bit is 0 for some and 1 for others, and
+  only the unused 16-QAM bits have a single side. The same check on one
+  tile's quarter of the points finds a bit with a single side.
 
 Testbenches
 -----------
 
 The top's bench (``tb/mdet_tb.sv``) drives the cases that
 ``model/gen_cases.py`` writes and checks every LLR word in pair order. Its
-eleven runs are listed in ``design.json``: ``workload`` (priors held high
-with vectors ahead; prints 16 cycles per vector and a worst latency of 58),
-two seeds of ``stalls`` on every stream, ``qam16``, ``ring`` (writes while
-channels are stored and pairs are in flight, DR-3), ``core_reset`` and
-``ring_reset`` (each alone in mid-traffic after one and two ring writes,
-DR-6, with the assertion of DR-7), ``back_to_back`` (DR-2), ``reload``,
-``prior_burst`` (DR-1) and ``limits``. It also checks that ready and valid
-outputs come from registers, that a held LLR word does not change, and that
-ring words leave one ring cycle after they enter. The tile's bench
-(``tb/mdet_tile_tb.sv``) checks every slice and the exact readout timing,
-back to back and with gaps, with resets in mid-vector.
+twelve runs are listed in ``design.json``:
 
-All runs pass in Verilator under the sign-off command (commit 537a050 and
-later) and in the simulator in four states. Faults planted at the ports in a
-scratch wrapper (an LLR bit, ready high in reset, a late ring response, an
-extra ring word, a stalled output) each failed the expected check.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Pairs
+     - Review
+   * - ``workload``
+     - priors held high with vectors ahead; prints 16 cycles per vector and
+       a worst latency of 58
+     - 320
+     - DR-1
+   * - ``stalls``, seeds 1 and 2
+     - gaps on every stream, noise on idle inputs, ``llr_ready`` low in
+       spells of up to 100 cycles that fill the output buffer
+     - 168 each
+     -
+   * - ``qam16``
+     - 16-QAM on six channels, priors at their limits
+     - 100
+     - DR-13
+   * - ``ring``
+     - reads, forwarding, unmapped addresses, writes while channels are
+       stored and pairs are in flight
+     - 82
+     - DR-3
+   * - ``core_reset``
+     - core reset alone in mid-traffic after one and two ring writes, a write
+       during the reset, short resets across a lone pair; then a prior, and
+       then a vector, held for 60 cycles with its ``ready`` low behind a full
+       output buffer when the reset asserts, after which both sources resend
+       from the first pair without LLRs
+     - 121
+     - DR-6, DR-7, DR-11
+   * - ``ring_reset``
+     - ring reset alone in mid-traffic after one and two writes, and with a
+       core reset while the node is in reset; noise-scale writes in the first
+       and the second ring cycle after the pin rises, repeated until
+       acknowledged, then pairs on a channel loaded with the new scale
+     - 154
+     - DR-6, DR-14
+   * - ``back_to_back``
+     - a channel, its vector and its prior back to back, after power-up and
+       after a core reset
+     - 26
+     - DR-2
+   * - ``reload``
+     - channels reloaded between uses and with a new noise scale, a pair
+       right behind a reload
+     - 75
+     -
+   * - ``prior_burst``
+     - 256 vectors ahead with priors in bursts, then 256 priors ahead
+     - 512
+     - DR-1
+   * - ``limits``
+     - exact levels and midpoints, saturated metrics (5 vectors with a bit
+       saturated on both sides, 15 with bits saturated on one side, 8 with
+       one side saturated and the other less than the clip below it, 4 of
+       them within 3 LLR units), clips of 0, 1 and 127, noise scales over the
+       whole range, values near the 16-bit limits
+     - 136
+     - DR-13
+   * - ``together``
+     - every vector offered in the cycle of its prior, the next pair swept
+       over two slots after the last, ``llr_ready`` low for up to 90 cycles,
+       a pair behind a reloaded channel
+     - 140
+     - DR-12
+
+In every run the bench also checks that ready and valid outputs come from
+registers, that no transfer completes while the core is in reset (DR-7),
+that a held LLR word does not change, that no more pairs are accepted than
+the output buffer holds, and that each ring word, write acknowledges
+included, leaves one ring cycle after it enters. It holds every pair to the
+latency bound of 64 cycles as the interface states it. The count runs from
+the transfer that completes the pair to the first edge at which its word is
+seen valid, leaves out the cycles in which an earlier word was held on the
+port, and starts 150 cycles after the channel's acceptance for a pair sent
+closer behind its channel. The worst latency is 58 cycles in every run. Counted with the held
+cycles it reaches 658 and 779 cycles in the two ``stalls`` runs and 112 in
+``together``. The tile's bench (``tb/mdet_tile_tb.sv``) checks every slice
+and the exact readout timing, back to back and with gaps, with resets in
+mid-vector.
+
+All twelve runs pass in Verilator under the sign-off command's bench check
+(7.3 s of simulation in all) and in the simulator in four states. Faults
+planted at the ports in a scratch wrapper (an LLR bit, ready high in reset,
+a late ring response, an extra ring word, a stalled output) each failed the
+expected check. Scratch copies, none of them kept, showed the newer checks
+failing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch copy
+     - Failed runs and check
+   * - Bench with a latency bound of 40
+     - every run, 58 cycles against 40
+   * - Issue unit that admits whenever a credit is free, without the slot
+       check
+     - every run, on latency (66 or 67 cycles)
+   * - Input stage that does not count a prior as completing at equal counts
+       (DR-12)
+     - ``together``, ``ring`` and ``limits`` (five pairs accepted for an
+       output buffer of four), ``ring_reset`` and ``stalls`` seed 2 (latency
+       73 and 72 cycles)
+   * - Ring node without the write acknowledge, on a short case with one
+       ring reset and a write in the first ring cycle after it
+     - the repeated write is not acknowledged
+   * - The same case, expecting the reset noise scale after the repeated
+       write
+     - LLR mismatch on the first pair
+   * - LLR forming before DR-13, which gave the clip to a bit with one
+       saturated minimum
+     - ``limits``, LLR mismatch on the first vector with one side saturated
+       and the other near it (127 where 65 is expected)
+   * - Cases with the clip of the 16-QAM pairs one too low
+     - the check that unused 16-QAM bits carry plus the clip
 
 Coverage and mutants
 --------------------
 
 By the sign-off command's coverage check, both levels' benches cover 100% of
-lines and branches (top 730 lines and 297 branches, tile 181 and 65,
-commit 9f7aa31). The mutant check passes at both levels (commit 5b36430):
+lines and branches (top 728 lines and 296 branches with the twelve runs
+above; tile 181 and 65, commit 9f7aa31). The mutant check passes at both
+levels (commit 5b36430); it has not been run since the changes of DR-13 and
+DR-14:
 
 .. list-table::
    :header-rows: 1

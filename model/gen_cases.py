@@ -13,9 +13,11 @@ import mdet_model as model
 
 # Each record is a 512-bit line: kind at 511:508, flags at 507:496, gating fields at 495:416
 # (count to wait for, channel sequence number, lead, gap, pair number), and its payload from bit 0.
-# Channel: chan_r and index at 261:256. Vector: vec_y. Prior: prior_llr, prior_index at 125:120 and
-# the expected LLR word at 317:126. Ring: the word sent and, at 63:32, the word expected back.
-# Ring reset: the word lost in reset at 95:64. Ring release: the first word after it and its response.
+# Channel: chan_r and index at 261:256. Vector: vec_y. Prior: prior_llr, prior_index at 125:120, the
+# expected LLR word at 317:126 and the pair's clip at 324:318. Ring: the word sent and, at 63:32, the
+# word expected back. Ring reset: the word lost in reset at 95:64. Ring release: the first word after
+# it and its response, and an early write at 95:64 with its acknowledge at 127:96, sent at 135:128
+# ring cycles after the pin rises.
 RECORD_DIGITS = 128
 
 KIND_CHANNEL = 0x1
@@ -29,11 +31,11 @@ KIND_MODE = 0x9
 KIND_RING_RELEASE = 0xA
 KIND_END = 0xF
 
-FLAG_LATENCY = 496
 FLAG_QAM16 = 497
 FLAG_HOLD = 498
 FLAG_RESPONSE = 499
 FLAG_STEADY = 501
+FLAG_EARLY_WRITE = 503
 
 FIELD_WAIT_COUNT = 480
 FIELD_CHANNEL_SEQUENCE = 464
@@ -45,7 +47,7 @@ FIELD_PAIR_NUMBER = 416
 RING_WRITE = 0
 RING_READ = 1
 RING_RESPONSE = 2
-RING_RESERVED = 3
+RING_ACKNOWLEDGE = 3
 QAM_MODE = 0
 NOISE_SCALE = 1
 LLR_CLIP = 2
@@ -53,6 +55,8 @@ REGISTER_MASKS = {QAM_MODE: 0x1, NOISE_SCALE: 0xFFFF, LLR_CLIP: 0x7F}
 RESET_VALUES = {QAM_MODE: 1, NOISE_SCALE: 0x1000, LLR_CLIP: 127}
 
 CHANNEL_LEAD = 150
+OUTPUT_WORDS = 4
+SLOT_CYCLES = 16
 CORE_RESET_OFFSET_PS = 300
 
 
@@ -76,10 +80,9 @@ class Record:
 
 
 class Scenario:
-    def __init__(self, name, seed, check_latency=True):
+    def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
-        self.check_latency = check_latency
         self.records = []
 
         # ring node registers, and the values the core has taken
@@ -98,6 +101,7 @@ class Scenario:
         self.completed_since_reset = 0
         self.unmatched_vectors = collections.deque()
         self.unmatched_priors = collections.deque()
+        self.vectors_since_reset = 0
         self.priors_since_reset = 0
         self.statistics = collections.Counter()
 
@@ -158,17 +162,16 @@ class Scenario:
     def vector(self, pair, wait_priors=0, gap=0):
         word = pair["y"] | field(wait_priors, FIELD_WAIT_COUNT) | field(gap, FIELD_GAP)
         self.records.append(Record(KIND_VECTOR, word))
+        self.vectors_since_reset += 1
         if self.unmatched_priors:
             self.complete(pair, self.unmatched_priors.popleft())
         else:
             self.unmatched_vectors.append(pair)
 
-    def prior(self, pair, lead=CHANNEL_LEAD, wait_vectors=0, gap=0, latency=None, steady=False):
+    def prior(self, pair, lead=CHANNEL_LEAD, wait_vectors=0, gap=0, steady=False):
         index = pair["index"]
         sequence = self.index_channel[index]
         self.pair_count += 1
-        if latency is None:
-            latency = self.check_latency and lead >= CHANNEL_LEAD
         record = Record(KIND_PRIOR)
         record.word = pair["prior"] | (index << 120)
         record.word |= field(wait_vectors, FIELD_WAIT_COUNT)
@@ -176,7 +179,6 @@ class Scenario:
         record.word |= field(lead, FIELD_LEAD)
         record.word |= field(gap, FIELD_GAP)
         record.word |= field(self.pair_count, FIELD_PAIR_NUMBER)
-        record.word |= int(latency) << FLAG_LATENCY
         record.word |= int(steady) << FLAG_STEADY
         self.records.append(record)
         self.index_last_pair[index] = self.pair_count
@@ -194,6 +196,7 @@ class Scenario:
         llr = model.detect(r_words, rot, vector_entry["y"], prior_entry["prior"], self.qam64, self.clip)
         record = prior_entry["record"]
         record.word |= llr << 126
+        record.word |= field(self.clip, 318, 7)
         record.word |= int(not self.qam64) << FLAG_QAM16
         self.completed_since_reset += 1
         self.count_llrs(llr)
@@ -215,6 +218,7 @@ class Scenario:
             taken = address in REGISTER_MASKS
             if taken:
                 self.ring[address] = data & REGISTER_MASKS[address]
+            response = ring_word(RING_ACKNOWLEDGE, 0, address, data)
         elif kind == RING_READ:
             response = ring_word(RING_RESPONSE, 0, address, self.ring.get(address, 0))
         else:
@@ -245,9 +249,10 @@ class Scenario:
         self.records.append(Record(KIND_WAIT, cycles | field(resolved, 32) | field(completed, 48)))
 
     def mode(self, channel_gap=0, vector_gap=0, prior_gap=0, gap_percent=0, llr_ready_percent=100,
-             llr_low_max=1, idle_noise=False):
+             llr_low_max=1, idle_noise=False, together=False):
+        """Stream pacing. Together offers each vector in the same cycle as its prior."""
         word = channel_gap | vector_gap << 8 | prior_gap << 16 | gap_percent << 24
-        word |= llr_ready_percent << 32 | llr_low_max << 40 | int(idle_noise) << 48
+        word |= llr_ready_percent << 32 | llr_low_max << 40 | int(idle_noise) << 48 | int(together) << 49
         self.records.append(Record(KIND_MODE, word))
 
     def core_reset(self, low_cycles=20):
@@ -256,6 +261,7 @@ class Scenario:
         # pairs not yet complete are discarded, and the channels must be reloaded
         self.unmatched_vectors.clear()
         self.unmatched_priors.clear()
+        self.vectors_since_reset = 0
         self.priors_since_reset = 0
         self.completed_since_reset = 0
         self.index_channel = {}
@@ -267,11 +273,20 @@ class Scenario:
         lost = ring_word(RING_READ, 0, NOISE_SCALE, 0)
         self.records.append(Record(KIND_RING_RESET, lost << 64))
 
-    def ring_release(self, first_address):
-        """The node leaves reset. A core that left its own reset meanwhile takes the values now."""
+    def ring_release(self, first_address, early_write=None, early_cycles=0):
+        """The node leaves reset. A core that left its own reset meanwhile takes the values now.
+        An early write is sent the given number of ring cycles after the pin rises, while the node
+        is still in reset, and repeated until it is acknowledged."""
+        word = 0
+        if early_write is not None:
+            address, data = early_write
+            self.ring[address] = data & REGISTER_MASKS[address]
+            write = ring_word(RING_WRITE, 0, address, data)
+            acknowledge = ring_word(RING_ACKNOWLEDGE, 0, address, data)
+            word |= write << 64 | acknowledge << 96 | field(early_cycles, 128, 8) | 1 << FLAG_EARLY_WRITE
         first = ring_word(RING_READ, 0, first_address, 0)
         response = ring_word(RING_RESPONSE, 0, first_address, self.ring[first_address])
-        self.records.append(Record(KIND_RING_RELEASE, first | response << 32))
+        self.records.append(Record(KIND_RING_RELEASE, word | first | response << 32))
         self.take_ring_values()
 
     def end(self):
@@ -337,7 +352,7 @@ def workload():
 
 
 def stalls():
-    s = Scenario("stalls", 12, check_latency=False)
+    s = Scenario("stalls", 12)
     s.mode(channel_gap=60, vector_gap=30, prior_gap=30, gap_percent=40, llr_ready_percent=65,
            llr_low_max=14, idle_noise=True)
     indices = s.fresh_indices(4)
@@ -381,7 +396,7 @@ def ring():
     s.transfer(RING_READ, 3, NOISE_SCALE, 0)
     s.transfer(RING_WRITE, 1, LLR_CLIP, 9)
     s.transfer(RING_RESPONSE, 0, LLR_CLIP, 0x1234)
-    s.transfer(RING_RESERVED, 7, 12, 0xBEEF)
+    s.transfer(RING_ACKNOWLEDGE, 7, 12, 0xBEEF)
     s.transfer(RING_WRITE, 0, 9, 0x00FF)
     s.read(LLR_CLIP)
 
@@ -468,6 +483,40 @@ def core_reset():
         s.core_reset(low_cycles=3)
         s.channel(indices[0])
     s.traffic(indices[:1], 6, order="interleaved")
+
+    # Pairing restarts at a reset. One stream is stored ahead, the output buffer is full with
+    # llr_ready low, so the next completing word is held with its ready low when the reset comes.
+    # Both sources withdraw and restart from the first pair whose LLRs had not left.
+    def send_ahead(pairs, order):
+        ahead = s.vectors_since_reset if order == "vectors" else s.priors_since_reset
+        for pair in pairs:
+            if order == "vectors":
+                s.vector(pair)
+            else:
+                s.prior(pair)
+        for number, pair in enumerate(pairs):
+            held = ahead + len(pairs) if number == 0 else 0
+            if order == "vectors":
+                s.prior(pair, wait_vectors=held)
+            else:
+                s.vector(pair, wait_priors=held)
+
+    loaded = indices[:2]
+    s.channel(loaded[1])
+    for order in ("vectors", "priors"):
+        kept = {index: s.channels[s.index_channel[index]][1] for index in loaded}
+        pairs = [s.make_pair(s.rng.choice(loaded)) for _ in range(OUTPUT_WORDS + 5)]
+        s.wait(0, resolved=s.pair_count)
+        s.mode(llr_ready_percent=0)
+        completed = s.completed_since_reset
+        send_ahead(pairs, order)
+        s.wait(60, completed=completed + OUTPUT_WORDS)
+        s.core_reset()
+        s.mode()
+        for index in loaded:
+            s.channel(index, chan_r=kept[index])
+        send_ahead(pairs, order)
+    s.traffic(loaded, 6, order="interleaved")
     s.end()
     return s
 
@@ -490,8 +539,12 @@ def ring_reset():
     s.wait(0, resolved=s.pair_count - 16)
     s.ring_reset()
     s.traffic(indices[:2], 10, order="interleaved")
-    s.ring_release(LLR_CLIP)
+
+    # a write in the first ring cycle after the pin rises is lost, and the repeat is taken
+    s.ring_release(LLR_CLIP, early_write=(NOISE_SCALE, 0x0D00), early_cycles=0)
+    s.read(NOISE_SCALE)
     s.channel(indices[2])
+    s.traffic(indices[2:3], 4, order="interleaved")
     s.traffic(indices[:3], 16)
 
     # two writes, then a ring reset with a channel accepted while the node is in reset
@@ -503,7 +556,9 @@ def ring_reset():
     s.ring_reset()
     s.channel(indices[1], gain=2.0)
     s.traffic(indices[1:], 12, order="interleaved")
-    s.ring_release(QAM_MODE)
+
+    # a write in the second ring cycle after the pin rises, the node's last cycle in reset
+    s.ring_release(QAM_MODE, early_write=(NOISE_SCALE, 0x1200), early_cycles=1)
     s.read(NOISE_SCALE)
     s.channel(indices[0])
     s.traffic(indices, 20, order="interleaved")
@@ -533,7 +588,7 @@ def ring_reset():
 
 
 def back_to_back():
-    s = Scenario("back_to_back", 17, check_latency=False)
+    s = Scenario("back_to_back", 17)
     s.mode()
 
     def triple(index):
@@ -595,7 +650,6 @@ def reload():
     pair = s.make_pair(first)
     s.vector(pair)
     s.prior(pair, lead=0)
-    s.check_latency = False
     s.traffic([first, second], 6, order="interleaved")
     s.end()
     return s
@@ -636,6 +690,44 @@ def prior_burst():
     return s
 
 
+def together():
+    s = Scenario("together", 21)
+    s.mode(together=True)
+    indices = s.fresh_indices(4)
+    for index in indices:
+        s.channel(index)
+
+    # the next pair offered in each cycle of the slot after the previous pair
+    for gap in range(2 * SLOT_CYCLES):
+        pair = s.make_pair(s.rng.choice(indices))
+        s.vector(pair, gap=gap)
+        s.prior(pair, gap=gap)
+
+    # the same with long spells of llr_ready low, so that no output credit is free
+    s.mode(llr_ready_percent=50, llr_low_max=90, together=True)
+    for sweep in range(2):
+        for gap in range(2 * SLOT_CYCLES):
+            pair = s.make_pair(s.rng.choice(indices))
+            s.vector(pair, gap=gap % 3 if sweep else gap)
+            s.prior(pair, gap=gap % 3 if sweep else gap)
+
+    # random gaps and stalls
+    s.mode(vector_gap=20, prior_gap=20, gap_percent=50, llr_ready_percent=70, llr_low_max=40,
+           idle_noise=True, together=True)
+    s.traffic(indices, 30, order="interleaved")
+
+    # a pair behind a reloaded channel waits while the next pairs arrive together
+    s.mode(llr_ready_percent=60, llr_low_max=30, together=True)
+    for index in indices[:2]:
+        s.channel(index)
+        pair = s.make_pair(index)
+        s.vector(pair)
+        s.prior(pair, lead=0)
+        s.traffic(indices[2:], 6, order="interleaved")
+    s.end()
+    return s
+
+
 def saturating_pair(s, index, want):
     """A vector far from every lattice point, chosen by its minima."""
     _, _, _, (r_words, rot) = s.channels[s.index_channel[index]]
@@ -661,7 +753,7 @@ def saturating_pair(s, index, want):
 
 def near_saturated_pair(s, index):
     """A vector whose best metric sits just below saturation, so some bits have one side saturated
-    and the other within a few LLR units of it."""
+    and the other less than the clip below it."""
     _, _, _, (r_words, rot) = s.channels[s.index_channel[index]]
     for _ in range(200):
         signs = [s.rng.choice((-1, 1)) for _ in range(8)]
@@ -682,6 +774,35 @@ def near_saturated_pair(s, index):
                 s.statistics["vectors with one side saturated and the other near it"] += 1
                 return {"index": index, "y": y_word, "prior": 0}
     raise RuntimeError("no vector with one side saturated and the other near it")
+
+
+def edge_saturated_pair(s, index, gap=12):
+    """A vector with a bit whose minimum on one side saturates and on the other lies at most gap
+    metric units below saturation, found by scaling the vector until its best metric just saturates."""
+    _, _, _, (r_words, rot) = s.channels[s.index_channel[index]]
+    for _ in range(400):
+        signs = [s.rng.choice((-1, 1)) for _ in range(8)]
+        shape = [s.rng.uniform(0.7, 1.0) for _ in range(8)]
+
+        def vector_at(size):
+            values = [max(-32768, min(32767, int(sign * size * part))) for sign, part in zip(signs, shape)]
+            y_word = model.pack_values(values, model.VALUE_BITS)
+            return y_word, model.vector_minima(r_words, rot, y_word, 0, s.qam64)
+
+        low, high = 8000, 32767
+        while high - low > 1:
+            middle = (low + high) // 2
+            if min(vector_at(middle)[1]) >= model.METRIC_MAX - 3:
+                high = middle
+            else:
+                low = middle
+        y_word, minima = vector_at(low)
+        for bit in range(24):
+            m0, m1 = minima[2 * bit], minima[2 * bit + 1]
+            if (m0 == model.METRIC_MAX) != (m1 == model.METRIC_MAX) and min(m0, m1) >= model.METRIC_MAX - gap:
+                s.statistics[f"vectors with one side saturated and the other within {gap} metric units"] += 1
+                return {"index": index, "y": y_word, "prior": 0}
+    raise RuntimeError("no vector with one side saturated and the other at its edge")
 
 
 def diagonal_channel_word(rng):
@@ -788,6 +909,12 @@ def limits():
         pair = near_limit_pair(s, strong, 0x1400)
         s.vector(pair)
         s.prior(pair)
+
+    # one side saturated and the other within 3 LLR units
+    for _ in range(4):
+        pair = edge_saturated_pair(s, weak)
+        s.vector(pair)
+        s.prior(pair)
     s.end()
     return s
 
@@ -803,6 +930,7 @@ SCENARIOS = {
     "reload": reload,
     "prior_burst": prior_burst,
     "limits": limits,
+    "together": together,
 }
 
 

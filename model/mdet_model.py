@@ -401,15 +401,11 @@ def tile_slices(feed_r, feed_y, feed_prior, qam64, orient, part, tiles_per_orien
 
 # reduction and LLRs
 
+# A saturated minimum is an ordinary metric. Only the unused bits of 16-QAM,
+# labelled 0 in every candidate, have no candidate for a 1, so they take +clip.
 def llr_value(m0, m1, bit, qam64, clip):
     if not qam64 and bit % 6 in (4, 5):
-        return 0
-    if m0 == METRIC_MAX and m1 == METRIC_MAX:
-        return 0
-    if m1 == METRIC_MAX:
         return clip
-    if m0 == METRIC_MAX:
-        return -clip
     d = m1 - m0
     magnitude = min((abs(d) + 2) >> 2, clip)
     return magnitude if d >= 0 else -magnitude

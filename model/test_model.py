@@ -208,7 +208,7 @@ def test_noiseless():
             bits = model.bits_of_symbols(symbols, qam64)
             for bit in range(24):
                 if not qam64 and bit % 6 in (4, 5):
-                    require(llrs[bit] == 0, f"16-QAM LLR {bit} is {llrs[bit]}")
+                    require(llrs[bit] == 127, f"16-QAM LLR {bit} is {llrs[bit]}")
                     continue
                 require(llrs[bit] != 0 and (llrs[bit] > 0) == (bits[bit] == 0),
                         f"LLR {bit} is {llrs[bit]} for a transmitted {bits[bit]}")
@@ -244,10 +244,18 @@ def test_llr_rule():
         (15, 10, 0, True, 127, -1),
         (10, 10, 0, True, 127, 0),
         (0, 100, 0, True, 0, 0),
-        (10, 500, 4, False, 127, 0),
-        (top, 500, 5, False, 127, 0),
-        (500, top, 10, False, 127, 0),
+        (10, 500, 4, False, 127, 127),
+        (top, 500, 5, False, 127, 127),
+        (500, top, 10, False, 90, 90),
+        (top, top, 11, False, 127, 127),
         (10, 500, 4, True, 127, 123),
+        (top, top, 4, True, 127, 0),
+        (top - 3, top, 9, True, 127, 1),
+        (top, top - 3, 9, True, 127, -1),
+        (top - 2, top, 9, True, 127, 1),
+        (top - 1, top, 9, False, 127, 0),
+        (top - 40, top, 0, True, 127, 10),
+        (top, top - 40, 0, True, 127, -10),
     ]
     for m0, m1, bit, qam64, clip, expected in cases:
         value = model.llr_value(m0, m1, bit, qam64, clip)
@@ -317,6 +325,25 @@ def test_enumeration():
                     f"{tiles} tiles per orientation do not cover {points} points once")
             require(model.tile_candidates(tiles, qam64, tiles) == [], "spare part takes points")
 
+    # The orientation with a layer at the root tries every level of it, so each used bit has
+    # candidates at 0 and at 1, and only the unused bits of 16-QAM lack a side.
+    def missing_sides(candidates, qam64):
+        levels = model.constellation_levels(qam64)
+        seen = [set() for _ in range(6)]
+        for n in candidates:
+            real, imaginary = model.root_indices(n, qam64)
+            for bit, value in enumerate(model.symbol_bits((levels[real], levels[imaginary]), qam64)):
+                seen[bit].add(value)
+        return [bit for bit in range(6) if len(seen[bit]) < 2]
+
+    for qam64 in (True, False):
+        candidates = [n for part in range(4) for n in model.tile_candidates(part, qam64)]
+        expected = [] if qam64 else [4, 5]
+        require(missing_sides(candidates, qam64) == expected,
+                f"bits {missing_sides(candidates, qam64)} lack a side at the root")
+    require(missing_sides(model.tile_candidates(0, True), True) != [],
+            "one tile's quarter alone should leave a bit with one side")
+
     rng = random.Random(9)
     for n in range(12):
         qam64 = n % 2 == 0
@@ -330,7 +357,8 @@ def test_enumeration():
         four = model.vector_minima(r_words, rot, y_word, prior_word, qam64, 4)
         three = model.vector_minima(r_words, rot, y_word, prior_word, qam64, 3)
         require(four == three, "three and four tiles per orientation give different minima")
-    return "3 and 4 tiles per orientation cover every root point once, same minima on 12 vectors"
+    return ("3 and 4 tiles per orientation cover every root point once, every used bit has both sides at the"
+            " root, same minima on 12 vectors")
 
 
 # detector model against the direct path

@@ -1,4 +1,7 @@
 // LLR of one bit from its two minima
+// A saturated minimum is an ordinary metric here. After the reduction every
+// used bit has candidates on both sides, since the orientation with its layer
+// at the root tries every level, so only the unused bits of 16-QAM lack one.
 module mdet_llr_form
   import mdet_pkg::*;
 (
@@ -11,12 +14,6 @@ module mdet_llr_form
 
   localparam int SUM_BITS = METRIC_BITS + 1;
   localparam int SCALED_BITS = SUM_BITS - METRIC_FRACTION;
-
-  logic zero_empty;
-  logic one_empty;
-
-  assign zero_empty = minimum_zero == METRIC_MAX;
-  assign one_empty = minimum_one == METRIC_MAX;
 
   // Half away from zero is (d + 2) >> 2 for d = m1 - m0 at or above zero and
   // (d + 1) >>> 2 below it. Both sums are formed at once and each is limited
@@ -49,12 +46,8 @@ module mdet_llr_form
   assign llr_down = ~scaled_down >= SCALED_BITS'(clip) ? negative_clip : scaled_down[LLR_BITS-1:0];
 
   always_comb begin
-    if (unused_bit || (zero_empty && one_empty)) begin
-      llr = '0;
-    end else if (one_empty) begin
+    if (unused_bit) begin
       llr = positive_clip;
-    end else if (zero_empty) begin
-      llr = negative_clip;
     end else if (negative) begin
       llr = llr_down;
     end else begin

@@ -1,7 +1,9 @@
 // Register ring node.
 // A request with a hop count of 0 is for this node: a write updates a
-// register and a read leaves as a response. Every other word is forwarded
-// one cycle later, with the hop count of a request decremented. The registers
+// register and leaves as an acknowledge, and a read leaves as a response.
+// Every other word is forwarded one cycle later, with the hop count of a
+// request decremented. A word that arrives while the node is in reset is
+// lost, so a write that comes back unacknowledged must be sent again. The registers
 // are the shadow copies that the core captures each time apply_toggle changes.
 module mdet_ring_node
   import mdet_pkg::*;
@@ -24,6 +26,7 @@ module mdet_ring_node
   localparam logic [1:0] KIND_WRITE = 2'd0;
   localparam logic [1:0] KIND_READ = 2'd1;
   localparam logic [1:0] KIND_RESPONSE = 2'd2;
+  localparam logic [1:0] KIND_ACKNOWLEDGE = 2'd3;
 
   localparam logic [3:0] ADDRESS_QAM_MODE = 4'd0;
   localparam logic [3:0] ADDRESS_NOISE_SCALE = 4'd1;
@@ -68,13 +71,15 @@ module mdet_ring_node
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= ring_in_valid && !write_here;
+      ring_out_valid <= ring_in_valid;
     end
   end
 
   always_ff @(posedge ring_clk) begin
     if (read_here) begin
       ring_out_data <= {KIND_RESPONSE, ring_in_data[29:16], read_data};
+    end else if (write_here) begin
+      ring_out_data <= {KIND_ACKNOWLEDGE, ring_in_data[29:0]};
     end else if (request) begin
       ring_out_data <= {kind, hop_count - 6'd1, ring_in_data[23:0]};
     end else begin

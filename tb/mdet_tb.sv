@@ -19,12 +19,13 @@ module mdet_tb;
   localparam logic [3:0] KIND_RING_RELEASE = 4'hA;
   localparam logic [3:0] KIND_END = 4'hF;
 
-  localparam int FLAG_LATENCY = 496;
   localparam int FLAG_QAM16 = 497;
   localparam int FLAG_HOLD = 498;
   localparam int FLAG_RESPONSE = 499;
   localparam int FLAG_STEADY = 501;
   localparam int FLAG_IN_RESET = 502;
+  localparam int FLAG_EARLY_WRITE = 503;
+  localparam int FLAG_REPEAT = 504;
 
   localparam int FIELD_WAIT_COUNT = 480;
   localparam int FIELD_CHANNEL_SEQUENCE = 464;
@@ -39,6 +40,7 @@ module mdet_tb;
   localparam realtime RING_PERIOD = 5.0;
   localparam realtime RING_PHASE = 1.3;
   localparam int LATENCY_BOUND = (TILES_PER_ORIENTATION == 3) ? 70 : 64;
+  localparam int CHANNEL_LEAD = 150;
   localparam int APPLY_CYCLES = 8;
   localparam int OUTPUT_WORDS = 4;
   localparam int HOLD_CYCLES = 12;
@@ -46,6 +48,7 @@ module mdet_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int CYCLE_LIMIT = 200000;
   localparam int QUIET_CYCLES = 100;
+  localparam int REPEAT_LIMIT = 4;
 
   // ports
   logic                       core_clk = 1'b0;
@@ -135,6 +138,8 @@ module mdet_tb;
   bit channel_offered = 1'b0;
   bit vector_offered = 1'b0;
   bit prior_offered = 1'b0;
+  int vector_held_edges = 0;
+  int prior_held_edges = 0;
   int channel_last_fire = -1000000;
   int vector_last_fire = -1000000;
   int prior_last_fire = -1000000;
@@ -147,7 +152,13 @@ module mdet_tb;
   logic [LLR_WORD_BITS-1:0] llr_held;
   int llr_low_left = 0;
   int worst_latency = 0;
+  int worst_held_latency = 0;
   int latency_pairs = 0;
+  int pending_pairs = 0;
+  int stalled_pairs = 0;
+  int together_pairs = 0;
+  int stall_count = 0;
+  int stalls_before [CYCLE_LIMIT + 256];
   int steady_first_edge = -1;
   int steady_last_edge = -1;
   int steady_words = 0;
@@ -160,6 +171,7 @@ module mdet_tb;
   bit core_waits_for_ring = 1'b0;
   bit chan_ready_seen = 1'b0;
   bit vec_ready_seen = 1'b0;
+  bit prior_ready_seen = 1'b0;
 
   // stream pacing
   int gap_max_channel = 0;
@@ -169,6 +181,7 @@ module mdet_tb;
   int llr_ready_percent = 100;
   int llr_low_max = 1;
   bit idle_noise = 1'b0;
+  bit together = 1'b0;
 
   // ring side state
   int ring_cycle = 0;
@@ -182,6 +195,12 @@ module mdet_tb;
   int ring_taken_cycle = 0;
   int ring_responses = 0;
   logic [31:0] ring_expected [int];
+  logic [RECORD_BITS-1:0] ring_repeat [int];
+  logic [RECORD_BITS-1:0] ring_early;
+  bit ring_early_pending = 1'b0;
+  int ring_early_at = 0;
+  int ring_repeat_sends = 0;
+  int ring_lost_writes = 0;
 
   // sampled outputs
   logic s_chan_valid, s_chan_ready;
@@ -270,6 +289,11 @@ module mdet_tb;
     return ring_rst_n !== 1'b1 || ring_cycle <= ring_release_edge;
   endfunction
 
+  // the node takes its synchronized reset at these ring edges
+  function automatic bit ring_node_reset_at(input int edge_number);
+    return edge_number >= ring_assert_edge + 2 && edge_number <= ring_release_edge + 1;
+  endfunction
+
   // clocks
   initial begin : core_clock
     real period;
@@ -303,29 +327,49 @@ module mdet_tb;
   task automatic check_llr_word();
     logic [RECORD_BITS-1:0] record;
     logic [LLR_WORD_BITS-1:0] expected;
+    logic [7:0] clip;
     int pair_number;
+    int channel_number;
+    int start;
+    int stalled;
     int latency;
     if (expect_queue.size() == 0) fail($sformatf("LLR word %h with no pair outstanding", s_llr_data));
     if (completion_edges.size() == 0) fail("LLR word before its pair was completed");
     record = expect_queue.pop_front();
     expected = record[317:126];
+    clip = {1'b0, record[324:318]};
     pair_number = field16(record, FIELD_PAIR_NUMBER);
     if (s_llr_data !== expected)
       fail($sformatf("pair %0d (index %0d): LLR mismatch:%s", pair_number, int'(record[125:120]),
                      llr_difference(s_llr_data, expected)));
     if (record[FLAG_QAM16]) begin
       for (int layer = 0; layer < 4; layer++) begin
-        if (s_llr_data[48*layer+32 +: 16] !== 16'h0000)
-          fail($sformatf("pair %0d: 16-QAM LLRs 4 and 5 of layer %0d are not 0", pair_number, layer));
+        if (s_llr_data[48*layer+32 +: 16] !== {clip, clip})
+          fail($sformatf("pair %0d: 16-QAM LLRs 4 and 5 of layer %0d are not the clip %0d", pair_number, layer,
+                         clip));
       end
     end
-    latency = llr_first_valid - completion_edges.pop_front();
-    if (record[FLAG_LATENCY]) begin
-      latency_pairs++;
-      if (latency > worst_latency) worst_latency = latency;
-      if (latency > LATENCY_BOUND)
-        fail($sformatf("pair %0d: latency %0d cycles, above %0d", pair_number, latency, LATENCY_BOUND));
+
+    // Latency of every pair. A pair whose channel came less than the lead before it counts from the
+    // end of that lead, and cycles in which the decoder held an earlier word are left out.
+    start = completion_edges.pop_front();
+    channel_number = field16(record, FIELD_CHANNEL_SEQUENCE);
+    if (!channel_accept_edge.exists(channel_number))
+      fail($sformatf("pair %0d: its channel %0d was never accepted", pair_number, channel_number));
+    if (channel_accept_edge[channel_number] + CHANNEL_LEAD > start) begin
+      start = channel_accept_edge[channel_number] + CHANNEL_LEAD;
+      pending_pairs++;
     end
+    stalled = 0;
+    if (llr_first_valid > start) stalled = stalls_before[llr_first_valid] - stalls_before[start];
+    if (stalled > 0) stalled_pairs++;
+    latency = llr_first_valid - start - stalled;
+    latency_pairs++;
+    if (latency > worst_latency) worst_latency = latency;
+    if (latency + stalled > worst_held_latency) worst_held_latency = latency + stalled;
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("pair %0d: latency %0d cycles (%0d held by the decoder left out), above %0d", pair_number,
+                     latency, stalled, LATENCY_BOUND));
     if (record[FLAG_STEADY]) begin
       if (steady_first_edge < 0) steady_first_edge = cycle;
       steady_last_edge = cycle;
@@ -341,6 +385,8 @@ module mdet_tb;
     bit prior_fire;
     bit llr_fire;
     int seq;
+
+    stalls_before[cycle] = stall_count;
 
     // outputs mean nothing before the power-on reset has reached the core
     if (cycle < 3) return;
@@ -378,8 +424,15 @@ module mdet_tb;
       if (s_chan_ready === 1'b1 && !chan_ready_seen)
         $display("core reset released before edge %0d: chan_ready high at edge %0d, channel %s",
                  core_release_edge, cycle, s_chan_valid === 1'b1 ? "taken there" : "not offered");
+      if (s_vec_ready === 1'b1 && !vec_ready_seen)
+        $display("core reset released before edge %0d: vec_ready high at edge %0d, vector %s",
+                 core_release_edge, cycle, s_vec_valid === 1'b1 ? "taken there" : "not offered");
+      if (s_prior_ready === 1'b1 && !prior_ready_seen)
+        $display("core reset released before edge %0d: prior_ready high at edge %0d, prior %s",
+                 core_release_edge, cycle, s_prior_valid === 1'b1 ? "taken there" : "not offered");
       if (s_chan_ready === 1'b1) chan_ready_seen = 1'b1;
       if (s_vec_ready === 1'b1) vec_ready_seen = 1'b1;
+      if (s_prior_ready === 1'b1) prior_ready_seen = 1'b1;
       if (cycle == ready_deadline && !(chan_ready_seen && vec_ready_seen))
         fail($sformatf("ready outputs still low %0d ring cycles after the core reset", READY_RING_CYCLES));
     end
@@ -393,6 +446,10 @@ module mdet_tb;
       channel_extra_gap = draw_gap(gap_max_channel);
       last_progress = cycle;
     end
+
+    if (vec_fire && prior_fire && vector_count == prior_count) together_pairs++;
+    vector_held_edges = (s_vec_valid === 1'b1 && !vec_fire) ? vector_held_edges + 1 : 0;
+    prior_held_edges = (s_prior_valid === 1'b1 && !prior_fire) ? prior_held_edges + 1 : 0;
 
     if (vec_fire) begin
       void'(vector_queue.pop_front());
@@ -438,6 +495,7 @@ module mdet_tb;
     end else if (s_llr_valid === 1'b1) begin
       llr_waiting = 1'b1;
       llr_held = s_llr_data;
+      stall_count++;
     end
 
     // every accepted pair has room in the output buffer
@@ -487,6 +545,7 @@ module mdet_tb;
       ready_deadline = core_release_edge + 2 + int'(READY_RING_CYCLES * RING_PERIOD / core_period) + 2;
       chan_ready_seen = 1'b0;
       vec_ready_seen = 1'b0;
+      prior_ready_seen = 1'b0;
       core_waits_for_ring = ring_node_in_reset();
       if (core_waits_for_ring) ready_deadline = -1;
     end
@@ -505,7 +564,18 @@ module mdet_tb;
       end
     end
 
-    if (!vector_offered && vector_queue.size() > 0 && vector_allowed()) vector_offered = 1'b1;
+    // In the together pacing a vector is offered only in the same cycle as its prior.
+    if (together) begin
+      if (!vector_offered && !prior_offered && vector_queue.size() > 0 && prior_queue.size() > 0
+          && vector_allowed() && prior_allowed()) begin
+        vector_offered = 1'b1;
+        prior_offered = 1'b1;
+      end
+    end else begin
+      if (!vector_offered && vector_queue.size() > 0 && vector_allowed()) vector_offered = 1'b1;
+      if (!prior_offered && prior_queue.size() > 0 && prior_allowed()) prior_offered = 1'b1;
+    end
+
     if (vector_offered) begin
       vec_valid = 1'b1;
       vec_y = vector_queue[0][127:0];
@@ -517,7 +587,6 @@ module mdet_tb;
       end
     end
 
-    if (!prior_offered && prior_queue.size() > 0 && prior_allowed()) prior_offered = 1'b1;
     if (prior_offered) begin
       prior_valid = 1'b1;
       prior_llr = prior_queue[0][119:0];
@@ -576,11 +645,39 @@ module mdet_tb;
   end
 
   // ring side
+  // A controller sends a write again when its acknowledge does not come back. The node is in reset
+  // for a word that it sampled at one of its reset edges, which must be lost, and takes any other.
+  task automatic ring_check_repeat(input logic [RECORD_BITS-1:0] record);
+    ring_repeat_sends++;
+    if (ring_node_reset_at(ring_cycle - 1)) begin
+      if (s_ring_out_valid !== 1'b0)
+        fail($sformatf("ring edge %0d: word %h out of a node in reset", ring_cycle, s_ring_out_data));
+      if (ring_repeat_sends >= REPEAT_LIMIT)
+        fail($sformatf("write %h sent %0d times, never acknowledged", record[31:0], ring_repeat_sends));
+      $display("ring edge %0d: write %h sampled at ring edge %0d, in the node's reset, not acknowledged; sent again",
+               ring_cycle, record[31:0], ring_cycle - 1);
+      ring_lost_writes++;
+      ring_queue.push_front(record);
+      ring_words_sent++;
+    end else begin
+      if (s_ring_out_valid !== 1'b1 || s_ring_out_data !== record[63:32])
+        fail($sformatf("ring edge %0d: expected acknowledge %h, got valid %b word %h", ring_cycle,
+                       record[63:32], s_ring_out_valid, s_ring_out_data));
+      $display("ring edge %0d: write %h acknowledged after %0d sends, %0d ring edges after the pin rose",
+               ring_cycle, record[31:0], ring_repeat_sends, ring_cycle - ring_release_edge);
+      ring_repeat_sends = 0;
+      ring_responses++;
+    end
+  endtask
+
   task automatic ring_edge();
     logic [RECORD_BITS-1:0] record;
 
     if (ring_cycle >= 4) begin
-      if (ring_expected.exists(ring_cycle)) begin
+      if (ring_repeat.exists(ring_cycle)) begin
+        ring_check_repeat(ring_repeat[ring_cycle]);
+        ring_repeat.delete(ring_cycle);
+      end else if (ring_expected.exists(ring_cycle)) begin
         if (s_ring_out_valid !== 1'b1 || s_ring_out_data !== ring_expected[ring_cycle])
           fail($sformatf("ring edge %0d: expected word %h, got valid %b word %h", ring_cycle,
                          ring_expected[ring_cycle], s_ring_out_valid, s_ring_out_data));
@@ -597,7 +694,8 @@ module mdet_tb;
       ring_driving = 1'b0;
       ring_words_taken++;
       ring_taken_cycle = cycle;
-      if (record[FLAG_RESPONSE]) ring_expected[ring_cycle + 1] = record[63:32];
+      if (record[FLAG_REPEAT]) ring_repeat[ring_cycle + 1] = record;
+      else if (record[FLAG_RESPONSE]) ring_expected[ring_cycle + 1] = record[63:32];
     end
   endtask
 
@@ -605,6 +703,12 @@ module mdet_tb;
     if (ring_cycle == ring_release_at) begin
       ring_rst_n = 1'b1;
       ring_release_edge = ring_cycle + 1;
+    end
+
+    if (ring_early_pending && ring_cycle == ring_early_at) begin
+      ring_queue.push_front(ring_early);
+      ring_words_sent++;
+      ring_early_pending = 1'b0;
     end
 
     if (ring_queue.size() > 0 && (ring_cycle >= ring_release_edge + 1 || ring_queue[0][FLAG_IN_RESET])) begin
@@ -649,7 +753,8 @@ module mdet_tb;
   endtask
 
   function automatic bit ring_idle();
-    return ring_queue.size() == 0 && !ring_driving && ring_expected.num() == 0;
+    return ring_queue.size() == 0 && !ring_driving && ring_expected.num() == 0 && ring_repeat.num() == 0
+           && !ring_early_pending;
   endfunction
 
   function automatic bit inputs_drained();
@@ -704,6 +809,9 @@ module mdet_tb;
     #(0.001 * field16(record, 16));
     core_rst_n = 1'b0;
     core_assert_edge = cycle + 1;
+    $display("core reset asserted before edge %0d: %0d vectors and %0d priors taken, %0d pairs completed,",
+             core_assert_edge, vector_count, prior_count, completed_pairs,
+             " vector held for %0d edges, prior for %0d", vector_held_edges, prior_held_edges);
     core_release_edge = 1000000000;
     core_release_at = core_assert_edge + low_cycles;
     core_waits_for_ring = 1'b0;
@@ -742,6 +850,16 @@ module mdet_tb;
     if (!core_waits_for_ring) wait_core_edges(HOLD_CYCLES);
     ring_release_at = ring_cycle + 1;
 
+    // a write sent before the node's own reset ends, from the cycle in which the pin rises
+    if (record[FLAG_EARLY_WRITE]) begin
+      ring_early = '0;
+      ring_early[63:0] = record[127:64];
+      ring_early[FLAG_IN_RESET] = 1'b1;
+      ring_early[FLAG_REPEAT] = 1'b1;
+      ring_early_at = ring_release_at + int'(record[135:128]);
+      ring_early_pending = 1'b1;
+    end
+
     // first ring cycle after the node leaves reset
     while (ring_cycle < ring_release_edge + 1) wait_ring_edges(1);
     $display("ring reset released before ring edge %0d, core edge %0d", ring_release_edge, cycle);
@@ -750,7 +868,7 @@ module mdet_tb;
     first[FLAG_RESPONSE] = 1'b1;
     ring_queue.push_back(first);
     ring_words_sent++;
-    while (ring_words_taken < ring_words_sent) wait_core_edges(1);
+    while (ring_words_taken < ring_words_sent || ring_early_pending || ring_repeat.num() > 0) wait_core_edges(1);
     while (cycle < ring_taken_cycle + APPLY_CYCLES + 2) wait_core_edges(1);
   endtask
 
@@ -763,6 +881,7 @@ module mdet_tb;
     llr_low_max = int'(record[47:40]);
     if (llr_low_max < 1) llr_low_max = 1;
     idle_noise = record[48];
+    together = record[49];
   endtask
 
   task automatic finish_run();
@@ -771,6 +890,10 @@ module mdet_tb;
     wait_core_edges(QUIET_CYCLES);
     $display("test %s: %0d pairs checked, %0d ring words answered, worst latency %0d cycles over %0d pairs",
              test_name, checked_pairs, ring_responses, worst_latency, latency_pairs);
+    $display("test %s: latency of %0d pairs counted from their channel's lead, of %0d with decoder stalls left out",
+             test_name, pending_pairs, stalled_pairs, " (worst %0d cycles with them)", worst_held_latency);
+    $display("test %s: %0d pairs completed by a vector and a prior in one cycle, %0d ring writes lost in reset",
+             test_name, together_pairs, ring_lost_writes);
     $display("test %s: at most %0d pairs accepted and not yet sent", test_name, most_outstanding);
     if (steady_words > 1) begin
       interval_hundredths = (100 * (steady_last_edge - steady_first_edge) + (steady_words - 1) / 2)
