@@ -16,8 +16,9 @@ PNR_HOOKS = tools/laypnr_stage.tcl
 # through a hook of their own at 6 threads, since detailed routing takes
 # most of the time.
 # The top's case analysis holds scan_en at the tiles' pins, which their
-# timing views cannot pass on inside (STA-3793). Each view is written under
-# the same case analysis, so nothing is lost in the function mode.
+# timing views cannot pass on inside (STA-3793). The views are written with
+# scan_en free and keep the arcs of both modes, so the top times a tile's
+# scan and function arcs in either mode: pessimistic, never optimistic.
 BACKEND_THREADS := 6
 PNR_BACKEND_RUN = laypnr -threads $(BACKEND_THREADS) -no_splash --no-guess --allow STA-1122 --allow STA-3793 -exit tools/laypnr_backend.tcl
 PNR_BACKEND_HOOKS = tools/laypnr_backend.tcl
