@@ -23,6 +23,17 @@ BACKEND_THREADS := 6
 PNR_BACKEND_RUN = laypnr -threads $(BACKEND_THREADS) -no_splash --no-guess --allow STA-1122 --allow STA-3793 -exit tools/laypnr_backend.tcl
 PNR_BACKEND_HOOKS = tools/laypnr_backend.tcl
 
+# The project's own checks on a top with the tiles as views, such as the
+# clock report, pass the same note on the tiles' scan_en pins.
+PNR_CHECK_RUN = laypnr -threads $(TOOL_THREADS) -no_splash --no-guess --allow STA-1122 --allow STA-3793 -exit tools/laypnr_stage.tcl
+
+# The top's timing views leave out the path exceptions that end at a port or
+# pass through a pin (LPN-0006): the false setup paths to the scan outputs
+# and the bounds between the clocks. A view then times those paths tighter
+# than sign-off does, never looser.
+PNR_VIEWS_RUN = laypnr -threads $(BACKEND_THREADS) -no_splash --no-guess --allow STA-1122 --allow STA-3793 --allow LPN-0006 \
+  -exit tools/laypnr_backend.tcl
+
 # Repair settings that only laypnr has, for the top's placement. The stage's
 # script sources the file named by FLOW_STAGE_SETTINGS once the design is
 # loaded, since set_opt_config stores them in the design.
