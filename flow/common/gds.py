@@ -1,8 +1,11 @@
 # GDS of a routed level, streamed by KLayout:
 #   klayout -zz -r flow/common/gds.py -rd def_file=DEF -rd out=GDS -rd tech=LYT
 #     -rd lefs="TECH.lef CELLS.lef ..." -rd layouts="CELLS.gds BLOCK.gds ..."
+#     [-rd allow_empty=REGEX]
 # Layers follow the platform's map. Cells and blocks stay instances of their
 # own layouts, found by name in the given GDS files.
+import re
+
 import pya
 
 technology = pya.Technology()
@@ -40,8 +43,11 @@ for name, pin in mapped.items():
         top.shapes(drawn).insert(shape)
         copied += 1
 
-# Every cell must have a layout, or the GDS holds empty cells.
-empty = sorted(cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty())
+# Every cell must have a layout, or the GDS holds empty cells. Only the
+# cells that allow_empty names, macros shipped as abstracts, may stay empty.
+empty_allowed = re.compile(globals().get("allow_empty") or r"(?!)")
+empty = sorted(cell.name for cell in layout.each_cell()
+               if cell.cell_index() != top.cell_index() and cell.is_empty() and not empty_allowed.fullmatch(cell.name))
 if empty:
     raise RuntimeError(f"cells without a layout: {' '.join(empty[:20])}")
 

@@ -56,3 +56,55 @@ proc extract_stage {stage} {
     read_spef -corner $corner $build/parasitics/$stage.spef
   }
 }
+
+# A design repair buffers thousands of nets over the tiles that no limit
+# asks for, so only the nets with a pin near its slew limit are mended.
+# Sign-off's extraction gave scan enable pins 80 ps more than the layout
+# tool's, so a pin counts from the given share of its limit on. Each such
+# net gets a buffer half-way between its driver and those pins, which then
+# drives them alone, or all loads where the driver itself is near.
+proc repair_slew_violators {corner share cell} {
+  set block [ord::get_db_block]
+  with_output_to_variable text [list report_check_types -max_slew -max_count 100000 -scenes $corner]
+  set by_net {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((MET|VIOLATED)\)} $line -> name limit slew]} {
+      continue
+    }
+    if {$slew < $share * $limit} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin ne ""} {
+      dict lappend by_net [get_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  dict for {net pins} $by_net {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    set near_driver [lsearch -all -inline -not [lmap pin $pins {get_property $pin direction}] input]
+    if {![llength $near_driver]} {
+      set loads $pins
+    }
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+    if {$driver eq "" || ![llength $loads]} {
+      continue
+    }
+    set points {}
+    foreach pin [concat [list $driver] $loads] {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [get_name [get_cells -of_objects $pin]]]]
+      lappend points [[$inst getBBox] xCenter] [[$inst getBBox] yCenter]
+    }
+    lassign [lrange $points 0 1] driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    foreach {x y} [lrange $points 2 end] {
+      set load_x [expr {$load_x + $x / [llength $loads]}]
+      set load_y [expr {$load_y + $y / [llength $loads]}]
+    }
+    set x [ord::dbu_to_microns [expr {round(($driver_x + $load_x) / 2)}]]
+    set y [ord::dbu_to_microns [expr {round(($driver_y + $load_y) / 2)}]]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+      -buffer_name slew_buffer -net_name slew_buffer
+    puts "slew: $net, [llength $loads] loads, buffer at ([format %.1f $x], [format %.1f $y])"
+  }
+}

@@ -79,7 +79,9 @@ foreach region [$top getRegions] {
 # The regions had also pushed the placement's scan enable buffers to their
 # edges, where one BUFx3 at x = 132 um drove 21 scan flops of the west end,
 # with 404 ps of slew once extracted. Each buffer of the tree moves to the
-# middle of its loads, the leaves first.
+# middle of its loads, the leaves first. Moving the leaves alone left the
+# upper levels crowded at the regions' old edges, where the router still
+# had 400 violations after 50 minutes.
 set order {}
 set pending [list [[$top findBTerm scan_en] getNet]]
 while {[llength $pending]} {
@@ -350,6 +352,38 @@ estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $top_hold_margin
 repair_shift_hold $top_hold_margin
+
+# port buffers
+# Sign-off asks for a buffer at every input that switches. Hold repair puts
+# one ahead of most port registers, but the placement's repair left
+# chan_valid on an AND gate and core_rst_n on a flop. Every input that still
+# meets a cell other than a buffer gets one at its pin, kept from later
+# repairs.
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_name [get_property $clock sources]]
+}
+foreach port [$top getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in $clock_ports} {
+    continue
+  }
+  set unbuffered 0
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    lassign [box_center [$port getBBox]] x y
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_buffer]
+    set_dont_touch $buffer
+    puts "port [$port getName]: buffer [get_name $buffer]"
+  }
+}
+
 detailed_placement
 check_placement -verbose
 

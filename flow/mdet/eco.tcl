@@ -1,7 +1,6 @@
 # Top ECO on the routed database
-# Timing is repaired once more on the extracted wires of the route. Only
-# the cells that the repair adds, sizes or moves get new wires, so a design
-# that meets timing passes through unchanged.
+# Timing and slew are repaired once more on the extracted wires of the
+# route. Only the cells that the repair adds, sizes or moves get new wires.
 source flow/common/setup.tcl
 source flow/common/reports.tcl
 source flow/mdet/setup.tcl
@@ -18,11 +17,16 @@ foreach corner $corners {
 report_corners eco_before
 
 # repair
+# Hold is mended only where it misses. With the stages' margin the repair
+# padded 844 ends that met hold, 704 buffers for coupling that no check
+# asks for, and the route after them ended with 47 violations and shorts.
+set eco_hold_margin -0.5
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $top_hold_margin
-repair_shift_hold $top_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_shift_hold $eco_hold_margin
+repair_slew_violators ss 0.8 BUFx8_ASAP7_75t_R
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_drc.rpt

@@ -54,7 +54,9 @@ $(TOP_BUILD)/tile_views/mdet_tile_%.lib: $(TOP_BUILD)/tile_views.inputs
 	  $(PNR_RUN) > $(TOP_BUILD)/logs/tile_views_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/tile_views_$*.log; exit 1; }
 
 # SRAM views by corner
-# Each corner reads the typical view under a library name of its own.
+# Each corner reads the typical view under a library name of its own. The
+# layout stages load ss and ff, and the hand-off's typical view tt too.
+TOP_SRAM_TT_VIEWS := $(foreach sram,fakeram7_64x256 fakeram_256x128,$(TOP_BUILD)/views/$(sram)_tt.lib)
 TOP_SRAM_VIEWS := $(foreach corner,ss ff,$(foreach sram,fakeram7_64x256 fakeram_256x128,$(TOP_BUILD)/views/$(sram)_$(corner).lib))
 
 $(TOP_BUILD)/views/fakeram7_64x256_%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
@@ -168,6 +170,70 @@ $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/gds.inputs
 	  -rd lefs="$(TOP_GDS_LEFS)" -rd layouts="$(TOP_GDS_LAYOUTS)" -rd allow_empty="fakeram.*" > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 	tail -1 $(TOP_BUILD)/logs/gds.log
+
+# hand-off views
+# Each corner's timing view is written in a session of its own from the
+# routed top, under the top's constraints without their driving cells. The
+# insertion-delay table is the clock report's, every flop of the chip at SS.
+TOP_VIEW_CORNERS := SS TT FF
+TOP_HANDOFF_DIR := $(TOP_BUILD)/handoff
+TOP_HANDOFF := $(TOP_HANDOFF_DIR)/$(TOP).lef $(TOP_HANDOFF_DIR)/$(TOP).v $(TOP_HANDOFF_DIR)/$(TOP).spef \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+  $(TOP_HANDOFF_DIR)/$(TOP).func.sdc $(TOP_HANDOFF_DIR)/$(TOP).shift.sdc \
+  $(TOP_HANDOFF_DIR)/$(TOP)_insertion_ss.tsv $(TOP_HANDOFF_DIR)/$(TOP).gds
+
+.PHONY: views-top handoff
+views-top: $(TOP_HANDOFF)
+handoff: views-tile views-top
+
+$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/eco.odb $(TOP_SRAM_VIEWS) $(TOP_SRAM_TT_VIEWS) FORCE
+	$(call stage_inputs,$< $(TOP_BUILD)/parasitics/eco.spef $(TOP_SRAM_VIEWS) $(TOP_SRAM_TT_VIEWS) constraints/mdet.func.sdc $(TOP_BACKEND_VIEWS) \
+	  flow/common/platform.tcl $(PNR_BACKEND_HOOKS) flow/mdet/views.tcl flow/mdet/abstract.tcl,$(PNR_BACKEND_RUN) $(PNR_VIEWS_RUN))
+
+$(TOP_HANDOFF_DIR)/$(TOP).views.sdc: $(TOP_BUILD)/views.inputs
+	mkdir -p $(@D)
+	grep -v set_driving_cell constraints/mdet.func.sdc > $@
+
+$(TOP_HANDOFF_DIR)/$(TOP)_%.lib: $(TOP_HANDOFF_DIR)/$(TOP).views.sdc
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_BACKEND_ENV) VIEW_CORNER=$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$*))) FLOW_BLOCK=$(TOP) FLOW_BUILD=$(TOP_BUILD) \
+	  FLOW_SCRIPT=flow/mdet/views.tcl $(PNR_VIEWS_RUN) > $(TOP_BUILD)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/views_$*.log; exit 1; }
+
+$(TOP_HANDOFF_DIR)/$(TOP).lef $(TOP_HANDOFF_DIR)/$(TOP).v &: $(TOP_BUILD)/views.inputs
+	mkdir -p $(TOP_HANDOFF_DIR)
+	$(call run_top_backend,flow/mdet/abstract.tcl,$(PNR_BACKEND_RUN))
+
+$(TOP_HANDOFF_DIR)/$(TOP).spef: $(TOP_BUILD)/views.inputs
+	mkdir -p $(@D)
+	cp $(TOP_BUILD)/parasitics/eco.spef $@
+
+$(TOP_HANDOFF_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(TOP_BUILD)/views.inputs
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF_DIR)/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF_DIR)/$(TOP)_insertion_ss.tsv: $(TOP_BUILD)/views.inputs
+	$(MAKE) --no-print-directory clock-report-top
+	mkdir -p $(@D)
+	cp $(BACKEND_CHECKS)/clock_top/mdet_insertion_ss.tsv $@
+
+# sign-off of the routed top
+# The top counts each tile's power from the tile's own run, so the tile's
+# run comes first.
+TOP_SIGNOFF_JOBS := 4
+.PHONY: signoff-top
+signoff-top: build/signoff/$(TOP)/report.json
+
+build/signoff/$(TOP)/report.json: $(TOP_BUILD)/final/$(TOP).gds $(TOP_HANDOFF) FORCE
+	test -f build/signoff/$(TILE)/report.json || $(MAKE) --no-print-directory signoff-tile
+	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/$(TOP)
+
+# A failed run keeps its report.
+.PRECIOUS: build/signoff/$(TILE)/report.json build/signoff/$(TOP)/report.json
 
 clean-top:
 	rm -rf $(TOP_BUILD)
