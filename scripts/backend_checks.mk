@@ -48,14 +48,14 @@ scan-shift-top:
 # From the latest database with a clock tree, at the slow corner. The top's
 # tiles count from their clock pins with the tile's own report.
 CLOCK_STAGES = eco route cts
-CLOCK_TOP_LIBERTY = $(TOP_BUILD)/views/fakeram7_64x256_ss.lib $(TOP_BUILD)/views/fakeram_256x128_ss.lib $(TILE_LIB_SS)
+CLOCK_TOP_LIBERTY = $(TOP_BUILD)/views/fakeram7_64x256_ss.lib $(TOP_BUILD)/views/fakeram_256x128_ss.lib $(TILE_VIEWS_DIR)/$(TILE)_SS.lib
 
 # $(call clock_report,BLOCK,DIR,DATABASES,LIBERTY)
 define clock_report
 	@rm -rf $(2)
 	@mkdir -p $(2)
 	@FLOW_BLOCK=$(1) FLOW_SCRIPT=scripts/clock_report.tcl CLOCK_DATABASES="$(3)" CLOCK_LIBERTY="$(4)" CLOCK_OUT=$(2) \
-	  $(PNR_RUN) > $(2)/clock_report.log 2>&1 || { grep -E '^Error|ERROR' $(2)/clock_report.log || tail -20 $(2)/clock_report.log; \
+	  $(PNR_CHECK_RUN) > $(2)/clock_report.log 2>&1 || { grep -E '^Error|ERROR' $(2)/clock_report.log || tail -20 $(2)/clock_report.log; \
 	  echo "CLOCK FAIL"; exit 1; }
 	@grep '^clock report' $(2)/clock_report.log
 endef
@@ -85,35 +85,47 @@ check-targets:
 	  --floorplan-top $(TARGET_FLOORPLAN_TOP) | tee $(BACKEND_CHECKS)/targets.txt
 
 # flat timing
-# Both levels' final netlists and parasitics, setup and hold at the slow and
-# at the fast corner, one session each. The slow session also gives the
-# clock insertion at every flop of the chip, which is judged here too.
+# Both levels' final netlists and parasitics, setup and hold in both modes at
+# the slow and at the fast corner, one session each. The slow functional
+# session also gives the clock insertion at every flop of the chip, which is
+# judged here too, and the port registers' mean arrival that the fast one
+# scales the neighbours' clock by.
 FLAT_TILE_NETLIST = $(TILE_BUILD)/eco.v
 FLAT_TILE_SPEF = $(TILE_BUILD)/parasitics/eco.spef
 FLAT_TOP_NETLIST = $(TOP_BUILD)/eco.v
 FLAT_TOP_SPEF = $(TOP_BUILD)/parasitics/eco.spef
 FLAT_VIEWS = FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)
+FLAT_DIR = $(BACKEND_CHECKS)/flat
 
-# $(call flat_session,CORNER,DIR,VIEWS)
+# $(call flat_run,MODE,CORNER,DIR,VIEWS): one session, its log in DIR
+flat_run = FLOW_SCRIPT=scripts/flat_timing.tcl FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) $(4) \
+  FLAT_LIBERTY="$(TOP_BUILD)/views/fakeram7_64x256_$(2).lib $(TOP_BUILD)/views/fakeram_256x128_$(2).lib" \
+  $(PNR_RUN) > $(3)/flat_$(1)_$(2).log 2>&1
+
+# $(call flat_session,MODE,CORNER,DIR,VIEWS)
 define flat_session
-	@FLOW_SCRIPT=scripts/flat_timing.tcl FLAT_CORNER=$(1) FLAT_OUT=$(2) $(3) \
-	  FLAT_LIBERTY="$(TOP_BUILD)/views/fakeram7_64x256_$(1).lib $(TOP_BUILD)/views/fakeram_256x128_$(1).lib" \
-	  $(PNR_RUN) > $(2)/flat_$(1).log 2>&1; status=$$?; \
-	  grep -E '^(parasitics|first|PASS|FAIL|FLAT TIMING)' $(2)/flat_$(1).log; \
-	  if [ $$status != 0 ]; then grep -E '^Error|ERROR' $(2)/flat_$(1).log; echo "corner $(1) failed"; touch $(2)/failed_$(1); fi
+	@$(call flat_run,$(1),$(2),$(3),$(4)); status=$$?; \
+	  grep -E '^(parasitics|port|first|PASS|FAIL|FLAT TIMING)' $(3)/flat_$(1)_$(2).log; \
+	  if [ $$status != 0 ]; then grep -E '^Error|ERROR' $(3)/flat_$(1)_$(2).log \
+	  || sed '1,/^FLAT TIMING/d' $(3)/flat_$(1)_$(2).log; \
+	  echo "$(1) $(2) failed"; \
+	  touch $(3)/failed_$(1)_$(2); fi
 endef
 
-# Both corners run, whatever the first shows.
+# Every session runs, whatever the first ones show. The fast functional
+# session reads the slow one's summary.
 flat-timing:
-	@rm -rf $(BACKEND_CHECKS)/flat
-	@mkdir -p $(BACKEND_CHECKS)/flat
-	$(call flat_session,ss,$(BACKEND_CHECKS)/flat,$(FLAT_VIEWS))
-	$(call flat_session,ff,$(BACKEND_CHECKS)/flat,$(FLAT_VIEWS))
-	@if [ -f $(BACKEND_CHECKS)/flat/insertion.tsv ]; then set -o pipefail; python3 scripts/clock_insertion.py \
-	  --flops $(BACKEND_CHECKS)/flat/insertion.tsv --table $(BACKEND_CHECKS)/flat/mdet_insertion_ss.tsv \
-	  | tee $(BACKEND_CHECKS)/flat/clock_summary.txt; fi
-	@if ls $(BACKEND_CHECKS)/flat/failed_* > /dev/null 2>&1; then echo "FLAT TIMING FAIL"; exit 1; fi
+	@rm -rf $(FLAT_DIR)
+	@mkdir -p $(FLAT_DIR)
+	$(call flat_session,func,ss,$(FLAT_DIR),$(FLAT_VIEWS))
+	$(call flat_session,func,ff,$(FLAT_DIR),$(FLAT_VIEWS))
+	$(call flat_session,shift,ss,$(FLAT_DIR),$(FLAT_VIEWS))
+	$(call flat_session,shift,ff,$(FLAT_DIR),$(FLAT_VIEWS))
+	@if [ -f $(FLAT_DIR)/insertion.tsv ]; then set -o pipefail; python3 scripts/clock_insertion.py \
+	  --flops $(FLAT_DIR)/insertion.tsv --table $(FLAT_DIR)/mdet_insertion_ss.tsv \
+	  | tee $(FLAT_DIR)/clock_summary.txt; fi
+	@if ls $(FLAT_DIR)/failed_* > /dev/null 2>&1; then echo "FLAT TIMING FAIL"; exit 1; fi
 	@echo "FLAT TIMING PASS"
 
 # bad inputs
@@ -123,6 +135,10 @@ FAULTS_BACKEND := $(BACKEND_CHECKS)/faults
 FAULT_NETLIST = $(SCAN_TILE_NETLIST)
 FAULT_DEF = $(call latest_stage,$(TILE_BUILD),$(TARGET_STAGES),.def)
 FAULT_DATABASE = $(call latest_stage,$(TILE_BUILD),$(CLOCK_STAGES),.odb)
+
+# A neighbour that clocks its registers 400 ps ahead of the specification's
+# 595 ps must fail the flat port check's hold at SS.
+FLAT_FAULT_NEIGHBOUR = 195
 
 # $(call fault_caught,NAME,LOG,PATTERN,COMMAND)
 define fault_caught
@@ -178,6 +194,23 @@ check-faults-backend:
 	  $(call targets_run,$(FAULTS_BACKEND)/targets_floorplan.txt,$(FAULT_DEF),$(FAULTS_BACKEND)/floorplan_tile_failed.txt $(TILE_BUILD)/gpl.def))
 
 	$(call fault_caught,flat_missing_spef,$(FAULTS_BACKEND)/flat_missing.log,cannot run: missing .*absent/mdet.spef,\
-	  FLOW_SCRIPT=scripts/flat_timing.tcl FLAT_CORNER=ss FLAT_OUT=$(FAULTS_BACKEND)/flat \
+	  FLOW_SCRIPT=scripts/flat_timing.tcl FLAT_MODE=func FLAT_CORNER=ss FLAT_OUT=$(FAULTS_BACKEND)/flat \
 	  $(subst $(FLAT_TOP_SPEF),$(FAULTS_BACKEND)/absent/mdet.spef,$(FLAT_VIEWS)) FLAT_LIBERTY= \
 	  $(PNR_RUN) > $(FAULTS_BACKEND)/flat_missing.log 2>&1)
+
+	@mkdir -p $(FAULTS_BACKEND)/flat_neighbour
+	$(call fault_caught,flat_neighbour_early,$(FAULTS_BACKEND)/flat_neighbour/flat_func_ss.log,^FAIL port hold against neighbour_clk,\
+	  FLAT_NEIGHBOUR_LATENCY=$(FLAT_FAULT_NEIGHBOUR) $(call flat_run,func,ss,$(FAULTS_BACKEND)/flat_neighbour,$(FLAT_VIEWS)))
+
+# whole sign-off
+# Every level from its sources to GDS and hand-off views, the sign-off
+# command on each, and the project's own checks. Every part runs whatever the
+# others give, and the target fails if any of them failed.
+SIGNOFF_PARTS := signoff-tile signoff-top scan-shift-tile scan-shift-top clock-report-top check-floorplan-tile \
+  check-floorplan-top check-targets flat-timing \
+  check-faults-backend
+
+.PHONY: signoff
+signoff:
+	@failed=; for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every part passed"

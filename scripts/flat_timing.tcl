@@ -1,9 +1,13 @@
 # Flat timing of the top with every tile's routed netlist and parasitics
-# One corner a session, as sign-off times them.
+# One mode and corner a session, as sign-off times them.
 source flow/common/platform.tcl
 set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
 file mkdir $out
+if {$mode ni {func shift}} {
+  error "flat timing cannot run: no mode $mode"
+}
 
 set missing {}
 foreach file [concat $::env(FLAT_TILE_NETLIST) $::env(FLAT_TILE_SPEF) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
@@ -69,24 +73,28 @@ foreach line [split $annotation \n] {
 }
 puts "parasitics: $loadless nets without a load, [llength $unannotated] loaded nets without parasitics"
 if {[llength $unannotated]} {
-  error "FLAT TIMING FAIL at $corner: [llength $unannotated] loaded nets have no parasitics, such as [lindex $unannotated 0]"
+  error "FLAT TIMING FAIL in $mode at $corner: [llength $unannotated] loaded nets have no parasitics, such as [lindex $unannotated 0]"
 }
 
 # constraints
 # Port budgets count from the mean arrival over the built tree, so the
 # constraints follow the parasitics. Their port loads are then timed only
-# once the top's parasitics are read again.
+# once the top's parasitics are read again. The shift mode is timed here
+# through the tiles' own netlists, not through their timing views.
 set ::clock_tree_built 1
-read_sdc constraints/mdet.func.sdc
+set sdc constraints/mdet.$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)
 
 # slack
-report_checks -path_delay max -group_path_count 20 -digits 1 > $out/setup_$corner.txt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $out/hold_$corner.txt
+set tag ${mode}_$corner
+report_checks -path_delay max -group_path_count 20 -digits 1 > $out/setup_$tag.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $out/hold_$tag.txt
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-set summary [open $out/summary_$corner.txt w]
+set summary [open $out/summary_$tag.txt w]
+puts $summary [format "mode %s" $mode]
 puts $summary [format "corner %s" $corner]
 puts $summary [format "tiles %d" [llength $tiles]]
 puts $summary [format "setup_wns_ps %.1f" $setup]
@@ -94,6 +102,181 @@ puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" $hold]
 puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
 puts $summary [format "loadless_nets %d" $loadless]
+set checks [list [expr {$setup >= 0}] [format "setup in %s at %s: worst slack %.1f ps" $mode $corner $setup] \
+                 [expr {$hold >= 0}] [format "hold in %s at %s: worst slack %.1f ps" $mode $corner $hold]]
+
+# ports against the neighbours' clock
+# The preprocessor and the decoder balance their registers to the
+# specification's 595 ps at SS, while the SDC counts the port budgets from
+# our own mean arrival. The SDC's core port budgets are applied again here,
+# as they stand in the SDC, against a virtual clock with the neighbours'
+# latency. At FF their trees are taken to speed up as ours does, so the
+# latency there is 595 ps times our port registers' mean arrival at FF over
+# that at SS, which the slow session records.
+if {$mode eq "func"} {
+  set neighbour_latency_ss 595.0
+  if {[info exists ::env(FLAT_NEIGHBOUR_LATENCY)]} {
+    set neighbour_latency_ss $::env(FLAT_NEIGHBOUR_LATENCY)
+  }
+
+  # the SDC's own lines
+  set source [open $sdc]
+  set budget_lines {}
+  set uncertainty_lines {}
+  set budgeted {input {} output {}}
+  foreach line [split [read $source] \n] {
+    if {[regexp {^set_(input|output)_delay \{\*\}\$core -(max|min) \S+ \[get_ports \{([^\}]+)\}\]$} $line -> direction side names]} {
+      lappend budget_lines $line
+      foreach port [get_ports $names] {
+        set name [get_full_name $port]
+        set sides [expr {[dict exists $budgeted $direction $name] ? [dict get $budgeted $direction $name] : {}}]
+        dict set budgeted $direction $name [lappend sides $side]
+      }
+    } elseif {[string match "set_clock_uncertainty *" $line]} {
+      lappend uncertainty_lines $line
+    }
+  }
+  close $source
+  if {![llength $uncertainty_lines]} {
+    error "port check cannot run: no set_clock_uncertainty line in $sdc"
+  }
+  foreach direction {input output} {
+    if {![dict size [dict get $budgeted $direction]]} {
+      error "port check cannot run: no core $direction budget in $sdc"
+    }
+    dict for {name sides} [dict get $budgeted $direction] {
+      if {[lsort $sides] ne {max min}} {
+        error "port check cannot run: $direction $name has the budgets [list $sides] in $sdc, not one -max and one -min"
+      }
+    }
+  }
+  # Every port but the clocks, resets, scan and ring ports is a core port.
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {![regexp {^(core_clk|ring_clk|core_rst_n|ring_rst_n|scan_.*|ring_.*)$} $name]
+        && ![dict exists $budgeted input $name] && ![dict exists $budgeted output $name]} {
+      error "port check cannot run: no core port budget for $name in $sdc"
+    }
+  }
+  set inputs [get_ports [dict keys [dict get $budgeted input]]]
+  set outputs [get_ports [dict keys [dict get $budgeted output]]]
+
+  # port registers
+  # The flops at the far end of the core inputs' paths and at the start of
+  # the core outputs' paths.
+  set clock_pin_of {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      dict set clock_pin_of [get_full_name $cell] $pin
+    }
+  }
+  set port_pins {}
+  foreach end [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_pins [get_property $end endpoint]
+  }
+  foreach end [find_timing_paths -path_delay max -to $outputs -group_path_count 100000 -endpoint_path_count 10 \
+                 -unique_paths_to_endpoint] {
+    lappend port_pins [get_property $end startpoint]
+  }
+  set port_registers {}
+  foreach pin $port_pins {
+    set name [get_full_name $pin]
+    set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {[dict exists $clock_pin_of $cell]} {
+      dict set port_registers $cell [dict get $clock_pin_of $cell]
+    }
+  }
+  if {![dict size $port_registers]} {
+    error "port check cannot run: no flop on the core ports' paths"
+  }
+  set mids {}
+  dict for {cell pin} $port_registers {
+    lappend mids [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+
+  # neighbours' clock
+  if {$corner eq "ss"} {
+    set port_mean_ss $port_mean
+  } else {
+    set slow_summary $out/summary_func_ss.txt
+    set port_mean_ss ""
+    if {[file exists $slow_summary]} {
+      set handle [open $slow_summary]
+      regexp -line {^port_register_mean_ps ([0-9.]+)$} [read $handle] -> port_mean_ss
+      close $handle
+    }
+    if {$port_mean_ss eq ""} {
+      error "port check cannot run: no port_register_mean_ps in $slow_summary, which the slow session writes"
+    }
+  }
+  set neighbour_latency [expr {$neighbour_latency_ss * $port_mean / $port_mean_ss}]
+  create_clock -name neighbour_clk -period [get_property [get_clocks core_clk] period]
+  set_clock_latency $neighbour_latency [get_clocks neighbour_clk]
+  foreach line $uncertainty_lines {
+    eval $line
+  }
+  foreach line $budget_lines {
+    eval [string map [list "{*}\$core" "-clock neighbour_clk -add_delay"] $line]
+  }
+  puts [format "port registers: %d, mid arrival %.1f to %.1f ps, mean %.1f ps (%.1f ps at ss); neighbour latency %.1f ps" \
+    [llength $mids] [tcl::mathfunc::min {*}$mids] [tcl::mathfunc::max {*}$mids] $port_mean $port_mean_ss $neighbour_latency]
+
+  # Worst slack by port bus, inputs by their start and outputs by their end.
+  report_checks -path_delay max -from [get_clocks neighbour_clk] -group_path_count 10 -digits 1 > $out/ports_setup_$tag.txt
+  report_checks -path_delay max -to [get_clocks neighbour_clk] -group_path_count 10 -digits 1 >> $out/ports_setup_$tag.txt
+  report_checks -path_delay min -from [get_clocks neighbour_clk] -group_path_count 10 -digits 1 > $out/ports_hold_$tag.txt
+  report_checks -path_delay min -to [get_clocks neighbour_clk] -group_path_count 10 -digits 1 >> $out/ports_hold_$tag.txt
+  set worst {}
+  set failing {}
+  foreach {check side} {setup max hold min} {
+    foreach {direction option point} {input -from startpoint output -to endpoint} {
+      set ends [find_timing_paths -path_delay $side $option [get_clocks neighbour_clk] -group_path_count 100000 \
+        -endpoint_path_count 10 -unique_paths_to_endpoint]
+      if {![llength $ends]} {
+        error "port check cannot run: no $check path of a core $direction against neighbour_clk"
+      }
+      foreach end $ends {
+        set port [get_full_name [get_property $end $point]]
+        set bus [regsub {\[[0-9]+\]$} $port {}]
+        set slack [get_property $end slack]
+        if {![dict exists $worst $check $direction $bus] || $slack < [dict get $worst $check $direction $bus]} {
+          dict set worst $check $direction $bus $slack
+        }
+        if {$slack < 0} {
+          dict set failing $direction $bus $port 1
+        }
+      }
+    }
+  }
+  set table [open $out/ports_$tag.tsv w]
+  puts $table "direction\tport\tsetup_ps\thold_ps\tfailing_ports"
+  foreach direction {input output} {
+    foreach bus [lsort [dict keys [dict get $worst setup $direction]]] {
+      set row [list $direction $bus]
+      foreach check {setup hold} {
+        lappend row [expr {[dict exists $worst $check $direction $bus] ? [format %.1f [dict get $worst $check $direction $bus]] : "-"}]
+      }
+      lappend row [expr {[dict exists $failing $direction $bus] ? [dict size [dict get $failing $direction $bus]] : 0}]
+      puts $table [join $row \t]
+    }
+  }
+  close $table
+
+  foreach check {setup hold} {
+    set slack [tcl::mathfunc::min {*}[concat {*}[lmap direction {input output} {dict values [dict get $worst $check $direction]}]]]
+    foreach direction {input output} {
+      puts $summary [format "port_%s_%s_ps %.1f" $check $direction [tcl::mathfunc::min {*}[dict values [dict get $worst $check $direction]]]]
+    }
+    lappend checks [expr {$slack >= 0}] [format "port %s against neighbour_clk at %s: worst slack %.1f ps" $check $corner $slack]
+  }
+  puts $summary [format "port_registers %d" [llength $mids]]
+  puts $summary [format "port_register_mean_ps %.1f" $port_mean]
+  puts $summary [format "port_register_earliest_ps %.1f" [tcl::mathfunc::min {*}$mids]]
+  puts $summary [format "port_register_latest_ps %.1f" [tcl::mathfunc::max {*}$mids]]
+  puts $summary [format "neighbour_latency_ps %.1f" $neighbour_latency]
+}
 close $summary
 
 # flop insertion, without the derates
@@ -101,10 +284,13 @@ close $summary
 # included, in the table of the clock report. Every flop must take a rising
 # clock edge.
 set unclocked {}
-if {$corner eq "ss"} {
+if {$mode eq "func" && $corner eq "ss"} {
   unset_timing_derate
   set clocked {}
   foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
       dict set clocked [get_full_name [get_cells -of_objects $pin]] [list [get_name $clock] [get_property $pin arrival_max_rise]]
     }
@@ -126,17 +312,16 @@ if {$corner eq "ss"} {
   if {[llength $unclocked]} {
     puts "first flop without a rising clock edge: [lindex $unclocked 0]"
   }
+  lappend checks [expr {![llength $unclocked]}] "flops without a rising clock edge: [llength $unclocked]"
 }
 
 # verdict
 set failed 0
-foreach {passed line} [list [expr {$setup >= 0}] [format "setup at %s: worst slack %.1f ps" $corner $setup] \
-                            [expr {$hold >= 0}] [format "hold at %s: worst slack %.1f ps" $corner $hold] \
-                            [expr {![llength $unclocked]}] "flops without a rising clock edge: [llength $unclocked]"] {
+foreach {passed line} $checks {
   puts "[expr {$passed ? {PASS} : {FAIL}}] $line"
   set failed [expr {$failed || !$passed}]
 }
 if {$failed} {
-  error "FLAT TIMING FAIL at $corner"
+  error "FLAT TIMING FAIL in $mode at $corner"
 }
-puts "FLAT TIMING PASS at $corner"
+puts "FLAT TIMING PASS in $mode at $corner"
