@@ -51,3 +51,7 @@ set top_place_density 0.55
 # clock tree
 set top_clock_max_skew 80
 set top_hold_margin 10
+
+# The routed top's latest flop, in a tile, had 549 ps of late insertion at
+# SS against the cap of 595 ps, so the root takes 36 ps and leaves 10.
+set top_root_delay 36.0
