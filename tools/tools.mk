@@ -41,6 +41,8 @@ PNR_TOP_PLACE_SETTINGS = tools/laypnr_top_place.tcl
 
 # simulation: poppy sim's own arguments follow
 SIM_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+# followed by a unit/precision, for the files that set none
+SIM_TIMESCALE = --timescale
 
 # equivalence with the RTL: TOP NETLIST WORK_DIR HINTS_DIR THREADS CLOCKS RTL_FILES...
 EQUIV_RUN = sh tools/equiv.sh
