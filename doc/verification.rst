@@ -164,8 +164,8 @@ Coverage and mutants
 By the sign-off command's coverage check, both levels' benches cover 100% of
 lines and branches (top 728 lines and 296 branches with the twelve runs
 above; tile 181 and 65, commit 9f7aa31). The mutant check passes at both
-levels (commit 5b36430); it has not been run since the changes of DR-13 and
-DR-14:
+levels, last run on the top at commit f808504 (mutant 24 survives) and on
+the tile at commit df0e297 (mutant 11 survives):
 
 .. list-table::
    :header-rows: 1
@@ -182,19 +182,45 @@ DR-14:
    * - ``mdet_tile``
      - 29 of 30
      - 20 of 20
-     - ``mdet_tile_penalty.sv:16`` (a prior of +1 no longer counted)
+     - ``mdet_tile_penalty.sv:16``: the 0 of ``prior > 0`` is read as a
+       one-bit signed constant, so the mutant is ``prior > -1``, which
+       differs only at a prior of 0, where the cost is 0 either way; the
+       equivalence checker proves the mutated module equal to the original
 
 The reset runs now hold the ring node in reset across the core's release,
 which catches the first top survivor. The tile's records now put priors of
-exactly +1 and -1 on every bit; the model's version of the penalty mutant
-fails 37 of them, but the mutated RTL still passes them and thousands of
-random records, and the proof that it changes no output ended undecided, so
-it stays a listed survivor. No stimulus at the top's ports can show the
-stuck tile reset: after a core reset the next pair reaches the tiles at
-least about 35 cycles after the release (the ring handshake, the completing
-transfer and 17 cycles of feed), by which time the un-reset tile has ended
-the vector it held, and its minima restart at their maximum for every
-vector. With a second draw (``--seed 2``) the top catches 26 of 30 and 17 of
+exactly +1 and -1 on every bit, and a scratch copy with ``prior > 1`` or
+``prior < -1`` in any of the tile's 24 priors fails them. The listed
+survivor is ``prior > -1``, which changes no output: the sign-off command's
+own proof of it on the whole tile ends undecided, so it stays listed, while
+the equivalence checker proves the mutated penalty module equal to the
+original on its own.
+
+The stuck tile reset also stays a survivor of the mutant check, which
+simulates in two states from all ones; ``make bench-four-state`` is the test
+that catches it (below). A core reset in operation cannot show it at the
+ports. The tile's last start comes at most one edge after the synchronized reset
+asserts, and the first start after the release at least 17 edges later,
+since the issue raises the feed start 15 cycles after it starts a pair; a
+tile takes 16 cycles of candidates. The old vector's last candidate thus
+enters before the new vector's first and restarts the minima as the reset
+would, and its readout, valid in one tile of four, is dropped by the
+cluster's AND of valids. The design and the mutated copy run side by side
+on the same inputs (scratch, four runs of 400,000 cycles with about 1,400
+core resets of 1 to 60 cycles each, all-ones and random starts) gave no
+output difference, with tile starts at least 27 cycles apart across a
+reset; the same tile's reset stuck at 0 differed from the first pair on.
+At power-on the un-reset tile keeps its state until the end of its first
+vector. In four states the bench sees this: with the mutated copy every one
+of the twelve runs fails on the unknown LLRs of pair 1, and the design
+passes them all. In two states the tile's own reset stage starts low from
+zeros, and its counters run out from all ones; from random starts 3 of 200
+began the first vector with some minima flags cleared, and none of 460 gave
+a wrong LLR. The bench checks no tile reset pin: the sign-off command's
+bench may not reach inside ``dut``, and its mutant and gate-level runs build
+the bench on flat netlists, in which such a reference does not compile.
+
+With a second draw (``--seed 2``) the top catches 26 of 30 and 17 of
 20 once the ``stalls`` run fills the output buffer.
 
 Other checks
@@ -202,6 +228,13 @@ Other checks
 
 - Four-state reset check (``make xcheck``): no control output of either
   level is unknown after reset. It passes at both levels.
+- Four-state bench (``make bench-four-state``, in CI): the twelve runs that
+  ``design.json`` lists, on its RTL, in the simulator's four states; a run
+  passes only with the bench's pass line. All twelve pass on the RTL and
+  bench of commit f808504 (8.5 s). ``make check-faults-bench`` runs it on a
+  copy with tile 0 of orientation 3 never reset (mutant 24): both of its
+  runs (``qam16``, ``back_to_back``) fail on unknown LLRs of pair 1, and the
+  design passes them.
 - Equivalence: the tile's netlists after global placement and after
   placement are proved equal to the RTL with scan held off. The proof lets
   the netlist take any value where the RTL leaves an x, which the tile's

@@ -14,6 +14,7 @@ TOP_SETTINGS = $(sort $(wildcard flow/common/*.tcl flow/mdet/*.tcl))
 
 .PHONY: check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top
 .PHONY: xcheck xcheck-tile xcheck-top check-faults check-faults-tile check-faults-top
+.PHONY: bench-four-state check-faults-bench
 .PHONY: ci ci-model ci-signoff-tile ci-signoff-top ci-equiv-tile ci-early-tile ci-early-top
 
 # $(call run_check,LOG,COMMAND)
@@ -38,7 +39,7 @@ check-scan-top: gpl-top gpl-tile
 	$(call run_check,scan_top.txt,python3 scripts/check_scan.py mdet $(TOP_BUILD)/gpl.def $(TILE_BUILD)/gpl.def)
 
 # each check must fail on its bad inputs
-check-faults: check-faults-tile check-faults-top
+check-faults: check-faults-tile check-faults-top check-faults-bench
 
 check-faults-tile: gpl-tile floorplan-tile
 	$(call run_check,faults_tile.txt,python3 tests/faults/faults.py mdet_tile $(TILE_BUILD)/gpl.def \
@@ -70,6 +71,97 @@ xcheck-tile:
 xcheck-top:
 	$(call run_xcheck,mdet_xcheck_tb,$(ALL_RTL))
 
+# the top's bench in four states
+# Every run of design.json's bench on its RTL, in the simulator's four states.
+# The sign-off command runs the bench in two states, where a register that
+# no reset reaches starts known; here it stays unknown until it is written.
+# A run passes only on a clean exit with the bench's pass line; a crash, a
+# missing line or a run past design.json's seconds fails.
+BENCH4_BUILD = $(CHECKS_BUILD)/bench_four_state
+BENCH4_MODELS = $(XCHECK_MODELS)
+# OLD=NEW swaps in design.json's RTL and bench files, for the bad copies
+BENCH4_SWAP =
+# the runs' plusargs, one word each; every run when empty
+BENCH4_ONLY =
+
+# design.json's bench as lines: top, timescale and seconds, the files, then
+# the plusargs of one run a line
+define BENCH4_SPEC
+import json, sys
+design = json.load(open("design.json"))
+bench = design["bench"]
+files = design["files"] + bench["files"]
+for swap in sys.argv[1].split():
+    old, new = swap.split("=")
+    if old not in files:
+        sys.exit(f"{old} is not among design.json's RTL and bench files")
+    files[files.index(old)] = new
+runs = bench["plusargs"]
+pick = sys.argv[2].split()
+missing = [run for run in pick if run not in runs]
+if missing or not runs:
+    sys.exit(f"not a run of design.json's bench: {' '.join(missing)}" if missing else "no bench runs in design.json")
+print(bench["top"], bench["timescale"], bench["seconds"])
+print(" ".join(files))
+print("\n".join(run for run in runs if not pick or run in pick))
+endef
+
+bench-four-state: export BENCH4_SPEC_PY = $(value BENCH4_SPEC)
+bench-four-state:
+	@rm -rf $(BENCH4_BUILD)
+	@mkdir -p $(BENCH4_BUILD)
+	@set -o pipefail; { \
+	  spec=$$(python3 -c "$$BENCH4_SPEC_PY" "$(BENCH4_SWAP)" "$(BENCH4_ONLY)" 2>&1) \
+	    || { echo "BENCH FOUR-STATE FAIL: $$spec"; exit 1; }; \
+	  read -r top timescale seconds <<< "$$(sed -n 1p <<< "$$spec")"; \
+	  files=$$(sed -n 2p <<< "$$spec"); \
+	  count=0; passed=0; begin=$$EPOCHREALTIME; \
+	  while IFS= read -r run; do \
+	    count=$$((count + 1)); log=$(BENCH4_BUILD)/run_$$count.log; start=$$EPOCHREALTIME; \
+	    timeout -k 10 $$seconds $(SIM_RUN) $(SIM_TIMESCALE) $$timescale --top $$top $$files $(BENCH4_MODELS) $$run \
+	      > $$log 2>&1; status=$$?; \
+	    took=$$(awk "BEGIN { printf \"%.1f s\", $$EPOCHREALTIME - $$start }"); \
+	    if [ $$status = 0 ] && grep -qx 'BENCH PASS' $$log; then \
+	      passed=$$((passed + 1)); echo "PASS $$run ($$took)"; \
+	    elif [ $$status = 124 ] || [ $$status = 137 ]; then \
+	      echo "FAIL $$run: no end within $$seconds s"; \
+	    else \
+	      why=$$(grep -m1 -iE '^(error|fatal)' $$log || tail -1 $$log); \
+	      [ $$status = 0 ] && why="no BENCH PASS line$${why:+; last line: $$why}"; \
+	      echo "FAIL $$run ($$took, exit $$status): $${why:-no output}" | cut -c1-200; \
+	    fi; \
+	  done < <(sed -n '3,$$p' <<< "$$spec"); \
+	  took=$$(awk "BEGIN { printf \"%.1f s\", $$EPOCHREALTIME - $$begin }"); \
+	  if [ $$count -gt 0 ] && [ $$passed = $$count ]; then echo "BENCH FOUR-STATE PASS: $$count of $$count runs ($$took)"; \
+	  else echo "BENCH FOUR-STATE FAIL: $$passed of $$count runs passed ($$took)"; exit 1; fi; \
+	} | tee $(BENCH4_BUILD)/summary.txt
+
+# A copy of the top with one tile never reset, the mutant that survives the
+# sign-off command's two-state mutant check, must fail every run it makes on
+# unknown LLRs, and the design must pass the same runs.
+BENCH_FAULTS = $(CHECKS_BUILD)/faults/bench
+BENCH_FAULT_RUNS = +test=back_to_back +test=qam16
+BENCH_FAULT_RTL = $(BENCH_FAULTS)/mdet_tile_reset_stuck.sv
+
+check-faults-bench:
+	@rm -rf $(BENCH_FAULTS)
+	@mkdir -p $(BENCH_FAULTS)
+	@set -o pipefail; python3 tests/faults/tile_reset_stuck.py rtl/mdet.sv $(BENCH_FAULT_RTL) | tee $(BENCH_FAULTS)/summary.txt
+	@set -o pipefail; { \
+	  if $(MAKE) --no-print-directory bench-four-state BENCH4_ONLY="$(BENCH_FAULT_RUNS)" BENCH4_BUILD=$(BENCH_FAULTS)/good \
+	    > $(BENCH_FAULTS)/good.txt 2>&1; then echo "good RTL passes: $$(tail -1 $(BENCH_FAULTS)/good.txt)"; \
+	  else cat $(BENCH_FAULTS)/good.txt; echo "BENCH FAULTS FAIL: the good RTL fails"; exit 1; fi; \
+	  if $(MAKE) --no-print-directory bench-four-state BENCH4_ONLY="$(BENCH_FAULT_RUNS)" BENCH4_BUILD=$(BENCH_FAULTS)/stuck \
+	    BENCH4_SWAP=rtl/mdet.sv=$(BENCH_FAULT_RTL) > $(BENCH_FAULTS)/stuck.txt 2>&1; then \
+	    cat $(BENCH_FAULTS)/stuck.txt; echo "MISSED tile_reset_stuck: the check passed"; exit 1; fi; \
+	  runs=$(words $(BENCH_FAULT_RUNS)); \
+	  unknown=$$(grep -cE '^FAIL .*LLR mismatch: B[0-9]+ got x' $(BENCH_FAULTS)/stuck.txt); \
+	  if [ "$$unknown" != $$runs ]; then cat $(BENCH_FAULTS)/stuck.txt; \
+	    echo "MISSED tile_reset_stuck: $$unknown of $$runs runs fail on unknown LLRs"; exit 1; fi; \
+	  first=$$(grep -m1 -oE 'pair [0-9]+ \(index [0-9]+\): LLR mismatch: B[0-9]+ got x expected -?[0-9]+' $(BENCH_FAULTS)/stuck.txt); \
+	  echo "caught tile_reset_stuck: $$unknown of $$runs runs fail on unknown LLRs, first $$first"; \
+	} | tee -a $(BENCH_FAULTS)/summary.txt
+
 # CI
 ci-model:
 	python3 model/test_model.py
@@ -90,7 +182,7 @@ ci-early-top: synth-top
 	signoff run signoff/mdet.toml -j $(CHECK_JOBS) --early $(TOP_BUILD)/synth/$(TOP).v --out build/signoff/ci_mdet_early
 
 # Cheap pieces come first, so that a broken model or bench shows within minutes.
-ci: ci-model xcheck-tile xcheck-top \
+ci: ci-model xcheck-tile xcheck-top bench-four-state check-faults-bench \
   gpl-tile check-floorplan-tile check-scan-tile check-faults-tile ci-equiv-tile ci-early-tile \
   synth-top ci-early-top \
   ci-signoff-tile ci-signoff-top
