@@ -198,6 +198,9 @@ clean-tile:
 # top
 -include flow/mdet/mdet.mk
 
+# IR-drop feed points of both levels, from the top's grid
+-include scripts/power.mk
+
 # project checks and CI
 -include scripts/checks.mk
 -include scripts/backend_checks.mk

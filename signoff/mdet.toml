@@ -1,4 +1,5 @@
-include = "signoff/mdet.limits.toml"
+# [power] feed points: generated from the top's grid (make power-sources)
+include = ["signoff/mdet.limits.toml", "signoff/mdet.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -12,7 +13,7 @@ sdc = ["constraints/mdet.shift.sdc"]
 
 [files]
 synth = "build/mdet/synth/mdet.v"
-def = "build/mdet/place.def"
+def = "build/mdet/eco.def"
 gds = "build/mdet/final/mdet.gds"
 
 [[macro]]
@@ -40,6 +41,22 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized on both edges in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.core_need", "u_ring.apply_toggle"]
+reason = "the ring node's apply toggle and the core's request for an apply, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow_qam64", "u_ring.shadow_noise_scale", "u_ring.shadow_clip"]
+reason = "the ring node's shadow registers, which hold still while the core captures them on an edge of the synchronized apply toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs reach only the scan data pins of scan flops, which scan_en at 0 deselects in function mode; shift mode times them against the scan clock"
 
 # Ports that the specification's budgets leave out: clocks and resets, scan
 # in functional mode, and every functional port in shift mode, where the

@@ -1,4 +1,5 @@
-include = "signoff/mdet_tile.limits.toml"
+# [power] feed points: generated from the top's grid (make power-sources)
+include = ["signoff/mdet_tile.limits.toml", "signoff/mdet_tile.power.toml"]
 design = "designs/mdet_tile.json"
 
 [[mode]]
