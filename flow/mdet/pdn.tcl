@@ -28,9 +28,11 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_row
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
-# Each tile's supply pins are its M5 straps, joined from the M8 mesh.
+# Each tile's supply pins are its M5 straps, joined from the M8 mesh. With
+# the tiles' current, two rows of cuts a stack left 4.6 mV in the stack
+# nearest a tile's pin, so the tiles' stacks take three.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mdet_tile
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows $tile_stack_rows
 
 # SRAMs
 # Their supply pins run across them on M4, so M5 straps cross them at half

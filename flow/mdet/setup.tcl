@@ -32,9 +32,11 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
 set sram_m5_pitch 2.7
-set mesh_width 1.6
+# The widest that M8 takes; the west SRAM column draws its current along M8.
+set mesh_width 2.0
 set mesh_pitch 10.8
 set stack_rows 2
+set tile_stack_rows 3
 
 # routing layers
 set top_signal_layers M2-M7

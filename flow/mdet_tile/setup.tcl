@@ -16,8 +16,10 @@ set tile_grid_x 1.728
 set tile_grid_y 2.16
 
 # power grid
-# VDD and VSS straps alternate every half pitch.
-set tile_strap_width 0.216
+# VDD and VSS straps alternate every half pitch. The top's analysis draws a
+# tile's current from the middle of each strap, 3.4 um from the nearest
+# landing of the top's stacks, where straps of 0.216 um lost 8.3 mV.
+set tile_strap_width 0.408
 set tile_strap_pitch 10.8
 
 # routing layers
