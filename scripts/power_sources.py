@@ -3,9 +3,10 @@
 
 Top: each rail is fed from bumps on a square grid over the die. A bump is a
 square pad, and its feed points are the rail's M9 straps that lie wholly
-under the pad, where they cross the pad's horizontal center line. The VSS
-grid is the VDD grid moved by half a pitch in x and y, and both are centered
-on the die.
+under the pad, where they cross the pad's horizontal center line. Both
+rails share columns, placed evenly about the die's center, so that each edge
+has bumps of both rails as near as the pitch allows; the rails alternate by
+row, the VSS rows half a pitch above the VDD rows.
 
 Tile: the tile is fed only where the top's M5-to-M8 via stacks land on its
 M5 supply pins. The landings of every tile instance are read from the top's
@@ -244,7 +245,7 @@ def bump_sites(die, pitch, pad):
     half = pad / 2
     sites = {}
     for rail, shift in (("VDD", -pitch / 4), ("VSS", pitch / 4)):
-        def axis(lo, hi, center):
+        def axis(lo, hi, center, shift):
             start = center + shift
             while start - pitch >= lo + half:
                 start -= pitch
@@ -255,7 +256,7 @@ def bump_sites(die, pitch, pad):
                     values.append(round(v, 3))
                 v += pitch
             return values
-        sites[rail] = [(x, y) for y in axis(y1, y2, cy) for x in axis(x1, x2, cx)]
+        sites[rail] = [(x, y) for y in axis(y1, y2, cy, shift) for x in axis(x1, x2, cx, pitch / 2)]
     return sites
 
 
@@ -444,8 +445,9 @@ def main(argv):
         "",
         "Feed points of the top's static IR drop, from bumps at the pitch that the",
         f"Integration notes (Power) assume: {args.pitch:g} um between the bumps of each rail,",
-        f"{args.pad:g} um pads, the VSS bumps offset from the VDD bumps by half a pitch in",
-        "x and y, both grids centered on the die, and only whole pads on the die.",
+        f"{args.pad:g} um pads, both rails in the same columns, evenly about the die's",
+        "center, in rows that alternate between the rails half a pitch apart, and only",
+        "whole pads on the die.",
         f"A bump feeds each {BUMP_LAYER} strap of its rail that lies wholly under its pad,",
         "where the strap crosses the pad's center line.",
         "",
