@@ -180,3 +180,34 @@ it, and a run now checks it.
        and second ring cycles after the pin rises are lost, repeated until
        acknowledged, and the next channel's LLRs match the model with the
        new scale. The ring checks of every run expect the acknowledge.
+   * - DR-15
+     - Sign-off counts port budgets from the block's own mean clock arrival,
+       while the preprocessor and decoder are balanced to 595 ps. On the
+       first routed top the port registers sat at 470 to 508 ps, so against
+       a neighbour at 595 ps the inputs that pass logic before their flop
+       missed setup by up to 35.9 ps (``chan_valid``), and ``llr_data`` kept
+       4.3 ps of hold at FF. Sign-off, with the mean on both sides, passed.
+     - serious
+     - The whole tree is delayed at its root by 40 ps, which moves no path
+       inside the block, so the port registers sit at 512 to 547 ps and the
+       latest flop at 586.6 ps, under the 595 ps cap. Flat timing times the
+       core ports against a neighbour clock at 595 ps at SS and at its
+       scaled value at FF.
+     - ``make flat-timing`` (port setup +7.1 ps at SS, port hold +22.4 ps at
+       FF; seen to fail on a neighbour 400 ps early) and ``make
+       clock-report-top`` for the cap.
+   * - DR-16
+     - The top's IR-drop analysis had a current for the SRAMs only, so the
+       sixteen tiles drew nothing from the M8 and M9 mesh, and the tile's
+       own analysis fed it over the whole length of its M5 pins, where the
+       chip feeds it only at the top's via stacks. With each tile counted,
+       the first grid dropped 2.92% on VDD against the top's 2%.
+     - serious
+     - The top's sign-off counts each tile at its own sign-off run's
+       workload power, and the tile's analysis is fed only at the landings
+       of the top's stacks, both generated from the top's grid. The tile's
+       straps were widened to 0.408 um, the tiles' stacks take three rows of
+       cuts, the mesh is 2.0 um wide, and both rails' bumps share columns
+       near each edge.
+     - The sign-off command's ``ir`` check at both levels, and ``make
+       check-power-sources`` for the feed points.

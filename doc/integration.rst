@@ -10,12 +10,75 @@ Clocks
 
 ``core_clk`` (889 ps) enters at the middle of the south edge, in the channel
 between the fourth and fifth south tiles, and ``ring_clk`` (5 ns) on the
-south edge. The two are asynchronous. Every port budget counts from the mean
-clock arrival at the block's registers, which is planned at no more than
-595 ps after the clock pin. The preprocessor and the decoder balance their own
-registers to the same figure, so the budgets in the specification's targets
-apply unchanged. The insertion-delay report of the hand-off gives the
-measured figure for every flop.
+south edge. The two are asynchronous. Clock insertion is at most 595 ps to
+every flop, tiles included, with skew within 100 ps. The insertion-delay
+report of the hand-off gives the measured figure for every flop.
+
+The preprocessor and the decoder balance their registers to 595 ps. The
+block's constraints, as sign-off reads them, count every port budget from the
+block's own mean clock arrival at its registers. Where that mean lies below
+595 ps, a neighbour's register is clocked later than sign-off assumes: data
+from the neighbour arrives later than constrained, and the neighbour
+captures our outputs later, which takes hold time away from them. Sign-off
+sees neither effect.
+
+The block therefore delays its whole clock tree at the root by about 40 ps,
+which moves no path inside it, so that its registers come as near 595 ps as
+the cap on insertion allows. The project's flat timing times the core ports
+a second time, against a virtual clock ``neighbour_clk`` with the core period
+and a latency of 595 ps at SS. The budgets are the specification's, with a
+minimum of 0 ps. At FF the latency is 595 ps scaled by the ratio of the
+block's mean arrival at its port registers at FF to that at SS, on the
+assumption that the neighbours' trees speed up as ours does. The port
+registers are the flops at the end of the core inputs' paths and at the
+start of the core outputs' paths, and their arrival is taken midway between
+early and late with the 5% derates of the constraints.
+
+The table gives this check on the routed top after its ECO stage, with the
+tile's ECO netlist and parasitics in every tile (``make flat-timing``),
+before and after the root delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Corner
+     - Mean arrival at the 823 port registers
+     - ``neighbour_clk`` latency
+     - Worst port setup
+     - Worst port hold
+   * - Without root delay (commit 2d5fad9)
+     - SS
+     - 492.6 ps
+     - 595.0 ps
+     - -35.9 ps (``chan_valid``)
+     - 28.7 ps (``llr_data``)
+   * - Without root delay (commit 2d5fad9)
+     - FF
+     - 307.7 ps
+     - 371.6 ps
+     - 174.5 ps (``llr_ready``)
+     - 4.3 ps (``llr_data``)
+   * - With root delay (commit f808504)
+     - SS
+     - 532.6 ps
+     - 595.0 ps
+     - 7.1 ps
+     - 62.1 ps
+   * - With root delay (commit f808504)
+     - FF
+     - 332.6 ps
+     - 371.6 ps
+     - 205.4 ps
+     - 22.4 ps
+
+Without the root delay the inputs that pass through logic before their flop
+missed setup at SS against a neighbour at 595 ps: ``chan_valid`` by 35.9 ps,
+``llr_ready`` by 19.3 ps, ``chan_index`` by 13.7 ps and ``prior_valid`` by
+10.3 ps. With it every core port passes at both corners, and the latest flop
+of the chip, in a tile, is at 586.6 ps by the clock report. The margins are
+small on both sides (7.1 ps of port setup, 8.4 ps under the cap), so a
+neighbour balanced above 595 ps must be checked again.
 
 Resets
 ------

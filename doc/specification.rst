@@ -361,9 +361,12 @@ around R store 0. The die is 799.632 x 267.84 um, a ratio of 2.99. The
 output buffer sits in the spine's east end, so the 10 um east end needs only
 the LLR pins.
 
-Boundary budgets. Port budgets count from the mean clock arrival at the
-registers, since the preprocessor and decoder are balanced to the same
-insertion delay. At the tile boundary the feed paths give the top 55% of the
+Boundary budgets. In the sign-off constraints port budgets count from the
+block's own mean clock arrival at its registers. The preprocessor and decoder
+are balanced to 595 ps, so the block's registers are brought as near that
+figure as the cap allows, and flat timing checks the core ports against a
+neighbour clock at 595 ps (integration notes, section Clocks). At the tile
+boundary the feed paths give the top 55% of the
 period (489 ps for the launch and the wire) and the tile 45% (400 ps into a
 flop at the pin). The minima paths give the tile 20% (178 ps from a flop at
 the pin) and the top 80% (711 ps for the wire and the four-way minimum). The
@@ -376,11 +379,27 @@ tiles; a trunk rises through that channel to the spine's center and branches
 east and west along the spine, with one tap per cluster for its four tiles
 and its spine flops. The top delays its spine leaves to match the tile flops,
 so that insertion stays at most 595 ps and skew within 100 ps at every flop,
-tiles included.
+tiles included. Two buffers ahead of the root delay the whole tree by about
+40 ps, which moves no path inside the block and brings the latest flop to
+about 587 ps, near the neighbours' 595 ps.
 
 Power and IR drop. The tile carries M1 rails and M5 straps, its power pins.
 The top adds M5 straps in the spine and over the SRAMs, whose supply pins are
 on M4, and a mesh on M8 and M9. The static drop limit of 3% per rail is
 shared as 1% in the tile and 2% at the top, since the two drops add. The
 top's drop is judged from feed points at the bump pitch that the integration
-notes state, with each SRAM taken at 3 mW.
+notes state, with each SRAM taken at 3 mW and each tile at its own workload
+power (8.7 mW), drawn at its M5 pins. The tile's own drop is judged from the
+landings of the top's stacks on its straps. The tile's straps are 0.408 um
+wide and the tiles' stacks have three rows of cuts, since the top's analysis
+draws a tile's current from the middle of each strap; the mesh straps are
+2.0 um, M8's widest.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 180f524, after the first whole sign-off runs of
+both levels. From then on an RTL change needs a reason from a report, a
+review finding or a failing test. The frozen outlines are the top's die of
+799.632 x 267.84 um (214,173 um2) and the tile's of 82.944 x 97.2 um
+(8,062 um2).

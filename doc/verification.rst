@@ -258,21 +258,42 @@ them and were removed. The confirming run on the same layout (run 012)
 gave SIGNOFF PASS. The scan shift simulation flushes all five of the
 tile's chains and all 88 of the top's.
 
-Not run yet
------------
+The top's checks on the routed layout
+-------------------------------------
 
-At the top: the whole sign-off run (so gate-level simulation, crossings,
-structure and equivalence at the top), flat timing across the hierarchy on
-routed netlists, IR drop, DRC and LVS. None of these has a result yet, and
-none is claimed.
+Flat timing (``make flat-timing``) reads both levels' ECO netlists with
+each tile's SPEF, one corner and mode a session, and times the core ports a
+second time against the neighbours' registers at 595 ps. On the layout of
+commit f808504 (run 014) every session passes: setup +9.7 ps at SS and hold
++7.9 ps at FF in function mode, shift mode with hundreds of ps to spare,
+port setup +7.1 ps at SS and port hold +22.4 ps at FF against the
+neighbours. A neighbour 400 ps early and a missing SPEF are its bad inputs.
+The clock report gives 521.5 to 586.6 ps of insertion at every flop of the
+chip and 65.1 ps of skew.
+
+The top's first whole sign-off run (run 015, same layout) passed
+equivalence, the RTL check, gate-level simulation from random and all-ones
+starts, structure, LVS, DRC, routing, every timing and electrical check, the
+power grid and the level check against the tile's run. It failed the
+crossing check (one first stage fed three reset copies, and the ring
+node's crossings were not listed), the IR drop (2.92% on VDD against the
+top's 2%, with each tile at its own run's power) and the record of figures.
+The fixes are in, and the IR drop was judged again only in an experiment
+build (run 016, 1.86% on VDD); no whole run of the top on the fixed layout
+has been made.
 
 Known weaknesses
 ----------------
 
-- The core reset synchronizer builds its second stage three times (for the
-  core and for the west and east port gates) from one first stage. A
-  crossing check that wants each synchronizer stage to feed exactly one flop
-  may reject this; it has not been run.
+- The three copies of the core reset now have synchronizers of their own,
+  so after a metastable first stage they may change a cycle apart. The
+  port gates tolerate either order by design, but no simulation forces
+  that case.
+- The margins of the port check against the neighbours (7.1 ps of setup)
+  and of the insertion cap (8.4 ps) are small, and both move with the clock
+  tree; a neighbour balanced above 595 ps must be checked again.
+- The SRAMs count at about 6.2 mW each in the top's IR drop: the command
+  adds the specification's 3 mW to their own Liberty power.
 - The tie rule of the choice (``cost(lo) <= cost(lo+2)``) cannot show at the
   top's LLRs, since every layer is enumerated at the root in some
   orientation. Only the tile's cases can check it, and they hold few exact

@@ -11,3 +11,8 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 010,2026-12-20,mdet,6642921,route (extracted),21.1,0,10.6,0,0,,,insertion 566 ps at a tile's registers, skew 40 ps; flow's figures, no sign-off run
 011,2026-12-20,mdet_tile,aae2be6,whole sign-off,18.5,0,14.6,0,0,31885,4888,new grid: ir 0.33%; every check passed but the stale open-item rows, removed for the next run
 012,2026-12-20,mdet_tile,aae2be6,whole sign-off,18.5,0,14.6,0,0,31885,4888,SIGNOFF PASS: 27 checks passed, none open
+013,2026-12-20,mdet_tile,df0e297,whole sign-off,18.5,0,14.6,0,0,31885,4888,SIGNOFF PASS fed only at the top's stack landings: ir 0.62%
+014,2026-12-20,mdet,f808504,eco (routed),24.2,0,10.5,0,0,,,root delay 40 ps; flat timing passes both modes; port check against 595 ps +7.1 SS / +22.4 FF; insertion 521.5 to 586.6 ps; skew 65.1 ps
+015,2026-12-20,mdet,f808504,whole sign-off,29.1,0,3.1,0,0,60135,8470,SIGNOFF FAIL on crossings (one first stage for three reset copies; unlisted ring crossings); ir (VDD 2.92%; VSS 2.53%); record; 27 passed
+016,2026-12-20,mdet,0ce565b,power and ir (experiment),,,,,,,,RTL of f808504; wider tile straps; three-row stacks; 2 um mesh; bumps in shared columns: VDD 1.86% and VSS 1.48% with the tiles counted
+017,2026-12-20,mdet_tile,5590d15,whole sign-off,20.6,0,14.6,0,0,31786,4872,SIGNOFF PASS with the 0.408 um straps: ir 0.40%; figures recorded

@@ -1,13 +1,13 @@
 name,figure,value
-mdet_tile,cell_area_um2,4887.8
+mdet_tile,cell_area_um2,4872.23
 mdet_tile,core_area_um2,7718.77
 mdet_tile,die_area_um2,8062.16
 mdet_tile,excepted_endpoints,0
 mdet_tile,exceptions,4
-mdet_tile,hold_slack_ns,0.014593
+mdet_tile,hold_slack_ns,0.014571
 mdet_tile,period_ns,0.889
-mdet_tile,power_mw,8.95772
-mdet_tile,setup_slack_ns,0.018504
+mdet_tile,power_mw,8.71252
+mdet_tile,setup_slack_ns,0.020565
 mdet_tile,synth_cells,26437
 mdet_tile,timed_endpoints,23478
-mdet_tile,wire_length_um,138747
+mdet_tile,wire_length_um,139995
