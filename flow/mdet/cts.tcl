@@ -268,30 +268,6 @@ foreach group [dict keys $tile_groups] {
   lappend trunk_nets [output_net [lindex [dict get $taps $group] 0]]
 }
 
-# root delay
-# The preprocessor and the decoder clock their registers at the 595 ps of
-# the specification, while ours came 90 to 125 ps earlier, which an input's
-# path pays in setup against them. The whole tree is delayed at its root,
-# which moves no path inside the block, until the arrival at the root's
-# output has risen by top_root_delay. The root's input is no measure: the
-# first buffer sharpens its slew, and the root then gives back half the
-# delay that the buffer adds.
-set_propagated_clock [get_clocks core_clk]
-estimate_parasitics -placement
-set root_output [get_pins [get_name $root]/Y]
-set root_start [lindex [clock_arrival $root_output ss core_clk] 1]
-set root_added 0.0
-set entry_cells 0
-while {$root_added < $top_root_delay && $entry_cells < 8} {
-  set entry [insert_buffer -buffer_cell $trunk_cell -net [get_nets [$clock_net getName]] \
-    -location [list $center_x [expr {$spine_bottom + $macro_halo_y}]] -buffer_name clock_entry -net_name clock_entry]
-  lappend trunk_nets [output_net $entry]
-  incr entry_cells
-  estimate_parasitics -placement
-  set root_added [expr {[lindex [clock_arrival $root_output ss core_clk] 1] - $root_start}]
-}
-puts [format "root delay: %d buffers, %.1f ps at SS" $entry_cells $root_added]
-
 set_net_routing -layers M6-M7 [get_nets $trunk_nets]
 detailed_placement
 
@@ -363,6 +339,32 @@ source flow/mdet/clock_balance.tcl
 set balance_step 30.0
 set added [balance_clock core_clk $balance_step BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L 6]
 puts "balance: $added delay buffers"
+
+# root delay
+# The preprocessor and the decoder clock their registers at the 595 ps of
+# the specification, while ours came 90 to 125 ps earlier, which an input's
+# path pays in setup against them. Buffers ahead of the root delay the whole
+# tree, which moves no path inside the block, while the latest register,
+# tiles included, stays at or below top_latest_target at the slow corner.
+set port_net [[$top findBTerm core_clk] getNet]
+set branch_latest_of {}
+estimate_parasitics -placement
+set latest [branch_latest $port_net]
+set latest_start $latest
+set entry_step $top_entry_step
+set entry_cells 0
+while {$latest + $entry_step <= $top_latest_target && $entry_cells < 4} {
+  set entry [insert_buffer -buffer_cell $trunk_cell -net [get_nets [$port_net getName]] \
+    -location [list $center_x [expr {$spine_bottom + $macro_halo_y}]] -buffer_name clock_entry -net_name clock_entry]
+  set_net_routing -layers M6-M7 [get_nets [output_net $entry]]
+  incr entry_cells
+  estimate_parasitics -placement
+  set branch_latest_of {}
+  set before $latest
+  set latest [branch_latest $port_net]
+  set entry_step [expr {$latest - $before}]
+}
+puts [format "root delay: %d buffers, latest register %.1f ps to %.1f ps at SS" $entry_cells $latest_start $latest]
 detailed_placement
 estimate_parasitics -placement
 

@@ -28,9 +28,10 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_row
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
-# Each tile's supply pins are its M5 straps, joined from the M8 mesh. With
-# the tiles' current, two rows of cuts a stack left 4.6 mV in the stack
-# nearest a tile's pin, so the tiles' stacks take three.
+# Each tile's supply pins are its M5 straps, joined from the M8 mesh. A
+# third row of cuts in the tiles' stacks closed so many M6 tracks over the
+# tiles that detailed routing ended with 483 shorts on M6, so the stacks keep
+# two rows and the tiles' wider straps give them more cuts across.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mdet_tile
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows $tile_stack_rows
 

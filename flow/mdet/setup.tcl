@@ -36,7 +36,7 @@ set sram_m5_pitch 2.7
 set mesh_width 2.0
 set mesh_pitch 10.8
 set stack_rows 2
-set tile_stack_rows 3
+set tile_stack_rows 2
 
 # routing layers
 set top_signal_layers M2-M7
@@ -54,6 +54,9 @@ set top_place_density 0.55
 set top_clock_max_skew 80
 set top_hold_margin 10
 
-# The routed top's latest flop, in a tile, had 549 ps of late insertion at
-# SS against the cap of 595 ps, so the root takes 36 ps and leaves 10.
-set top_root_delay 36.0
+# With its latest register at 583 ps when the clock stage ended, the routed
+# top had 587 ps of late insertion at its latest flop against the cap of
+# 595 ps. A buffer ahead of the root adds about 20 ps there, which a target
+# of 583 ps refused by 0.8 ps in a later layout.
+set top_latest_target 586.0
+set top_entry_step 20.0
