@@ -188,9 +188,9 @@ it, and a run now checks it.
        missed setup by up to 35.9 ps (``chan_valid``), and ``llr_data`` kept
        4.3 ps of hold at FF. Sign-off, with the mean on both sides, passed.
      - serious
-     - The whole tree is delayed at its root by 40 ps, which moves no path
-       inside the block, so the port registers sit at 512 to 547 ps and the
-       latest flop at 586.6 ps, under the 595 ps cap. Flat timing times the
+     - The whole tree is delayed at its root, which moves no path inside the
+       block; on the layout of f808504 40 ps put the port registers at 512
+       to 547 ps and the latest flop at 586.6 ps, under the 595 ps cap. Flat timing times the
        core ports against a neighbour clock at 595 ps at SS and at its
        scaled value at FF.
      - ``make flat-timing`` (port setup +7.1 ps at SS, port hold +22.4 ps at
@@ -206,7 +206,7 @@ it, and a run now checks it.
      - The top's sign-off counts each tile at its own sign-off run's
        workload power, and the tile's analysis is fed only at the landings
        of the top's stacks, both generated from the top's grid. The tile's
-       straps were widened to 0.408 um, the tiles' stacks take three rows of
+       straps were widened to 0.408 um, which gives the tiles' stacks more
        cuts, the mesh is 2.0 um wide, and both rails' bumps share columns
        near each edge.
      - The sign-off command's ``ir`` check at both levels, and ``make

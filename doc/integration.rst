@@ -22,9 +22,10 @@ from the neighbour arrives later than constrained, and the neighbour
 captures our outputs later, which takes hold time away from them. Sign-off
 sees neither effect.
 
-The block therefore delays its whole clock tree at the root by about 40 ps,
-which moves no path inside it, so that its registers come as near 595 ps as
-the cap on insertion allows. The project's flat timing times the core ports
+The block therefore delays its whole clock tree with buffers ahead of the
+root, which moves no path inside it, so that its registers come as near
+595 ps as the cap on insertion allows. On the layout of commit f808504 two
+buffers gave 40 ps. The project's flat timing times the core ports
 a second time, against a virtual clock ``neighbour_clk`` with the core period
 and a latency of 595 ps at SS. The budgets are the specification's, with a
 minimum of 0 ps. At FF the latency is 595 ps scaled by the ratio of the

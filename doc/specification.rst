@@ -379,9 +379,10 @@ tiles; a trunk rises through that channel to the spine's center and branches
 east and west along the spine, with one tap per cluster for its four tiles
 and its spine flops. The top delays its spine leaves to match the tile flops,
 so that insertion stays at most 595 ps and skew within 100 ps at every flop,
-tiles included. Two buffers ahead of the root delay the whole tree by about
-40 ps, which moves no path inside the block and brings the latest flop to
-about 587 ps, near the neighbours' 595 ps.
+tiles included. Buffers ahead of the root delay the whole tree, which moves
+no path inside the block, as many as keep the latest register at or below
+586 ps at the clock stage (about 20 ps each), so that the registers come as
+near the neighbours' 595 ps as the cap allows.
 
 Power and IR drop. The tile carries M1 rails and M5 straps, its power pins.
 The top adds M5 straps in the spine and over the SRAMs, whose supply pins are
@@ -391,9 +392,9 @@ top's drop is judged from feed points at the bump pitch that the integration
 notes state, with each SRAM taken at 3 mW and each tile at its own workload
 power (8.7 mW), drawn at its M5 pins. The tile's own drop is judged from the
 landings of the top's stacks on its straps. The tile's straps are 0.408 um
-wide and the tiles' stacks have three rows of cuts, since the top's analysis
-draws a tile's current from the middle of each strap; the mesh straps are
-2.0 um, M8's widest.
+wide, which gives the tiles' stacks more cuts across, since the top's
+analysis draws a tile's current from the middle of each strap; the mesh
+straps are 2.0 um, M8's widest.
 
 RTL freeze
 ----------

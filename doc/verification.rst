@@ -279,8 +279,9 @@ crossing check (one first stage fed three reset copies, and the ring
 node's crossings were not listed), the IR drop (2.92% on VDD against the
 top's 2%, with each tile at its own run's power) and the record of figures.
 The fixes are in, and the IR drop was judged again only in an experiment
-build (run 016, 1.86% on VDD); no whole run of the top on the fixed layout
-has been made.
+build (run 016, 1.86% on VDD). No layout with the new reset synchronizers
+has routed clean yet (runs 018 to 020), so no whole run of the top, no
+flat timing and no clock report has been made on the current commit.
 
 Known weaknesses
 ----------------

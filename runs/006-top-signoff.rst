@@ -1,7 +1,7 @@
 Top ECO, views and first whole sign-off
 =======================================
 
-Runs 013 to 017 in ``runs.csv``. The top (run 010) through its ECO round,
+Runs 013 to 020 in ``runs.csv``. The top (run 010) through its ECO round,
 the GDS and the hand-off views, then flat timing, the clock report and the
 first whole run of the sign-off command on the top, and the fixes that this
 run and a second review of the plan called for.
@@ -115,8 +115,46 @@ The tile with the wider straps has its own whole run at commit 5590d15
 of IR drop fed at the top's landings, 8.71 mW. Its figures are recorded in
 ``signoff.csv``.
 
+Layouts after the fixes (runs 018 to 020)
+-----------------------------------------
+
+None of the top's layouts with the new reset synchronizers routed clean.
+The reset fix changes two flops, but the placement that follows is new, and
+in each the detailed router stalled in one window around R store 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - Detailed routing
+   * - 018 (commit 5590d15)
+     - tile straps 0.408 um, three rows of cuts in the tiles' stacks
+     - 600 shorts left, 483 of them on M6 over the tiles at iteration 7
+   * - 019 (commit b514576)
+     - the same with two rows
+     - 241 violations left (100 shorts), every one in x 100 to 150 um,
+       y 90 to 180 um
+   * - 020 (experiment)
+     - the first grid (run 015)
+     - about 450 violations at iteration 14, stopped
+
+That window holds 10,040 cells after global routing, most of them buffers
+(2,787 BUFx2, 903 BUFx4, 867 BUFx6f and 625 BUFx12f): the hold buffers of
+the input ports, which sign-off's budgets from the block's mean arrival ask
+for, and the clock stage's delay buffers around the cluster 0 and west-end
+taps. Since the first grid stalls too, the grid is not the cause. The next
+step is to spread those buffers (a padding or a density limit around R store
+0 and the taps) and route again.
+
+The root delay is now set by the latest register, since a fixed 36 ps put
+the latest flop of run 018 17 ps later than in run 014: in run 019 one
+buffer took the latest register from 563.8 to 582.5 ps at the clock stage.
+
 Not run
 -------
 
-A whole sign-off run of the top on the layout with all these fixes has not
-been made; the routing of that layout is the next run.
+A whole sign-off run of the top on a layout with all these fixes, and the
+port check and clock report on one, have not been made, since none routed
+clean. The last clean routed top is the layout of commit f808504 (runs 014
+and 015).

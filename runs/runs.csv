@@ -16,3 +16,6 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 015,2026-12-20,mdet,f808504,whole sign-off,29.1,0,3.1,0,0,60135,8470,SIGNOFF FAIL on crossings (one first stage for three reset copies; unlisted ring crossings); ir (VDD 2.92%; VSS 2.53%); record; 27 passed
 016,2026-12-20,mdet,0ce565b,power and ir (experiment),,,,,,,,RTL of f808504; wider tile straps; three-row stacks; 2 um mesh; bumps in shared columns: VDD 1.86% and VSS 1.48% with the tiles counted
 017,2026-12-20,mdet_tile,5590d15,whole sign-off,20.6,0,14.6,0,0,31786,4872,SIGNOFF PASS with the 0.408 um straps: ir 0.40%; figures recorded
+018,2026-12-20,mdet,5590d15,route,,,,0,600,,,detailed routing left 600 shorts (483 on M6 over the tiles); the route stage stops at extraction
+019,2026-12-20,mdet,b514576,route,,,,0,241,,,two rows of cuts: 241 violations left; all in x 100 to 150 um and y 90 to 180 um around R store 0; root delay one buffer (latest register 582.5 ps at the clock stage)
+020,2026-12-20,mdet,b514576,route (experiment),,,,0,450,,,first grid with the new reset synchronizers: about 450 violations at iteration 14; stopped
