@@ -1,7 +1,7 @@
 Top ECO, views and first whole sign-off
 =======================================
 
-Runs 013 to 020 in ``runs.csv``. The top (run 010) through its ECO round,
+Runs 013 to 021 in ``runs.csv``. The top (run 010) through its ECO round,
 the GDS and the hand-off views, then flat timing, the clock report and the
 first whole run of the sign-off command on the top, and the fixes that this
 run and a second review of the plan called for.
@@ -115,7 +115,7 @@ The tile with the wider straps has its own whole run at commit 5590d15
 of IR drop fed at the top's landings, 8.71 mW. Its figures are recorded in
 ``signoff.csv``.
 
-Layouts after the fixes (runs 018 to 020)
+Layouts after the fixes (runs 018 to 021)
 -----------------------------------------
 
 None of the top's layouts with the new reset synchronizers routed clean.
@@ -138,14 +138,19 @@ in each the detailed router stalled in one window around R store 0.
    * - 020 (experiment)
      - the first grid (run 015)
      - about 450 violations at iteration 14, stopped
+   * - 021 (experiment)
+     - as 019, with a site of padding on each side of the small buffers
+     - 1,127 violations at iteration 6, more than 019's 726; stopped and
+       not kept
 
 That window holds 10,040 cells after global routing, most of them buffers
 (2,787 BUFx2, 903 BUFx4, 867 BUFx6f and 625 BUFx12f): the hold buffers of
 the input ports, which sign-off's budgets from the block's mean arrival ask
 for, and the clock stage's delay buffers around the cluster 0 and west-end
-taps. Since the first grid stalls too, the grid is not the cause. The next
-step is to spread those buffers (a padding or a density limit around R store
-0 and the taps) and route again.
+taps. Since the first grid stalls too, the grid is not the cause. Padding
+the small buffers did not spread them enough; the next step is a density
+limit around R store 0 and the taps at placement, or fewer input hold
+buffers.
 
 The root delay is now set by the latest register, since a fixed 36 ps put
 the latest flop of run 018 17 ps later than in run 014: in run 019 one

@@ -19,3 +19,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 018,2026-12-20,mdet,5590d15,route,,,,0,600,,,detailed routing left 600 shorts (483 on M6 over the tiles); the route stage stops at extraction
 019,2026-12-20,mdet,b514576,route,,,,0,241,,,two rows of cuts: 241 violations left; all in x 100 to 150 um and y 90 to 180 um around R store 0; root delay one buffer (latest register 582.5 ps at the clock stage)
 020,2026-12-20,mdet,b514576,route (experiment),,,,0,450,,,first grid with the new reset synchronizers: about 450 violations at iteration 14; stopped
+021,2026-12-20,mdet,b514576,route (experiment),,,,0,1127,,,a site of padding on each side of the small buffers: 1127 violations at iteration 6; stopped and not kept
