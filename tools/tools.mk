@@ -39,6 +39,10 @@ PNR_VIEWS_RUN = laypnr -threads $(BACKEND_THREADS) -no_splash --no-guess --allow
 # loaded, since set_opt_config stores them in the design.
 PNR_TOP_PLACE_SETTINGS = tools/laypnr_top_place.tcl
 
+# The top's global placement sources this file once the design is loaded.
+# Its settings are stored in the design and hold for every later stage.
+PNR_TOP_GPL_SETTINGS = tools/laypnr_top_gpl.tcl
+
 # simulation: poppy sim's own arguments follow
 SIM_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 # followed by a unit/precision, for the files that set none
