@@ -75,8 +75,10 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	$(call run_layout,$(TOP),$(TOP_BUILD),flow/mdet/floorplan.tcl)
 
 $(TOP_BUILD)/gpl.inputs: $(TOP_BUILD)/floorplan.odb FORCE
-	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TILE_VIEWS) $(COMMON_TCL) $(PNR_HOOKS) $(TOP_TCL) flow/mdet/global_place.tcl flow/mdet/scan_chains.tcl,$(PNR_RUN))
+	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TILE_VIEWS) $(COMMON_TCL) $(PNR_HOOKS) $(PNR_TOP_GPL_SETTINGS) $(TOP_TCL) flow/mdet/global_place.tcl flow/mdet/scan_chains.tcl,$(PNR_RUN))
 
+# The layout tool's own settings, which global_place.tcl sources
+$(TOP_BUILD)/gpl.odb: private export FLOW_STAGE_SETTINGS = $(PNR_TOP_GPL_SETTINGS)
 $(TOP_BUILD)/gpl.odb: $(TOP_BUILD)/gpl.inputs
 	$(call run_layout,$(TOP),$(TOP_BUILD),flow/mdet/global_place.tcl)
 
