@@ -108,3 +108,40 @@ proc repair_slew_violators {corner share cell} {
     puts "slew: $net, [llength $loads] loads, buffer at ([format %.1f $x], [format %.1f $y])"
   }
 }
+
+# Core inputs against the neighbours' clock
+# The preprocessor and the decoder clock their registers at the
+# specification's 595 ps, while the SDC counts the input budgets from the
+# late arrival at our register nearest the mean. For repairs the core
+# inputs' -max budgets of the SDC are applied again, later by the gap
+# between 595 ps and that arrival at SS, plus a margin; with an extra of
+# "off" they go back to the SDC's values. The outputs keep the SDC's
+# budgets, which are the tighter ones for them.
+proc set_neighbour_inputs {extra} {
+  global block
+  set source [open constraints/$block.func.sdc]
+  set lines {}
+  foreach line [split [read $source] \n] {
+    if {[regexp {^set_input_delay \{\*\}\$core -max (\S+) (\[get_ports \{[^\}]+\}\])$} $line -> budget ports]} {
+      lappend lines [list $budget $ports]
+    }
+  }
+  close $source
+  if {![llength $lines]} {
+    error "set_neighbour_inputs: no core input budget in constraints/$block.func.sdc"
+  }
+  set gap 0.0
+  if {$extra ne "off"} {
+    set reference [get_full_name [lindex $::core [expr {[lsearch $::core -reference_pin] + 1}]]]
+    set arrival [clock_arrival $reference ss core_clk]
+    if {![llength $arrival]} {
+      error "set_neighbour_inputs: no clock arrival at $reference"
+    }
+    set gap [expr {595.0 - [lindex $arrival 1] + $extra}]
+    puts [format "neighbour inputs: reference %s late at %.1f ps, budgets %+.1f ps" $reference [lindex $arrival 1] $gap]
+  }
+  foreach entry $lines {
+    lassign $entry budget ports
+    set_input_delay {*}$::core -max [expr {$budget + $gap}] [uplevel #0 [list subst $ports]]
+  }
+}

@@ -21,6 +21,10 @@ report_corners eco_before
 # padded 844 ends that met hold, 704 buffers for coupling that no check
 # asks for, and the route after them ended with 47 violations and shorts.
 set eco_hold_margin -0.5
+# The setup repair also closes the core inputs against the neighbours'
+# clock, which the flat timing check times; 5 ps cover the gap between the
+# flow's extraction and that check's.
+set_neighbour_inputs 5.0
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
@@ -28,6 +32,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 repair_shift_hold $eco_hold_margin
 repair_slew_violators ss 0.8 BUFx8_ASAP7_75t_R
 detailed_placement
+set_neighbour_inputs off
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_drc.rpt
 
