@@ -36,7 +36,7 @@ def set_scan_input(lines, span, value):
     if value.startswith("\\"):
         value += " "
     for at in range(first, last + 1):
-        lines[at], count = re.subn(r"\.SI\((\\\S+ |[^()\s]+)\s*\)", f".SI({value})", lines[at])
+        lines[at], count = re.subn(r"\.SI\((\\\S+ |[^()\s]+)\s*\)", lambda _: f".SI({value})", lines[at])
         if count:
             return
     raise ValueError(f"no SI connection in lines {first + 1} to {last + 1}")
