@@ -104,6 +104,18 @@ doc/images/mdet_placed.png doc/images/mdet_placed_small.png &: $(TOP_BUILD)/imag
 	  || { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
 	magick doc/images/mdet_placed.png -resize 1200x doc/images/mdet_placed_small.png
 
+# routed picture
+# The ECO database with the routed tile's abstract, signal wires only.
+$(TOP_BUILD)/image_routed.inputs: $(TOP_BUILD)/eco.odb FORCE
+	$(call stage_inputs,$(TOP_BUILD)/eco.def $(TILE_VIEWS_DIR)/$(TILE).lef flow/mdet/image_routed.tcl flow/common/platform.tcl,openroad)
+
+doc/images/mdet_routed.png doc/images/mdet_routed_small.png &: $(TOP_BUILD)/image_routed.inputs
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_VIEWS_DIR)/$(TILE).lef IMAGE_DEF=$(TOP_BUILD)/eco.def IMAGE_PNG=doc/images/mdet_routed.png \
+	  openroad -threads $(TOOL_THREADS) -no_splash -exit flow/mdet/image_routed.tcl > $(TOP_BUILD)/logs/image_routed.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/image_routed.log; exit 1; }
+	magick doc/images/mdet_routed.png -resize 1200x doc/images/mdet_routed_small.png
+
 # clock tree, routing, ECO and GDS
 # The placement above starts from the placed tile's views, so that it can
 # run before the tile is routed. From the clock tree on, the top takes the
@@ -120,7 +132,8 @@ define run_top_backend
 	  > $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log 2>&1 || { tail -40 $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log; exit 1; }
 endef
 
-.PHONY: cts-top groute-top route-top eco-top gds-top
+.PHONY: cts-top groute-top route-top eco-top gds-top image-routed-top
+image-routed-top: doc/images/mdet_routed.png doc/images/mdet_routed_small.png
 cts-top: $(TOP_BUILD)/cts.odb
 groute-top: $(TOP_BUILD)/groute.odb
 route-top: $(TOP_BUILD)/route.odb
