@@ -1,6 +1,7 @@
 #!/bin/sh
 # eqcheck of a layout netlist against the RTL: TOP NETLIST WORK_DIR HINTS_DIR THREADS CLOCKS RTL_FILES...
-# CLOCKS is a comma-separated list; EQUIV_MACRO_LIBS may name macros' Liberty files.
+# CLOCKS is a comma-separated list; EQUIV_MACRO_LIBS may name macros' Liberty files,
+# and EQUIV_BLACKBOXES modules that both designs hold as boxes (hardened blocks).
 # Scan is held off and the scan outputs are taken off both designs, since the
 # RTL ties them low and the layout drives them from the chains.
 set -e
@@ -30,7 +31,12 @@ for lib in $libs $EQUIV_MACRO_LIBS; do
   lib_list="$lib_list${lib_list:+, }'$lib'"
 done
 
-gatesyn ref --top "$top" $lib_args --remove-port scan_out \
+box_args=""
+for box in $EQUIV_BLACKBOXES; do
+  box_args="$box_args --blackbox $box"
+done
+
+gatesyn ref --top "$top" $lib_args $box_args --remove-port scan_out \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@"
 
 perl -0pe 's/^(module\s+\w+\s*\([^;]*?)\bscan_out\s*,\s*/$1/ms;
