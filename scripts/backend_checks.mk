@@ -198,6 +198,10 @@ check-faults-backend:
 	  $(subst $(FLAT_TOP_SPEF),$(FAULTS_BACKEND)/absent/mdet.spef,$(FLAT_VIEWS)) FLAT_LIBERTY= \
 	  $(PNR_RUN) > $(FAULTS_BACKEND)/flat_missing.log 2>&1)
 
+	$(call fault_caught,equiv_swapped,$(FAULTS_BACKEND)/equiv_swapped.log,Verdict: NOT-EQUIVALENT,\
+	  $(EQUIV_RUN) $(TILE) $(FAULTS_BACKEND)/equiv_swapped.v $(FAULTS_BACKEND)/equiv_swapped $(TILE_BUILD)/synth/stages \
+	  $(TOOL_THREADS) core_clk $(TILE_RTL) > $(FAULTS_BACKEND)/equiv_swapped.log 2>&1)
+
 	@mkdir -p $(FAULTS_BACKEND)/flat_neighbour
 	$(call fault_caught,flat_neighbour_early,$(FAULTS_BACKEND)/flat_neighbour/flat_func_ss.log,^FAIL port hold against neighbour_clk,\
 	  FLAT_NEIGHBOUR_LATENCY=$(FLAT_FAULT_NEIGHBOUR) $(call flat_run,func,ss,$(FAULTS_BACKEND)/flat_neighbour,$(FLAT_VIEWS)))
@@ -206,7 +210,7 @@ check-faults-backend:
 # Every level from its sources to GDS and hand-off views, the sign-off
 # command on each, and the project's own checks. Every part runs whatever the
 # others give, and the target fails if any of them failed.
-SIGNOFF_PARTS := signoff-tile signoff-top scan-shift-tile scan-shift-top clock-report-top check-floorplan-tile \
+SIGNOFF_PARTS := signoff-tile signoff-top equiv-top scan-shift-tile scan-shift-top clock-report-top check-floorplan-tile \
   check-floorplan-top check-targets flat-timing \
   check-faults-backend
 

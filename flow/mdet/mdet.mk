@@ -168,6 +168,25 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	$(call run_top_backend,flow/mdet/eco.tcl,$(PNR_BACKEND_RUN))
 	cat $(TOP_BUILD)/reports/eco_corners.txt $(TOP_BUILD)/reports/eco_clock.txt
 
+# Equivalence of the ECO netlist with the RTL
+# The tile stands as a box in both designs, compared at its pins; the SRAMs
+# as their Liberty cells.
+.PHONY: equiv-top
+equiv-top: $(TOP_BUILD)/equiv/equivalent
+
+$(TOP_BUILD)/equiv.inputs: $(TOP_BUILD)/eco.odb FORCE
+	$(call stage_inputs,$(TOP_BUILD)/eco.v $(TOP_RTL) $(TOP_MACRO_LIBS) tools/equiv.sh flow/common/platform.tcl,$(EQUIV_RUN) $(TOP_BLACKBOXES))
+
+$(TOP_BUILD)/equiv/equivalent: $(TOP_BUILD)/equiv.inputs
+	rm -f $@
+	mkdir -p $(TOP_BUILD)/logs
+	EQUIV_BLACKBOXES="$(TOP_BLACKBOXES)" EQUIV_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  $(EQUIV_RUN) $(TOP) $(TOP_BUILD)/eco.v $(TOP_BUILD)/equiv $(TOP_BUILD)/synth/stages \
+	  $(TOOL_THREADS) core_clk,ring_clk $(TOP_RTL) > $(TOP_BUILD)/logs/equiv.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/equiv.log; exit 1; }
+	tail -1 $(TOP_BUILD)/logs/equiv.log
+	touch $@
+
 # GDS
 # The SRAMs are abstracts without a layout, so their cells stay empty. The
 # streamer counts relative LEF paths from the DEF's folder, so the tile's

@@ -69,6 +69,19 @@ def scan_faults(netlist, out):
     print(f"scan_tied.v: {tied.strip()} takes its scan input from a constant")
 
 
+def equiv_faults(netlist, out):
+    """A netlist with one AND gate drawn as an OR gate."""
+    lines = Path(netlist).read_text().splitlines()
+    for at, line in enumerate(lines):
+        swapped, count = re.subn(r"^(\s*)AND2x2_ASAP7_75t_(\w+) ", r"\1OR2x2_ASAP7_75t_\2 ", line)
+        if count:
+            lines[at] = swapped
+            (out / "equiv_swapped.v").write_text("\n".join(lines) + "\n")
+            print(f"equiv_swapped.v: line {at + 1} draws an AND2x2 as OR2x2: {swapped.strip()}")
+            return
+    raise ValueError(f"{netlist}: no AND2x2 cell")
+
+
 def target_faults(tile_def, floorplan, out):
     """A tile with every cell in SLVT, and a floorplan check that failed utilization."""
     lines = Path(tile_def).read_text().splitlines()
@@ -109,6 +122,7 @@ def main():
     try:
         if args.netlist:
             scan_faults(args.netlist, out)
+            equiv_faults(args.netlist, out)
         if args.tile_def or args.floorplan:
             target_faults(args.tile_def, args.floorplan, out)
     except (OSError, ValueError, TypeError) as error:
