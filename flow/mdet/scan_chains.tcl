@@ -38,6 +38,25 @@ proc strip_order {flops} {
   lmap entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $entry 0}
 }
 
+# A synchronizer's first stage feeds its second stage and the next flop's
+# scan input, never a scan output port, so a chain that would end on one
+# ends on the last flop before it that is no first stage.
+proc first_stage {flop} {
+  regexp {\.(stage\\?\[0\\?\]|meta)\$} [[lindex $flop 0] getName]
+}
+
+proc end_off_first_stages {flops} {
+  for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+    if {![first_stage [lindex $flops $last]]} {
+      if {$last < [llength $flops] - 1} {
+        puts "scan: chain ends on [[lindex $flops $last 0] getName], not on the first stage [[lindex $flops end 0] getName]"
+      }
+      return [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+    }
+  }
+  error "scan: a chain of synchronizer first stages only"
+}
+
 # Joins a chain from its scan_in port to its scan_out port. The RTL ties the
 # top's scan outputs low, so the tie cell that then drives nothing goes.
 proc stitch_chain {chain flops} {
@@ -82,13 +101,13 @@ if {$per_chain > $top_scan_chain_limit || [llength $ring_flops] > $top_scan_chai
 set report [open $build/reports/scan_chains.txt w]
 for {set index 0} {$index < $top_core_chains} {incr index} {
   set chain [expr {$top_first_chain + $index}]
-  set band [strip_order [lrange $core_flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]]
+  set band [end_off_first_stages [strip_order [lrange $core_flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]]]
   stitch_chain $chain $band
   puts $report "chain $chain [llength $band] flops"
 }
 
 # ring chain
 set ring_chain [expr {$top_first_chain + $top_core_chains}]
-stitch_chain $ring_chain [strip_order $ring_flops]
+stitch_chain $ring_chain [end_off_first_stages [strip_order $ring_flops]]
 puts $report "chain $ring_chain [llength $ring_flops] flops"
 close $report
