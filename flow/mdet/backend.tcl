@@ -107,6 +107,25 @@ proc repair_slew_violators {corner share cell} {
       -buffer_name slew_buffer -net_name slew_buffer
     puts "slew: $net, [llength $loads] loads, buffer at ([format %.1f $x], [format %.1f $y])"
   }
+  dict size $by_net
+}
+
+# The same in rounds, with scan enable free: held at a constant by either
+# mode's case analysis, its tree shows no slew in the layout tool, while
+# sign-off reads up to 0.40 ns there against the 0.32 ns limit.
+proc repair_slew_rounds {corner share cell rounds} {
+  unset_case_analysis [get_ports scan_en]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nets [repair_slew_violators $corner $share $cell]
+    puts "slew round $round: $nets nets"
+    if {$nets == 0} {
+      break
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  if {$nets > 0} {
+    puts "slew: nets near the limit remain after $rounds rounds"
+  }
 }
 
 # Core inputs against the neighbours' clock

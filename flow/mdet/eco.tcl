@@ -30,7 +30,7 @@ global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_shift_hold $eco_hold_margin
-repair_slew_violators ss 0.8 BUFx8_ASAP7_75t_R
+repair_slew_rounds ss 0.8 BUFx8_ASAP7_75t_R 3
 detailed_placement
 set_neighbour_inputs off
 global_route -end_incremental
@@ -45,7 +45,10 @@ extract_stage eco
 report_stage eco
 report_corners eco
 report_clock_insertion eco
+# Limits with scan enable free, so that its tree shows.
+unset_case_analysis [get_ports scan_en]
 foreach corner $corners {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner > $build/reports/eco_limits_$corner.txt
 }
+set_case_analysis 0 [get_ports scan_en]
 report_failing_paths -format tsv -scene ss -max_count 200 -file $build/reports/eco_failing.tsv
