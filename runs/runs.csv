@@ -20,3 +20,11 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 019,2026-12-20,mdet,b514576,route,,,,0,241,,,two rows of cuts: 241 violations left; all in x 100 to 150 um and y 90 to 180 um around R store 0; root delay one buffer (latest register 582.5 ps at the clock stage)
 020,2026-12-20,mdet,b514576,route (experiment),,,,0,450,,,first grid with the new reset synchronizers: about 450 violations at iteration 14; stopped
 021,2026-12-20,mdet,b514576,route (experiment),,,,0,1127,,,a site of padding on each side of the small buffers: 1127 violations at iteration 6; stopped and not kept
+022,2026-12-20,mdet,5dc685b,route,20.8,0,10.8,0,0,55926,146959,layout tool's net cures off from global placement: 6185 cells round R store 0 (10165 in run 019); detailed route clean in 83 s; global route +19.4 / +10.6 ps
+023,2026-12-20,mdet,5dc685b,eco (routed),20.8,0,10.8,0,0,55928,,flat timing fails port setup against 595 ps by 5.7 ps (chan_valid through four hold buffers); the rest passes
+024,2026-12-20,mdet,aa1980d,eco (routed),31.4,0,10.8,0,0,55928,,ECO closes the core inputs against 595 ps (13 cells resized): port setup +5.3 ps SS; flat +11.3 / +10.8 ps
+025,2026-12-20,mdet,c2ab931,rebuild check,,,,,,,,top rebuilt from synthesis in a second folder: synthesized netlist; placed DEF; ECO DEF; netlist and SPEF byte for byte the same
+026,2026-12-20,mdet,aa1980d,whole sign-off (stopped),,,,,,,,stopped after 45 min: crossings (ring chain ended on a synchronizer's first stage) and electrical (2 slew pins over 0.32 ns) failed; slack and 17 other checks passed
+027,2026-12-20,mdet,3463152,sign-off slack electrical crossings,23.8,0,9.3,0,0,,,chains end off first stages: crossings pass; 17 scan enable pins over 0.32 ns (worst 0.404 ns) that the layout tool showed at 0.225 ns
+028,2026-12-20,mdet,240224f,eco (routed),11.4,0,9.7,0,0,56322,,scan enable slew mended with scan enable free (5 buffers); flat +11.3 / +9.6 ps; port setup +5.5 ps; insertion 512.3 to 566.4 ps; skew 54.1 ps
+029,2026-12-20,mdet,240224f,whole sign-off,23.8,0,9.3,0,0,34587,7372,SIGNOFF PASS: 29 checks; ir VDD 1.86% and VSS 1.48%; 195.1 mW; figures recorded
