@@ -192,10 +192,12 @@ it, and a run now checks it.
        block; on the layout of f808504 40 ps put the port registers at 512
        to 547 ps and the latest flop at 586.6 ps, under the 595 ps cap. Flat timing times the
        core ports against a neighbour clock at 595 ps at SS and at its
-       scaled value at FF.
-     - ``make flat-timing`` (port setup +7.1 ps at SS, port hold +22.4 ps at
-       FF; seen to fail on a neighbour 400 ps early) and ``make
-       clock-report-top`` for the cap.
+       scaled value at FF, and the top's ECO round repairs the core inputs
+       against that clock.
+     - ``make flat-timing`` (on the layout of 240224f: port setup +5.5 ps
+       at SS, port hold +19.1 ps at FF; seen to fail on a neighbour 400 ps
+       early) and ``make clock-report-top`` for the cap (latest flop
+       566.4 ps).
    * - DR-16
      - The top's IR-drop analysis had a current for the SRAMs only, so the
        sixteen tiles drew nothing from the M8 and M9 mesh, and the tile's
@@ -209,5 +211,6 @@ it, and a run now checks it.
        straps were widened to 0.408 um, which gives the tiles' stacks more
        cuts, the mesh is 2.0 um wide, and both rails' bumps share columns
        near each edge.
-     - The sign-off command's ``ir`` check at both levels, and ``make
+     - The sign-off command's ``ir`` check at both levels (top 1.86% on
+       VDD and 1.48% on VSS, run 029; tile 0.40%, run 017), and ``make
        check-power-sources`` for the feed points.

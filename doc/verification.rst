@@ -239,7 +239,10 @@ Other checks
   placement are proved equal to the RTL with scan held off. The proof lets
   the netlist take any value where the RTL leaves an x, which the tile's
   reads of packed arrays by a computed index give in 13 places. The top's
-  placed netlist has not been checked.
+  ECO netlist is proved equal to its RTL with the tile as a box
+  (``make equiv-top``, 19 s). The reference names two places where the
+  RTL leaves an x (a constant and a read by index, which synthesis warns
+  of in the output buffer); there too the netlist may take any value.
 - The floorplan and scan checks (``scripts/``) pass on the placed tile and
   on the top's floorplan, and each fails on the bad copies that
   ``tests/faults/`` makes.
@@ -264,24 +267,24 @@ The top's checks on the routed layout
 Flat timing (``make flat-timing``) reads both levels' ECO netlists with
 each tile's SPEF, one corner and mode a session, and times the core ports a
 second time against the neighbours' registers at 595 ps. On the layout of
-commit f808504 (run 014) every session passes: setup +9.7 ps at SS and hold
-+7.9 ps at FF in function mode, shift mode with hundreds of ps to spare,
-port setup +7.1 ps at SS and port hold +22.4 ps at FF against the
+commit 240224f (run 028) every session passes: setup +11.3 ps at SS and hold
++9.6 ps at FF in function mode, shift mode with hundreds of ps to spare,
+port setup +5.5 ps at SS and port hold +19.1 ps at FF against the
 neighbours. A neighbour 400 ps early and a missing SPEF are its bad inputs.
-The clock report gives 521.5 to 586.6 ps of insertion at every flop of the
-chip and 65.1 ps of skew.
+The clock report gives 512.3 to 566.4 ps of insertion at every flop of the
+chip and 54.1 ps of skew. The scan shift simulation flushes all 88 chains
+of that ECO netlist. ``make equiv-top`` proves the same netlist equal to the
+RTL (tile as a box, scan off); a tile netlist with one AND2 drawn as OR2 is
+its bad input.
 
-The top's first whole sign-off run (run 015, same layout) passed
-equivalence, the RTL check, gate-level simulation from random and all-ones
-starts, structure, LVS, DRC, routing, every timing and electrical check, the
-power grid and the level check against the tile's run. It failed the
-crossing check (one first stage fed three reset copies, and the ring
-node's crossings were not listed), the IR drop (2.92% on VDD against the
-top's 2%, with each tile at its own run's power) and the record of figures.
-The fixes are in, and the IR drop was judged again only in an experiment
-build (run 016, 1.86% on VDD). No layout with the new reset synchronizers
-has routed clean yet (runs 018 to 020), so no whole run of the top, no
-flat timing and no clock report has been made on the current commit.
+The top's first whole sign-off run (run 015, layout of commit f808504)
+failed the crossing check, the IR drop and the record of figures; the
+fixes and the routing closure that followed are in run record 007.
+The whole run on the layout of commit 240224f (run 029) gives SIGNOFF
+PASS: equivalence, the RTL check, gate-level simulation from random and
+all-ones starts, structure, crossings, LVS, DRC, routing, every timing and
+electrical check, power, IR drop and the level check against the tile's
+run, 29 checks in all. Its figures are recorded in ``runs/signoff.csv``.
 
 Known weaknesses
 ----------------
@@ -290,9 +293,13 @@ Known weaknesses
   so after a metastable first stage they may change a cycle apart. The
   port gates tolerate either order by design, but no simulation forces
   that case.
-- The margins of the port check against the neighbours (7.1 ps of setup)
-  and of the insertion cap (8.4 ps) are small, and both move with the clock
-  tree; a neighbour balanced above 595 ps must be checked again.
+- The margin of the port check against the neighbours is small (5.5 ps of
+  setup at SS, run 028), and moves with the clock tree; a neighbour
+  balanced above 595 ps must be checked again. The insertion cap has
+  28.6 ps to spare.
+- The sign-off command's RTL check rests 427 of its 27,964 compare points
+  (in ``u_issue.u_scale``) on random simulation, not on a proof; the
+  project's own proof of the ECO netlist covers them.
 - The SRAMs count at about 6.2 mW each in the top's IR drop: the command
   adds the specification's 3 mW to their own Liberty power.
 - The tie rule of the choice (``cost(lo) <= cost(lo+2)``) cannot show at the
