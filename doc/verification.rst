@@ -297,6 +297,10 @@ Known weaknesses
   setup at SS, run 028), and moves with the clock tree; a neighbour
   balanced above 595 ps must be checked again. The insertion cap has
   28.6 ps to spare.
+- Nothing in the flow or in the sign-off command analyses crosstalk, and
+  the layout tool's buffering against switching neighbours is off at the
+  top (run record 007), so long nets over the tiles carry no noise margin
+  beyond the 27 ps of setup uncertainty and the 9.3 ps of hold slack.
 - The sign-off command's RTL check rests 427 of its 27,964 compare points
   (in ``u_issue.u_scale``) on random simulation, not on a proof; the
   project's own proof of the ECO netlist covers them.
