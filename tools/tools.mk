@@ -34,6 +34,11 @@ PNR_CHECK_RUN = laypnr -threads $(TOOL_THREADS) -no_splash --no-guess --allow ST
 PNR_VIEWS_RUN = laypnr -threads $(BACKEND_THREADS) -no_splash --no-guess --allow STA-1122 --allow STA-3793 --allow LPN-0006 \
   -exit tools/laypnr_backend.tcl
 
+# A crosstalk bound session of the flat timing runs through a hook of its
+# own, which judges the run on being timed and leaves the slack to the
+# session's report.
+PNR_BOUND_RUN = laypnr -threads $(TOOL_THREADS) -no_splash --no-guess --allow STA-1122 -exit tools/laypnr_bound.tcl
+
 # Repair settings that only laypnr has, for the top's placement. The stage's
 # script sources the file named by FLOW_STAGE_SETTINGS once the design is
 # loaded, since set_opt_config stores them in the design.
