@@ -1,7 +1,7 @@
 # Molokai-MDET top: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 40000                     # ceiling: twice the planned 20,000
+cells = 40000                     # ceiling: twice the first plan's 20,000 (corrected plan: about 34,600)
 
 [limits]
 ir_drop_pct = 2.0                 # the top's share of 3% per rail
@@ -10,9 +10,8 @@ ir_drop_pct = 2.0                 # the top's share of 3% per rail
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram7_64x256 = 3.0
-macro_mw.fakeram_256x128 = 3.0
+# No [power] macro_mw for the SRAMs: it would be added to their own Liberty
+# power on the workload, which already covers the specification's 3 mW each.
 
 [timing]
 max_delay_ns = 0.889              # ring-to-core crossing and reset inputs
@@ -96,3 +95,8 @@ max = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 64
+
+# Outline frozen at RTL freeze: 799.632 x 267.84 um (tile utilization 58%, 3:1)
+[[goal]]
+figure = "die_area_um2"
+max = 214200

@@ -1,7 +1,7 @@
 # Molokai-MDET tile: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 48000                     # ceiling: twice the planned 24,000
+cells = 48000                     # ceiling: twice the first plan's 24,000 (corrected plan: about 26,400)
 
 [limits]
 ir_drop_pct = 1.0                 # the tile's share of 3% per rail
@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline frozen at RTL freeze: 82.944 x 97.2 um at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8063
