@@ -98,23 +98,28 @@ FLAT_VIEWS = FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_S
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)
 FLAT_DIR = $(BACKEND_CHECKS)/flat
 
-# $(call flat_run,MODE,CORNER,DIR,VIEWS): one session, its log in DIR
+# $(call flat_run,MODE,CORNER,DIR,VIEWS,SUFFIX): one session, its log in DIR
+# A suffix with _cc marks a crosstalk bound session.
 flat_run = FLOW_SCRIPT=scripts/flat_timing.tcl FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) $(4) \
   FLAT_LIBERTY="$(TOP_BUILD)/views/fakeram7_64x256_$(2).lib $(TOP_BUILD)/views/fakeram_256x128_$(2).lib" \
-  $(PNR_RUN) > $(3)/flat_$(1)_$(2).log 2>&1
+  $(if $(findstring _cc,$(5)),$(PNR_BOUND_RUN),$(PNR_RUN)) > $(3)/flat_$(1)_$(2)$(5).log 2>&1
 
-# $(call flat_session,MODE,CORNER,DIR,VIEWS)
+# $(call flat_session,MODE,CORNER,DIR,VIEWS,SUFFIX)
 define flat_session
-	@$(call flat_run,$(1),$(2),$(3),$(4)); status=$$?; \
-	  grep -E '^(parasitics|port|first|PASS|FAIL|FLAT TIMING)' $(3)/flat_$(1)_$(2).log; \
-	  if [ $$status != 0 ]; then grep -E '^Error|ERROR' $(3)/flat_$(1)_$(2).log \
-	  || sed '1,/^FLAT TIMING/d' $(3)/flat_$(1)_$(2).log; \
-	  echo "$(1) $(2) failed"; \
-	  touch $(3)/failed_$(1)_$(2); fi
+	@$(call flat_run,$(1),$(2),$(3),$(4),$(5)); status=$$?; \
+	  grep -E '^(parasitics|port|first|PASS|FAIL|FLAT TIMING|BOUND|CROSSTALK)' $(3)/flat_$(1)_$(2)$(5).log; \
+	  if [ $$status != 0 ]; then grep -E '^Error|ERROR' $(3)/flat_$(1)_$(2)$(5).log \
+	  || sed '1,/^FLAT TIMING/d' $(3)/flat_$(1)_$(2)$(5).log; \
+	  echo "$(1) $(2)$(5) failed"; \
+	  touch $(3)/failed_$(1)_$(2)$(5); fi
 endef
 
 # Every session runs, whatever the first ones show. The fast functional
-# session reads the slow one's summary.
+# session reads the slow one's summary. The tile is also timed alone, under
+# its own constraints.
+# The crosstalk bound times setup at SS with every coupling capacitance at
+# twice its value and hold at FF with none. It reports what misses and fails
+# only when it cannot run.
 flat-timing:
 	@rm -rf $(FLAT_DIR)
 	@mkdir -p $(FLAT_DIR)
@@ -122,6 +127,19 @@ flat-timing:
 	$(call flat_session,func,ff,$(FLAT_DIR),$(FLAT_VIEWS))
 	$(call flat_session,shift,ss,$(FLAT_DIR),$(FLAT_VIEWS))
 	$(call flat_session,shift,ff,$(FLAT_DIR),$(FLAT_VIEWS))
+	$(call flat_session,func,ss,$(FLAT_DIR),$(FLAT_VIEWS) FLAT_LEVEL=tile,_tile)
+	$(call flat_session,func,ff,$(FLAT_DIR),$(FLAT_VIEWS) FLAT_LEVEL=tile,_tile)
+	$(call flat_session,func,ss,$(FLAT_DIR),$(FLAT_VIEWS) FLAT_COUPLING=2,_cc2)
+	$(call flat_session,func,ff,$(FLAT_DIR),$(FLAT_VIEWS) FLAT_COUPLING=0,_cc0)
+	$(call flat_session,shift,ff,$(FLAT_DIR),$(FLAT_VIEWS) FLAT_COUPLING=0,_cc0)
+	$(call flat_session,func,ss,$(FLAT_DIR),$(FLAT_VIEWS) FLAT_LEVEL=tile FLAT_COUPLING=2,_tile_cc2)
+	$(call flat_session,func,ff,$(FLAT_DIR),$(FLAT_VIEWS) FLAT_LEVEL=tile FLAT_COUPLING=0,_tile_cc0)
+	$(call flat_session,shift,ff,$(FLAT_DIR),$(FLAT_VIEWS) FLAT_LEVEL=tile FLAT_COUPLING=0,_tile_cc0)
+	@set -o pipefail; python3 scripts/worst_paths.py $(addprefix $(FLAT_DIR)/paths_,setup_func_ss.txt hold_func_ff.txt \
+	  setup_tile_func_ss.txt hold_tile_func_ff.txt) | tee $(FLAT_DIR)/worst_paths.txt || touch $(FLAT_DIR)/failed_worst_paths
+	@set -o pipefail; python3 scripts/worst_paths.py --count 20 $(addprefix $(FLAT_DIR)/bound_paths_,func_ss_cc2.txt \
+	  func_ff_cc0.txt shift_ff_cc0.txt tile_func_ss_cc2.txt tile_func_ff_cc0.txt tile_shift_ff_cc0.txt) \
+	  > $(FLAT_DIR)/bound_paths.txt || touch $(FLAT_DIR)/failed_bound_paths
 	@if [ -f $(FLAT_DIR)/insertion.tsv ]; then set -o pipefail; python3 scripts/clock_insertion.py \
 	  --flops $(FLAT_DIR)/insertion.tsv --table $(FLAT_DIR)/mdet_insertion_ss.tsv \
 	  | tee $(FLAT_DIR)/clock_summary.txt; fi
@@ -202,19 +220,26 @@ check-faults-backend:
 	  $(EQUIV_RUN) $(TILE) $(FAULTS_BACKEND)/equiv_swapped.v $(FAULTS_BACKEND)/equiv_swapped $(TILE_BUILD)/synth/stages \
 	  $(TOOL_THREADS) core_clk $(TILE_RTL) > $(FAULTS_BACKEND)/equiv_swapped.log 2>&1)
 
+	@mkdir -p $(FAULTS_BACKEND)/bound
+	awk '/^\*CAP/ { inside = 1 } /^\*(RES|CONN|END)/ { inside = 0 } !(inside && NF == 4)' $(FLAT_TILE_SPEF) > $(FAULTS_BACKEND)/uncoupled.spef
+	$(call fault_caught,bound_uncoupled,$(FAULTS_BACKEND)/bound/flat_func_ss_tile_cc2.log,no coupling capacitance,\
+	  $(call flat_run,func,ss,$(FAULTS_BACKEND)/bound,$(subst $(FLAT_TILE_SPEF),$(FAULTS_BACKEND)/uncoupled.spef,$(FLAT_VIEWS)) \
+	  FLAT_LEVEL=tile FLAT_COUPLING=2,_tile_cc2))
+
 	@mkdir -p $(FAULTS_BACKEND)/flat_neighbour
 	$(call fault_caught,flat_neighbour_early,$(FAULTS_BACKEND)/flat_neighbour/flat_func_ss.log,^FAIL port hold against neighbour_clk,\
 	  FLAT_NEIGHBOUR_LATENCY=$(FLAT_FAULT_NEIGHBOUR) $(call flat_run,func,ss,$(FAULTS_BACKEND)/flat_neighbour,$(FLAT_VIEWS)))
 
 # whole sign-off
-# Every level from its sources to GDS and hand-off views, the sign-off
+# Both levels from their sources to GDS and hand-off views, the sign-off
 # command on each, and the project's own checks. Every part runs whatever the
 # others give, and the target fails if any of them failed.
-SIGNOFF_PARTS := signoff-tile signoff-top equiv-top scan-shift-tile scan-shift-top clock-report-top check-floorplan-tile \
-  check-floorplan-top check-targets flat-timing \
-  check-faults-backend
+SIGNOFF_OWN_CHECKS := equiv-top equiv-tile-routed scan-shift-tile scan-shift-top clock-report-top check-floorplan-tile \
+  check-floorplan-top check-targets flat-timing check-faults-backend
 
-.PHONY: signoff
+.PHONY: signoff equiv-tile-routed
 signoff:
-	@failed=; for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
-	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every part passed"
+	SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" bash scripts/signoff.sh
+
+equiv-tile-routed:
+	$(MAKE) --no-print-directory equiv-tile TILE_EQUIV_STAGE=eco

@@ -1,17 +1,60 @@
-# Flat timing of the top with every tile's routed netlist and parasitics
-# One mode and corner a session, as sign-off times them.
+# Flat timing of the top with every tile's routed netlist and parasitics, or
+# of the tile alone. One mode and corner a session, as sign-off times them.
 source flow/common/platform.tcl
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
+set level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "top"}]
 file mkdir $out
 if {$mode ni {func shift}} {
   error "flat timing cannot run: no mode $mode"
 }
+if {$level ni {top tile}} {
+  error "flat timing cannot run: no level $level"
+}
 
+# crosstalk bound
+# Coupling capacitance counts at FLAT_COUPLING times its extracted value, as
+# a grounded capacitance: 2 stands for neighbours switching against the
+# victim (setup), 0 for neighbours switching with it (hold). A bound
+# session judges only the check that its factor is meant for.
+set coupling 1.0
+set judged {setup hold}
+if {[info exists ::env(FLAT_COUPLING)]} {
+  set coupling $::env(FLAT_COUPLING)
+  if {![string is double -strict $coupling] || $coupling < 0} {
+    error "flat timing cannot run: coupling factor $coupling"
+  }
+  set judged [expr {$coupling > 1.0 ? {setup} : ($coupling < 1.0 ? {hold} : {setup hold})}]
+}
+set spef_options [list -coupling_reduction_factor $coupling]
+
+# A bound means nothing without coupling capacitance in the parasitics.
+proc coupling_count {spef} {
+  set handle [open $spef]
+  set count 0
+  set inside 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "\\*CAP*" $line]} {
+      set inside 1
+    } elseif {[string match "\\**" $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^\d+\s+\S+\s+\S+\s+\S+\s*$} $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+set netlists [list mdet_tile $::env(FLAT_TILE_NETLIST)]
+set sources [list $::env(FLAT_TILE_NETLIST) $::env(FLAT_TILE_SPEF)]
+if {$level eq "top"} {
+  lappend netlists mdet $::env(FLAT_TOP_NETLIST)
+  lappend sources $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)
+}
 set missing {}
-foreach file [concat $::env(FLAT_TILE_NETLIST) $::env(FLAT_TILE_SPEF) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
-                $::env(FLAT_LIBERTY)] {
+foreach file [concat $sources $::env(FLAT_LIBERTY)] {
   if {![file exists $file]} {
     lappend missing $file
   }
@@ -20,13 +63,25 @@ if {[llength $missing]} {
   error "flat timing cannot run: missing [join $missing {, }]"
 }
 
+if {$coupling != 1.0} {
+  foreach spef [lrange $sources 1 end] {
+    if {[string match *.spef $spef] && [coupling_count $spef] == 0} {
+      error "crosstalk bound cannot run: no coupling capacitance in $spef"
+    }
+  }
+}
+
 # design
 # Taps and fillers have no timing view, and the timer links from Liberty
 # alone, so they are left out of a copy of each netlist.
-foreach lib [concat [liberty_files $corner] $::env(FLAT_LIBERTY)] {
+set liberty [liberty_files $corner]
+if {$level eq "top"} {
+  lappend liberty {*}$::env(FLAT_LIBERTY)
+}
+foreach lib $liberty {
   read_liberty $lib
 }
-foreach {module netlist} [list mdet_tile $::env(FLAT_TILE_NETLIST) mdet $::env(FLAT_TOP_NETLIST)] {
+foreach {module netlist} $netlists {
   set source [open $netlist]
   set copy [open $out/$module.v w]
   while {[gets $source line] >= 0} {
@@ -38,34 +93,57 @@ foreach {module netlist} [list mdet_tile $::env(FLAT_TILE_NETLIST) mdet $::env(F
   close $copy
   read_verilog $out/$module.v
 }
-link_design mdet
 
 # parasitics
-set tiles [get_cells -filter "ref_name == mdet_tile" *]
-if {[llength $tiles] == 0} {
-  error "flat timing: no mdet_tile instance in $::env(FLAT_TOP_NETLIST)"
+if {$level eq "top"} {
+  link_design mdet
+  set tiles [get_cells -filter "ref_name == mdet_tile" *]
+  if {[llength $tiles] == 0} {
+    error "flat timing: no mdet_tile instance in $::env(FLAT_TOP_NETLIST)"
+  }
+  foreach tile $tiles {
+    read_spef {*}$spef_options -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+  }
+  read_spef {*}$spef_options $::env(FLAT_TOP_SPEF)
+} else {
+  link_design mdet_tile
+  set tiles {}
+  read_spef {*}$spef_options $::env(FLAT_TILE_SPEF)
 }
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
-}
-read_spef $::env(FLAT_TOP_SPEF)
 
 # parasitics of every loaded net
 # A net that only its driver touches has no wire, and the SPEF leaves it out.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set loadless 0
 set unannotated {}
+set port_names {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  dict set port_names [get_full_name $port] 1
+}
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  set driver [get_pins -quiet $name]
-  if {$driver eq ""} {
+  # A name with a dot in its instance part matches no pin pattern, so the
+  # pin is looked up through its cell.
+  if {[dict exists $port_names $name]} {
     set driver [get_ports $name]
+  } else {
+    set split [string last / $name]
+    set pin_name [string range $name [expr {$split + 1}] end]
+    set driver {}
+    foreach pin [get_pins -of_objects [get_cells [string range $name 0 [expr {$split - 1}]]]] {
+      if {[get_property $pin lib_pin_name] eq $pin_name} {
+        set driver $pin
+      }
+    }
+    if {$driver eq {}} {
+      error "flat timing cannot run: no pin $name, which the parasitics report names"
+    }
   }
-  set net [get_nets -of_objects $driver]
-  if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net in {{} NULL} || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
     incr loadless
   } else {
     lappend unannotated $name
@@ -82,28 +160,52 @@ if {[llength $unannotated]} {
 # once the top's parasitics are read again. The shift mode is timed here
 # through the tiles' own netlists, not through their timing views.
 set ::clock_tree_built 1
-set sdc constraints/mdet.$mode.sdc
+set sdc constraints/[expr {$level eq "top" ? "mdet" : "mdet_tile"}].$mode.sdc
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(FLAT_TOP_SPEF)
+if {$level eq "top"} {
+  read_spef {*}$spef_options $::env(FLAT_TOP_SPEF)
+} else {
+  read_spef {*}$spef_options $::env(FLAT_TILE_SPEF)
+}
 
 # slack
-set tag ${mode}_$corner
+set tag [expr {$level eq "top" ? "" : "tile_"}]${mode}_$corner
+if {$coupling != 1.0} {
+  append tag _cc[string map {. p} [format %g $coupling]]
+}
 report_checks -path_delay max -group_path_count 20 -digits 1 > $out/setup_$tag.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $out/hold_$tag.txt
+
+# worst paths with their wire delays
+# Each input pin's line carries the wire delay to it, and each output pin's
+# line the cell's, which scripts/worst_paths.py adds up by path.
+foreach {check side} {setup max hold min} {
+  report_checks -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -fields {input_pins slew cap fanout} \
+    -format full_clock_expanded -digits 2 > $out/paths_${check}_$tag.txt
+}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set summary [open $out/summary_$tag.txt w]
+puts $summary [format "level %s" $level]
 puts $summary [format "mode %s" $mode]
 puts $summary [format "corner %s" $corner]
+puts $summary [format "coupling %g" $coupling]
 puts $summary [format "tiles %d" [llength $tiles]]
 puts $summary [format "setup_wns_ps %.1f" $setup]
 puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" $hold]
 puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
 puts $summary [format "loadless_nets %d" $loadless]
-set checks [list [expr {$setup >= 0}] [format "setup in %s at %s: worst slack %.1f ps" $mode $corner $setup] \
-                 [expr {$hold >= 0}] [format "hold in %s at %s: worst slack %.1f ps" $mode $corner $hold]]
+set what [expr {$level eq "top" ? "" : "tile "}]
+set bound [expr {$coupling != 1.0 ? [format " with coupling x%g" $coupling] : ""}]
+set checks {}
+if {"setup" in $judged} {
+  lappend checks [expr {$setup >= 0}] [format "%ssetup in %s at %s%s: worst slack %.1f ps" $what $mode $corner $bound $setup]
+}
+if {"hold" in $judged} {
+  lappend checks [expr {$hold >= 0}] [format "%shold in %s at %s%s: worst slack %.1f ps" $what $mode $corner $bound $hold]
+}
 
 # ports against the neighbours' clock
 # The preprocessor and the decoder balance their registers to the
@@ -113,7 +215,7 @@ set checks [list [expr {$setup >= 0}] [format "setup in %s at %s: worst slack %.
 # latency. At FF their trees are taken to speed up as ours does, so the
 # latency there is 595 ps times our port registers' mean arrival at FF over
 # that at SS, which the slow session records.
-if {$mode eq "func"} {
+if {$mode eq "func" && $level eq "top"} {
   set neighbour_latency_ss 595.0
   if {[info exists ::env(FLAT_NEIGHBOUR_LATENCY)]} {
     set neighbour_latency_ss $::env(FLAT_NEIGHBOUR_LATENCY)
@@ -197,7 +299,7 @@ if {$mode eq "func"} {
   set port_mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
 
   # neighbours' clock
-  if {$corner eq "ss"} {
+  if {$corner eq "ss" && $coupling == 1.0} {
     set port_mean_ss $port_mean
   } else {
     set slow_summary $out/summary_func_ss.txt
@@ -212,6 +314,21 @@ if {$mode eq "func"} {
     }
   }
   set neighbour_latency [expr {$neighbour_latency_ss * $port_mean / $port_mean_ss}]
+
+  # The neighbours' trees are not ours, so a bound session keeps the
+  # latency of the nominal session at its corner.
+  if {$coupling != 1.0} {
+    set nominal_summary $out/summary_func_$corner.txt
+    set neighbour_latency ""
+    if {[file exists $nominal_summary]} {
+      set handle [open $nominal_summary]
+      regexp -line {^neighbour_latency_ps ([0-9.]+)$} [read $handle] -> neighbour_latency
+      close $handle
+    }
+    if {$neighbour_latency eq ""} {
+      error "crosstalk bound cannot run: no neighbour_latency_ps in $nominal_summary, which the nominal session writes"
+    }
+  }
   create_clock -name neighbour_clk -period [get_property [get_clocks core_clk] period]
   set_clock_latency $neighbour_latency [get_clocks neighbour_clk]
   foreach line $uncertainty_lines {
@@ -264,12 +381,12 @@ if {$mode eq "func"} {
   }
   close $table
 
-  foreach check {setup hold} {
+  foreach check $judged {
     set slack [tcl::mathfunc::min {*}[concat {*}[lmap direction {input output} {dict values [dict get $worst $check $direction]}]]]
     foreach direction {input output} {
       puts $summary [format "port_%s_%s_ps %.1f" $check $direction [tcl::mathfunc::min {*}[dict values [dict get $worst $check $direction]]]]
     }
-    lappend checks [expr {$slack >= 0}] [format "port %s against neighbour_clk at %s: worst slack %.1f ps" $check $corner $slack]
+    lappend checks [expr {$slack >= 0}] [format "port %s against neighbour_clk at %s%s: worst slack %.1f ps" $check $corner $bound $slack]
   }
   puts $summary [format "port_registers %d" [llength $mids]]
   puts $summary [format "port_register_mean_ps %.1f" $port_mean]
@@ -284,7 +401,7 @@ close $summary
 # included, in the table of the clock report. Every flop must take a rising
 # clock edge.
 set unclocked {}
-if {$mode eq "func" && $corner eq "ss"} {
+if {$mode eq "func" && $corner eq "ss" && $level eq "top" && $coupling == 1.0} {
   unset_timing_derate
   set clocked {}
   foreach clock [all_clocks] {
@@ -315,13 +432,35 @@ if {$mode eq "func" && $corner eq "ss"} {
   lappend checks [expr {![llength $unclocked]}] "flops without a rising clock edge: [llength $unclocked]"
 }
 
-# verdict
-set failed 0
-foreach {passed line} $checks {
-  puts "[expr {$passed ? {PASS} : {FAIL}}] $line"
-  set failed [expr {$failed || !$passed}]
+# bound
+# A bound session reports what misses under the bound, with every endpoint
+# below zero, and fails only when it cannot run.
+if {$coupling != 1.0} {
+  set side [expr {"setup" in $judged ? "max" : "min"}]
+  set ends [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+  set table [open $out/bound_$tag.tsv w]
+  puts $table "startpoint\tendpoint\tslack_ps"
+  foreach end $ends {
+    puts $table [format "%s\t%s\t%.1f" [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  }
+  close $table
+  report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {input_pins slew cap fanout} \
+    -format full_clock_expanded -digits 2 > $out/bound_paths_$tag.txt
+  foreach {passed line} $checks {
+    puts "[expr {$passed ? {BOUND MET} : {BOUND MISSED}}] $line"
+  }
+  puts "CROSSTALK BOUND in $tag: [llength $ends] endpoints below zero"
+} else {
+
+  # verdict
+  set failed 0
+  foreach {passed line} $checks {
+    puts "[expr {$passed ? {PASS} : {FAIL}}] $line"
+    set failed [expr {$failed || !$passed}]
+  }
+  if {$failed} {
+    error "FLAT TIMING FAIL in $tag"
+  }
+  puts "FLAT TIMING PASS in $tag"
 }
-if {$failed} {
-  error "FLAT TIMING FAIL in $mode at $corner"
-}
-puts "FLAT TIMING PASS in $mode at $corner"
