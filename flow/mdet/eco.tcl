@@ -11,9 +11,28 @@ read_db $build/route.odb
 read_constraints
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 read_clocked_constraints
+
+# crosstalk bound
+# The first round repairs what misses with every coupling capacitance of the
+# route counted twice at SS and not at all at FF, as the flat timing's bound
+# does. Without it the feed and minima buses over the tiles, driven by small
+# inverters, missed the bound by up to 229 ps. Its hold repair keeps to the
+# misses, since a margin of 8 ps there added about 1,700 hold buffers. The
+# second round sees the extracted wires of the first as they are.
 foreach corner $corners {
-  read_spef -corner $corner $build/parasitics/route.spef
+  read_spef -corner $corner -coupling_reduction_factor [dict get {ss 2.0 ff 0.0} $corner] $build/parasitics/route.spef
 }
+report_corners eco_bound_before
+remove_fillers
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin -0.5
+repair_shift_hold -0.5
+report_corners eco_bound
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_bound_drc.rpt
+extract_stage eco_bound
 report_corners eco_before
 
 # repair
@@ -25,7 +44,6 @@ set eco_hold_margin -0.5
 # clock, which the flat timing check times; 5 ps cover the gap between the
 # flow's extraction and that check's.
 set_neighbour_inputs 5.0
-remove_fillers
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin
