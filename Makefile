@@ -14,11 +14,13 @@ FORCE:
 # A stage runs again only when the checksums of its inputs change. Its
 # .inputs file lists them with the stage's settings and is written anew only
 # when they differ from the last run's, so make sees no change otherwise.
+# The scratch file carries the shell's process number, since the whole
+# sign-off runs several makes that look at the same stages.
 # $(call stage_inputs,FILES,SETTINGS)
 define stage_inputs
 	@mkdir -p "$$(readlink -m $(@D))"
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@scratch=$@.new.$$$$; { echo '$(strip $(2))'; sha256sum $(1); } > $$scratch; \
+	  if cmp -s $$scratch $@; then rm -f $$scratch; else mv -f $$scratch $@; fi
 endef
 
 # A layout stage: FLOW_BLOCK and FLOW_BUILD tell the script its level.
@@ -188,9 +190,11 @@ $(TILE_VIEWS_DIR)/$(TILE)_insertion_%.txt: $(TILE_BUILD)/views.inputs
 	cp $(TILE_BUILD)/reports/eco_insertion_$*.txt $@
 
 # sign-off of the routed tile
+# SIGNOFF_FLAGS passes --record or --release to both levels' runs.
 TILE_SIGNOFF_JOBS := 6
+SIGNOFF_FLAGS :=
 build/signoff/$(TILE)/report.json: $(TILE_BUILD)/final/$(TILE).gds FORCE
-	signoff run signoff/$(TILE).toml -j $(TILE_SIGNOFF_JOBS) --out build/signoff/$(TILE)
+	signoff run signoff/$(TILE).toml -j $(TILE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)
 
 clean-tile:
 	rm -rf $(TILE_BUILD)
@@ -204,6 +208,11 @@ clean-tile:
 # project checks and CI
 -include scripts/checks.mk
 -include scripts/backend_checks.mk
+
+# benches beyond the sign-off configurations
+-include scripts/tiles3.mk
+-include scripts/reset_copies.mk
+-include scripts/tile_ties.mk
 
 clean: clean-tile
 

@@ -264,7 +264,7 @@ signoff-top: build/signoff/$(TOP)/report.json
 
 build/signoff/$(TOP)/report.json: $(TOP_BUILD)/final/$(TOP).gds $(TOP_HANDOFF) FORCE
 	test -f build/signoff/$(TILE)/report.json || $(MAKE) --no-print-directory signoff-tile
-	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 
 # A failed run keeps its report.
 .PRECIOUS: build/signoff/$(TILE)/report.json build/signoff/$(TOP)/report.json
