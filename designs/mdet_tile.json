@@ -40,7 +40,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+cases=basic",
-      "+cases=qam16"
+      "+cases=qam16",
+    "+cases=ties"
     ]
   },
   "spec": "doc/specification.rst",

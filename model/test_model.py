@@ -10,6 +10,7 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_tie_cases as tie_cases
 import mdet_model as model
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -455,6 +456,38 @@ def test_tile_cases():
     return ", ".join(summary) + " match the model"
 
 
+# tie rule of the choice
+
+def test_tile_ties():
+    # z on the midpoint of -1 and 1 at every position below the root, with no priors
+    for qam64 in (True, False):
+        feed_r = model.pack_values([1000, 1500, 2000, 2500] + [0] * 12, model.VALUE_BITS)
+        feed_y = model.vector_word([(0, 0), (0, 0), (0, 0), (2500, -2500)])
+        upper, _ = tie_cases.tile_trace(feed_r, feed_y, 0, qam64, 3, 0, 4, lambda *spot: True)
+        expected = {"lower": model.tile_minima(feed_r, feed_y, 0, qam64, 3, 0), "upper": upper}
+        for rule, minima in expected.items():
+            for layer in range(3):
+                for dim in range(2):
+                    bit = 6 * layer + dim
+                    taken = [minima[2 * bit + label] < model.METRIC_MAX for label in (0, 1)]
+                    require(taken == ([False, True] if rule == "lower" else [True, False]),
+                            f"{tie_cases.qam_name(qam64)} layer {layer} bit {bit % 6}: a tie to the "
+                            f"{rule} level leaves labels {taken}")
+
+    path = os.path.join(REPOSITORY, "tests", "cases", "tile_ties.hex")
+    counts = tie_cases.TieCounts()
+    for qam64, cases in tie_cases.read_cases(path).items():
+        for number, (record, minima) in enumerate(cases):
+            operands = tie_cases.record_operands(record, qam64)
+            require(model.tile_minima(*operands) == minima,
+                    f"tile_ties.hex {tie_cases.qam_name(qam64)} record {number} minima")
+        counts.add([record for record, _ in cases], qam64, 4)
+    missing = counts.missing()
+    require(not missing, f"tile_ties.hex lacks {', '.join(missing)}")
+    return (f"every tie to the lower level at a midpoint, tile_ties.hex {counts.records} records with "
+            f"{sum(counts.kinds.values())} exact ties of every kind match the model")
+
+
 TESTS = (
     ("words", test_words),
     ("dr4_diagonals", test_diagonals),
@@ -466,6 +499,7 @@ TESTS = (
     ("enumeration", test_enumeration),
     ("detector_model", test_detector_model),
     ("tile_cases", test_tile_cases),
+    ("tile_ties", test_tile_ties),
 )
 
 

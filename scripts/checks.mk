@@ -183,6 +183,7 @@ ci-early-top: synth-top
 
 # Cheap pieces come first, so that a broken model or bench shows within minutes.
 ci: ci-model xcheck-tile xcheck-top bench-four-state check-faults-bench \
+  bench-tiles3 check-faults-tiles3 bench-tile-ties check-faults-tile-ties bench-reset-copies check-faults-reset-copies \
   gpl-tile check-floorplan-tile check-scan-tile check-faults-tile ci-equiv-tile ci-early-tile \
   synth-top ci-early-top \
   ci-signoff-tile ci-signoff-top
