@@ -214,6 +214,9 @@ clean-tile:
 -include scripts/reset_copies.mk
 -include scripts/tile_ties.mk
 
+# hand-off
+-include scripts/handoff.mk
+
 clean: clean-tile
 
 versions:

@@ -397,11 +397,12 @@ if {$mode eq "func" && $level eq "top"} {
 close $summary
 
 # flop insertion, without the derates
-# The slow session also gives the clock insertion at every flop, tiles
-# included, in the table of the clock report. Every flop must take a rising
-# clock edge.
+# The functional sessions also give the clock insertion at every flop, tiles
+# included, in the table of the clock report; the slow one is judged against
+# the targets, the fast one goes to the hand-off. Every flop must take a
+# rising clock edge.
 set unclocked {}
-if {$mode eq "func" && $corner eq "ss" && $level eq "top" && $coupling == 1.0} {
+if {$mode eq "func" && $level eq "top" && $coupling == 1.0} {
   unset_timing_derate
   set clocked {}
   foreach clock [all_clocks] {
@@ -412,7 +413,7 @@ if {$mode eq "func" && $corner eq "ss" && $level eq "top" && $coupling == 1.0} {
       dict set clocked [get_full_name [get_cells -of_objects $pin]] [list [get_name $clock] [get_property $pin arrival_max_rise]]
     }
   }
-  set table [open $out/insertion.tsv w]
+  set table [open $out/[expr {$corner eq "ss" ? "insertion.tsv" : "insertion_$corner.tsv"}] w]
   puts $table "instance\tclock\tinsertion_ps"
   foreach cell [get_cells -hierarchical *] {
     if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {

@@ -216,9 +216,8 @@ TOP_HANDOFF := $(TOP_HANDOFF_DIR)/$(TOP).lef $(TOP_HANDOFF_DIR)/$(TOP).v $(TOP_H
   $(TOP_HANDOFF_DIR)/$(TOP).func.sdc $(TOP_HANDOFF_DIR)/$(TOP).shift.sdc \
   $(TOP_HANDOFF_DIR)/$(TOP)_insertion_ss.tsv $(TOP_HANDOFF_DIR)/$(TOP).gds
 
-.PHONY: views-top handoff
+.PHONY: views-top
 views-top: $(TOP_HANDOFF)
-handoff: views-tile views-top
 
 $(TOP_BUILD)/views.inputs: $(TOP_BUILD)/eco.odb $(TOP_SRAM_VIEWS) $(TOP_SRAM_TT_VIEWS) FORCE
 	$(call stage_inputs,$< $(TOP_BUILD)/parasitics/eco.spef $(TOP_SRAM_VIEWS) $(TOP_SRAM_TT_VIEWS) constraints/mdet.func.sdc $(TOP_BACKEND_VIEWS) \
