@@ -20,8 +20,9 @@ Without a timing aim the layout tool still buffers the nets that it judges
 exposed to switching neighbours: resets, the tiles' inputs and the wires
 over the tiles. No limit of the specification asks for these. They took the
 repair inside global placement from +58% to +97% of the movable area. The
-top's global placement now turns them off (``tools/laypnr_top_gpl.tcl``);
-the setting is kept in the design for every later stage.
+top's global placement now turns them off through the tool layer's
+settings for that stage (``PNR_TOP_GPL_SETTINGS``); the setting is kept in
+the design for every later stage.
 
 .. list-table::
    :header-rows: 1
