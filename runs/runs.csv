@@ -28,3 +28,5 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 027,2026-12-20,mdet,3463152,sign-off slack electrical crossings,23.8,0,9.3,0,0,,,chains end off first stages: crossings pass; 17 scan enable pins over 0.32 ns (worst 0.404 ns) that the layout tool showed at 0.225 ns
 028,2026-12-20,mdet,240224f,eco (routed),11.4,0,9.7,0,0,56322,,scan enable slew mended with scan enable free (5 buffers); flat +11.3 / +9.6 ps; port setup +5.5 ps; insertion 512.3 to 566.4 ps; skew 54.1 ps
 029,2026-12-20,mdet,240224f,whole sign-off,23.8,0,9.3,0,0,34587,7372,SIGNOFF PASS: 29 checks; ir VDD 1.86% and VSS 1.48%; 195.1 mW; figures recorded
+030,2026-12-20,mdet,f0f4f42,sign-off power and ir (layout of 240224f),,,,,,,,corrected limits without SRAM macro power: 174.1 mW; ir VDD 1.68% and VSS 1.47% (from 195.1 mW and 1.86%/1.48%)
+031,2026-12-20,mdet,2d3b3a5,flat timing with crosstalk bound (layout of 240224f),11.3,0,9.6,0,0,,,bound: setup at SS with coupling x2 -229.1 ps (348 endpoints); hold at FF with coupling 0 -3.2 ps; tile alone +9.5 / +0.6 ps

@@ -9,7 +9,7 @@ mdet,exceptions,16
 mdet,hold_slack_ns,0.00929
 mdet,max_delays_ns,0.889
 mdet,period_ns,0.889
-mdet,power_mw,195.083
+mdet,power_mw,174.088
 mdet,setup_slack_ns,0.023782
 mdet,synth_cells,34587
 mdet,timed_endpoints,43980
