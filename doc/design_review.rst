@@ -214,3 +214,33 @@ it, and a run now checks it.
      - The sign-off command's ``ir`` check at both levels (top 1.86% on
        VDD and 1.48% on VSS, run 029; tile 0.40%, run 017), and ``make
        check-power-sources`` for the feed points.
+   * - DR-17
+     - The top's locked limits added the specification's 3 mW to each
+       SRAM's own Liberty power on the workload (3.16 mW), so each SRAM
+       counted at about 6.2 mW in the top's power and IR drop, where the
+       specification assumes 3 mW.
+     - minor
+     - The corrected limits add nothing to the SRAMs' own power, which
+       covers the specification's figure. The open item was closed once the
+       IR drop had been measured under them.
+     - The sign-off command's ``power`` and ``ir`` checks under the corrected
+       limits: run 030 on the layout of 240224f (174.1 mW, 1.68% on VDD and
+       1.47% on VSS), and the whole sign-off run 032.
+   * - DR-18
+     - Nothing analysed crosstalk. The layout tool's buffering against
+       switching neighbours is off at the top, and the feed and minima
+       buses run for hundreds of microns over the tiles on M6 and M7,
+       driven by small inverters. Timed with every coupling capacitance
+       counted twice at SS, the top's setup missed by 229.1 ps at 348
+       endpoints; with none at FF, hold missed by 3.2 ps.
+     - serious
+     - Flat timing bounds crosstalk at both levels (setup at SS with the
+       coupling capacitance doubled, hold at FF with none) and lists what
+       misses. The top's ECO makes a first round against the same bound,
+       which sizes up the bus drivers (427 cells and 13 buffers on the
+       layout of 240224f) and keeps the nominal figures. What the bound
+       still shows is listed under the verification weaknesses. This is a
+       bound, not a crosstalk sign-off.
+     - ``make flat-timing`` (bound sessions, seen to fail on parasitics
+       without coupling capacitance): run 031 on the layout of 240224f, and
+       run 032 on the layout that the ECO round gives.

@@ -389,8 +389,9 @@ The top adds M5 straps in the spine and over the SRAMs, whose supply pins are
 on M4, and a mesh on M8 and M9. The static drop limit of 3% per rail is
 shared as 1% in the tile and 2% at the top, since the two drops add. The
 top's drop is judged from feed points at the bump pitch that the integration
-notes state, with each SRAM taken at 3 mW and each tile at its own workload
-power (8.7 mW), drawn at its M5 pins. The tile's own drop is judged from the
+notes state, with each SRAM at its own Liberty power on the workload
+(3.16 mW, which covers the specification's 3 mW) and each tile at its own
+workload power (8.7 mW), drawn at its M5 pins. The tile's own drop is judged from the
 landings of the top's stacks on its straps. The tile's straps are 0.408 um
 wide, which gives the tiles' stacks more cuts across, since the top's
 analysis draws a tile's current from the middle of each strap; the mesh

@@ -84,9 +84,10 @@ Fixes after run 015
   are now 0.408 um wide, the tiles' stacks take three rows of cuts, and the
   mesh is 2.0 um (commit 0ce565b). The worst point then moved to the west
   SRAM column, whose nearest VDD bump stood 37 um away, so both rails' bumps
-  now share columns and alternate by row (commit 5590d15). Note that the
-  command adds the specification's 3 mW to each SRAM's own Liberty power
-  (3.16 mW), so each SRAM counts at about 6.2 mW.
+  now share columns and alternate by row (commit 5590d15). Under the limits
+  of that time the command added the specification's 3 mW to each SRAM's
+  own Liberty power (3.16 mW), so each SRAM counted at about 6.2 mW. The
+  corrected limits count each SRAM at its own 3.16 mW (run record 008).
 
 .. list-table::
    :header-rows: 1

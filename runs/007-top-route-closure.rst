@@ -164,8 +164,10 @@ DRC ran its deck on 432 of the die's 2,160 windows, as the command does,
 and leaves 215,740 markers of 15 rules that stock blocks break too
 unjudged; the SRAMs are black boxes taken as their LEF pins. Power and IR
 drop rest on the SRAMs' Liberty power plus the 3 mW per SRAM that the
-locked limits add (about 6.2 mW each, listed as ``sram_power``), so they
-are estimates; so are the paths through the SRAMs' typical-only views.
+locked limits of that time added (about 6.2 mW each, then listed as
+``sram_power``; the corrected limits count each SRAM at its own 3.16 mW,
+run record 008), so they are estimates; so are the paths through the
+SRAMs' typical-only views.
 
 Not run
 -------
