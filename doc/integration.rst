@@ -3,7 +3,9 @@ Integration notes
 
 These notes are for the chip team that places Molokai-MDET. The ports and
 their behaviour are in the interface document; this one covers what the
-block expects from its surroundings.
+block expects from its surroundings and what the hand-off holds. Every
+figure is from the layout that the whole sign-off run 032 built at commit
+9c649d7, unless a row names another run.
 
 Clocks
 ------
@@ -11,75 +13,162 @@ Clocks
 ``core_clk`` (889 ps) enters at the middle of the south edge, in the channel
 between the fourth and fifth south tiles, and ``ring_clk`` (5 ns) on the
 south edge. The two are asynchronous. Clock insertion is at most 595 ps to
-every flop, tiles included, with skew within 100 ps. The insertion-delay
-report of the hand-off gives the measured figure for every flop.
+every flop, tiles included, with skew within 100 ps.
 
 The preprocessor and the decoder balance their registers to 595 ps. The
-block's constraints, as sign-off reads them, count every port budget from the
-block's own mean clock arrival at its registers. Where that mean lies below
-595 ps, a neighbour's register is clocked later than sign-off assumes: data
-from the neighbour arrives later than constrained, and the neighbour
-captures our outputs later, which takes hold time away from them. Sign-off
-sees neither effect.
-
-The block therefore delays its whole clock tree with buffers ahead of the
-root, which moves no path inside it, so that its registers come as near
-595 ps as the cap on insertion allows. On the layout of commit f808504 two
-buffers gave 40 ps. The project's flat timing times the core ports
-a second time, against a virtual clock ``neighbour_clk`` with the core period
-and a latency of 595 ps at SS. The budgets are the specification's, with a
-minimum of 0 ps. At FF the latency is 595 ps scaled by the ratio of the
-block's mean arrival at its port registers at FF to that at SS, on the
-assumption that the neighbours' trees speed up as ours does. The port
-registers are the flops at the end of the core inputs' paths and at the
-start of the core outputs' paths, and their arrival is taken midway between
-early and late with the 5% derates of the constraints.
-
-The table gives this check on the routed top after its ECO stage, with the
-tile's ECO netlist and parasitics in every tile (``make flat-timing``),
-before and after the root delay.
+block's constraints, as sign-off reads them, count every port budget from
+the block's own mean clock arrival at its registers. Where that mean lies
+below 595 ps, a neighbour's register is clocked later than sign-off assumes,
+so data from the neighbour arrives later than constrained, and the
+neighbour captures our outputs later, which takes hold time away from them.
+Sign-off sees neither effect. The tree is therefore built late. Buffers
+ahead of the root would delay the whole tree, which moves no path inside
+the block, as long as the latest register stays under the target; on this
+layout the branches' 379 balancing buffers already put the latest register
+at 571 ps at the tree's build, so none were added ahead of the root. The project's flat timing times the
+core ports a second time, against a virtual clock ``neighbour_clk`` with
+the core period and a latency of 595 ps at SS. At FF the latency is 595 ps
+scaled by the ratio of the block's mean arrival at its port registers at FF
+to that at SS (368.7 ps), on the assumption that the neighbours' trees speed
+up as ours does. The port registers are the 823 flops at the end of the
+core inputs' paths and at the start of the core outputs' paths.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layout
-     - Corner
-     - Mean arrival at the 823 port registers
-     - ``neighbour_clk`` latency
-     - Worst port setup
-     - Worst port hold
-   * - Without root delay (commit 2d5fad9)
+   * - Figure (flat timing and clock report)
      - SS
-     - 492.6 ps
-     - 595.0 ps
-     - -35.9 ps (``chan_valid``)
-     - 28.7 ps (``llr_data``)
-   * - Without root delay (commit 2d5fad9)
      - FF
-     - 307.7 ps
-     - 371.6 ps
-     - 174.5 ps (``llr_ready``)
-     - 4.3 ps (``llr_data``)
-   * - With root delay (commit f808504)
-     - SS
-     - 532.6 ps
+   * - Insertion over every flop of the chip (98,377 flops on ``core_clk``)
+     - 512.3 to 561.8 ps, mean 540.8 ps
+     - 296.5 to 348.7 ps, mean 325.2 ps
+   * - Mean arrival at the 823 port registers (midway between early and late)
+     - 523.3 ps (509.4 to 535.2 ps)
+     - 324.2 ps (315.9 to 337.9 ps)
+   * - ``neighbour_clk`` latency
      - 595.0 ps
-     - 7.1 ps
-     - 62.1 ps
-   * - With root delay (commit f808504)
-     - FF
-     - 332.6 ps
-     - 371.6 ps
-     - 205.4 ps
-     - 22.4 ps
+     - 368.7 ps
+   * - Worst core port setup against the neighbours
+     - +5.5 ps (``chan_index``, ``llr_ready``)
+     - +189.4 ps
+   * - Worst core port hold against the neighbours
+     - +53.6 ps
+     - +19.1 ps (``vec_ready``)
+   * - ``ring_clk`` insertion over its 67 flops
+     - 141.2 to 142.8 ps
+     -
 
-Without the root delay the inputs that pass through logic before their flop
-missed setup at SS against a neighbour at 595 ps: ``chan_valid`` by 35.9 ps,
-``llr_ready`` by 19.3 ps, ``chan_index`` by 13.7 ps and ``prior_valid`` by
-10.3 ps. With it every core port passes at both corners, and the latest flop
-of the chip, in a tile, is at 586.6 ps by the clock report. The margins are
-small on both sides (7.1 ps of port setup, 8.4 ps under the cap), so a
-neighbour balanced above 595 ps must be checked again.
+The clock report, which takes each tile at its own report, gives 512.3 to
+566.4 ps and 54.1 ps of skew at SS; the per-flop tables of the hand-off give
+every flop at SS and at FF. The port setup margin is small, so a neighbour
+balanced above 595 ps must be checked again.
+
+Constraints in the hand-off
+---------------------------
+
+The committed constraints use a helper of the sign-off command to find the
+mean arrival. The hand-off SDCs read no other file. For the top there is one
+pair for SS (``mdet.func.sdc``, ``mdet.shift.sdc``) and one for FF
+(``mdet.func.ff.sdc``, ``mdet.shift.ff.sdc``), since one SDC cannot hold the
+neighbours' latency of both corners. The core ports count from
+``neighbour_clk``; a chip team whose neighbours sit at another latency
+changes its ``set_clock_latency`` line. The ring and scan ports, and every
+port in shift mode, count from their own clock's mean arrival at the top's
+registers, written into their delays (``core_clk`` 527.2 ps at SS and
+318.4 ps at FF, ``ring_clk`` 139.5 ps and 90.1 ps). Each exception carries its
+reason as a comment. ``make check-handoff-sdc`` reads each file back alone on
+the hand-off netlists and parasitics: no port is unconstrained, and the core
+ports' slacks equal the flat timing's port check within 0.1 ps.
+
+.. list-table:: Worst slack by bus in functional mode, read back from the hand-off SDCs in run 034 (ps)
+   :header-rows: 1
+
+   * - Port
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``chan_valid``
+     - 7.8
+     - 190.9
+     - 226.6
+     - 108.2
+   * - ``chan_r``
+     - 113.4
+     - 152.1
+     - 291.6
+     - 81.1
+   * - ``chan_index``
+     - 5.5
+     - 182.0
+     - 248.5
+     - 86.9
+   * - ``vec_valid``
+     - 76.9
+     - 279.6
+     - 296.6
+     - 117.6
+   * - ``vec_y``
+     - 156.2
+     - 181.3
+     - 328.6
+     - 85.1
+   * - ``prior_valid``
+     - 12.7
+     - 262.3
+     - 214.1
+     - 111.8
+   * - ``prior_llr``
+     - 69.9
+     - 181.0
+     - 242.1
+     - 82.8
+   * - ``prior_index``
+     - 76.4
+     - 193.6
+     - 242.8
+     - 87.3
+   * - ``llr_ready``
+     - 5.5
+     - 200.6
+     - 189.5
+     - 106.3
+   * - ``chan_ready``
+     - 182.5
+     - 105.0
+     - 279.5
+     - 58.3
+   * - ``vec_ready``
+     - 236.1
+     - 53.6
+     - 322.7
+     - 19.2
+   * - ``prior_ready``
+     - 238.3
+     - 67.2
+     - 317.9
+     - 28.8
+   * - ``llr_valid``
+     - 132.1
+     - 137.5
+     - 287.5
+     - 49.5
+   * - ``llr_data``
+     - 126.3
+     - 102.8
+     - 288.3
+     - 27.0
+
+The ring ports keep over 1.1 ns of setup and 53 ps of hold, the scan ports
+38 ps of hold at FF, and the resets over 600 ps against their 889 ps bound.
+The ring and scan budgets count from an ideal clock at the mean arrival,
+while the committed constraints count from a reference register's derated
+arrival, so the hand-off gives those ports a little more slack than
+sign-off does (about 9 ps on the ring ports and 38 ps on the scan inputs'
+hold at SS, compared in one flat session).
+The tile's hand-off SDCs are its committed constraints resolved on the
+routed tile and written as plain SDC; read back alone, every port's slack is
+as written.
 
 Resets
 ------
@@ -87,7 +176,9 @@ Resets
 Both resets are asynchronous at the pins and synchronized inside on both
 edges. Each clock must run while its reset is asserted, for at least two
 cycles of that clock, so that the reset takes effect. The two domains may be
-reset apart; the interface document says what each reset alone does.
+reset apart; the interface document says what each reset alone does. The
+core reset has three synchronized copies, each with its own two stages, and
+a bench releases them a cycle apart in every order with traffic waiting.
 
 Pins and edges
 --------------
@@ -102,23 +193,77 @@ block, and the budgets assume a driver of the strength of
 Power
 -----
 
-The block's supply pins are its M9 straps. The top's share of the static
-drop limit is 2% of the supply, measured from feed points at an assumed bump
-pitch of 50 um on M9 for each rail, and each tile adds up to 1% of its own.
-A package with a coarser bump pitch must be checked again. Each SRAM is taken
-at 3 mW.
+The block's supply pins are its M9 straps. Static IR drop is measured from
+feed points at an assumed bump pitch of 50 um on M9 for each rail, with each
+SRAM at its own Liberty power on the workload (3.16 mW, which covers the
+specification's 3 mW) and each tile at its own sign-off run's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power on the workload (TT)
+     - IR drop, VDD / VSS
+     - Limit
+   * - ``mdet_tile``, each of 16
+     - 8.71 mW
+     - 0.40%
+     - 1%
+   * - ``mdet``, tiles and SRAMs included
+     - 174.1 mW
+     - 1.68% / 1.47%
+     - 2%
+
+A package with a coarser bump pitch must be checked again.
 
 Scan
 ----
 
-In shift mode both clocks run at 100 MHz and ``scan_en`` is 1. Chains 0 to 79
-run through the tiles (five each), 80 to 86 through the top's core logic and
-87 through the ring node. No chain is longer than 1,500 flops.
+In shift mode both clocks run at 100 MHz and ``scan_en`` is 1. The 88 chains
+have their own ``scan_in`` and ``scan_out`` ports. Chains 0 to 79 run through
+the tiles, five each of 1,153 to 1,157 flops; chains 80 to 86 run through the
+top's core logic (835 to 841 flops) and chain 87 through the ring node
+(67 flops, on ``ring_clk``). The longest chain takes 1,157 shift cycles,
+11.6 us at 100 MHz.
 
-Views
------
+Hand-off views
+--------------
 
-The hand-off views are the GDS, the LEF, the netlist, the SPEF and the SDC of
-each mode for both levels, and the tile's Liberty at SS, TT and FF. The SRAM
-views are typical-only, so timing that rests on them is derated by 10% and
-marked as an estimate.
+``make handoff`` writes both levels' views from the signed-off layout into
+``build/handoff``, with ``LISTING.tsv`` naming each file's level, corner,
+source commit and checksum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files (each level)
+     - Corner
+   * - Routed database and DEF, GDS, LEF, routed netlist
+     -
+   * - Liberty
+     - SS, TT, FF
+   * - SPEF
+     - maximum RC with SS, minimum RC with FF (one extraction, since the
+       kit's rules hold one RC corner)
+   * - SDC of each mode
+     - the top at SS and FF; the tile's for both
+   * - Clock insertion at every flop
+     - SS and FF
+
+The SRAM views are typical-only, so timing, power and IR drop that rest on
+them are estimates.
+
+What to check again at the chip
+-------------------------------
+
+- A neighbour balanced above 595 ps at SS, or one whose tree does not scale
+  with ours at FF: the core port setup margin is 5.5 ps.
+- A bump pitch coarser than 50 um on M9, or feed points elsewhere.
+- Crosstalk. The project bounds it with the extracted coupling capacitance
+  (setup at SS with every coupling capacitance doubled, hold at FF with
+  none). The bound is not met everywhere: feed paths into the far tiles
+  miss setup by up to 45.9 ps, and with our clock tree running without
+  coupling the core ports' hold against a neighbour held at its nominal
+  latency misses by up to 17.8 ps at FF. A chip's own noise analysis, with
+  the neighbours' wires, should judge these.
+- The SRAMs' timing and power with characterized views.

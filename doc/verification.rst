@@ -10,8 +10,8 @@ Reference model
 ---------------
 
 ``python3 model/test_model.py`` checks the model against the specification
-and against floating point. It ends in ``MODEL PASS`` (commit df342c8, and
-again with the LLR rule of DR-13):
+and against floating point. It ends in ``MODEL PASS`` (``make ci`` at commit
+b98ff2e):
 
 - Design review DR-4: over 2,000 random channels at five noise scales every
   stored diagonal is non-negative and the dropped imaginary part is at most
@@ -121,10 +121,40 @@ closer behind its channel. The worst latency is 58 cycles in every run. Counted 
 cycles it reaches 658 and 779 cycles in the two ``stalls`` runs and 112 in
 ``together``. The tile's bench (``tb/mdet_tile_tb.sv``) checks every slice
 and the exact readout timing, back to back and with gaps, with resets in
-mid-vector.
+mid-vector. It has three runs: ``basic``, ``qam16`` and ``ties``. The
+``ties`` cases come from ``model/gen_tie_cases.py`` and hold 821 exact ties
+of the prior-weighted choice in 72 records, at every layer where a choice
+is made and in both real dimensions, in 64-QAM and 16-QAM. They include the
+lower point nearer, the upper point nearer, and the midpoint. A tie goes to
+the lower level in the model and the RTL, and ``make bench-tile-ties``
+checks that the file is the generator's and that the bench passes. With the
+opposite rule in the expected results, the bench fails (``make
+check-faults-tile-ties``).
 
-All twelve runs pass in Verilator under the sign-off command's bench check
-(7.3 s of simulation in all) and in the simulator in four states. Faults
+Two benches of our own run outside the sign-off configuration:
+
+- ``make bench-tiles3`` runs the top's ``workload`` and ``qam16`` cases on
+  a copy of the package with three tiles per orientation. The specification
+  accepts three. The workload gives 22 cycles per vector, and both runs
+  give a worst latency of 64 cycles, within the 70 allowed at three (4.2 s).
+  Its bad inputs are the package left at four, a latency bound of 60, a
+  package whose line appears twice, and a slot one cycle short. All four
+  fail. Outside the target, the other ten runs of the bench passed at
+  three as well.
+- ``make bench-reset-copies`` forces the three synchronized copies of the
+  core reset to release one cycle apart. Each copy and each pair is taken
+  one cycle late and one cycle early, in mid-traffic (``core_reset``, 21
+  releases each) and with a channel and vector waiting at the release
+  (``back_to_back``). Every ready and ``llr_valid`` must stay low while any
+  copy is in reset, no transfer may be lost, and every LLR must match
+  (31 runs, 37 s). A copy held three cycles opens an input port while the
+  output port is still in reset, and that is its bad input.
+
+Both join ``make ci``.
+
+All twelve runs of the top's bench pass in Verilator under the sign-off
+command's bench check (run 032, 7.3 s of simulation in all) and in
+the simulator in four states. Faults
 planted at the ports in a scratch wrapper (an LLR bit, ready high in reset,
 a late ring response, an extra ring word, a stalled output) each failed the
 expected check. Scratch copies, none of them kept, showed the newer checks
@@ -163,9 +193,9 @@ Coverage and mutants
 
 By the sign-off command's coverage check, both levels' benches cover 100% of
 lines and branches (top 728 lines and 296 branches with the twelve runs
-above; tile 181 and 65, commit 9f7aa31). The mutant check passes at both
-levels, last run on the top at commit f808504 (mutant 24 survives) and on
-the tile at commit df0e297 (mutant 11 survives):
+above; tile 181 and 65 with its three runs, run 032). The mutant check
+passes at both levels in run 032 (mutant 25 survives at the top, mutant 11
+at the tile):
 
 .. list-table::
    :header-rows: 1
@@ -227,91 +257,168 @@ Other checks
 ------------
 
 - Four-state reset check (``make xcheck``): no control output of either
-  level is unknown after reset. It passes at both levels.
+  level is unknown after reset. It passes at both levels (``make ci`` at
+  commit b98ff2e).
 - Four-state bench (``make bench-four-state``, in CI): the twelve runs that
   ``design.json`` lists, on its RTL, in the simulator's four states; a run
-  passes only with the bench's pass line. All twelve pass on the RTL and
-  bench of commit f808504 (8.5 s). ``make check-faults-bench`` runs it on a
-  copy with tile 0 of orientation 3 never reset (mutant 24): both of its
+  passes only with the bench's pass line. All twelve pass in ``make ci`` at
+  commit b98ff2e (9.6 s). ``make check-faults-bench`` runs it on a
+  copy with tile 0 of orientation 3 never reset (mutant 25 of run 032): both of its
   runs (``qam16``, ``back_to_back``) fail on unknown LLRs of pair 1, and the
   design passes them.
-- Equivalence: the tile's netlists after global placement and after
-  placement are proved equal to the RTL with scan held off. The proof lets
+- Equivalence: the tile's netlists after global placement, after
+  placement and after the ECO round (``make equiv-tile-routed``, 13 s in
+  run 032) are proved equal to the RTL with scan held off. The proof lets
   the netlist take any value where the RTL leaves an x, which the tile's
   reads of packed arrays by a computed index give in 13 places. The top's
   ECO netlist is proved equal to its RTL with the tile as a box
-  (``make equiv-top``, 19 s). The reference names two places where the
+  (``make equiv-top``, 23 s in run 032). The reference names two places where the
   RTL leaves an x (a constant and a read by index, which synthesis warns
   of in the output buffer); there too the netlist may take any value.
 - The floorplan and scan checks (``scripts/``) pass on the placed tile and
   on the top's floorplan, and each fails on the bad copies that
   ``tests/faults/`` makes.
 
-The tile's whole sign-off runs
-------------------------------
+The whole sign-off run
+----------------------
 
-The first whole run of the sign-off command on the routed tile (run record
-004) passed gate-level simulation from random and all-ones starts, both
-equivalence checks, structure, crossings, LVS, routing, power and every
-timing check. It failed IR drop (1.09% against 1%) and one DRC rule (13
-V1.S.3 markers), both from the first power grid. With M2 rails added, the
-second whole run (run 011) passed every check, IR drop at 0.33%; it failed
-only on the open-item rows for those checks, which had nothing left under
-them and were removed. The confirming run on the same layout (run 012)
-gave SIGNOFF PASS. The scan shift simulation flushes all five of the
-tile's chains and all 88 of the top's.
+One ``make signoff`` from a clean checkout of commit 9c649d7, with an empty
+build folder, built both levels from their sources and ran the sign-off
+command on each and every own check (run 032, run record 008). The tile
+gives SIGNOFF PASS (27 checks: setup +20.6 ps at SS, hold +14.6 ps at FF, IR drop 0.40%, 8.71 mW), and the top, read with the tile's views, layout and
+run, gives SIGNOFF PASS (29 checks: setup +23.8 ps at SS, hold +9.3 ps at FF, IR drop 1.68% on VDD and 1.47% on VSS, 174.1 mW). The own checks on the same layout:
 
-The top's checks on the routed layout
--------------------------------------
+.. list-table::
+   :header-rows: 1
 
-Flat timing (``make flat-timing``) reads both levels' ECO netlists with
-each tile's SPEF, one corner and mode a session, and times the core ports a
-second time against the neighbours' registers at 595 ps. On the layout of
-commit 240224f (run 028) every session passes: setup +11.3 ps at SS and hold
-+9.6 ps at FF in function mode, shift mode with hundreds of ps to spare,
-port setup +5.5 ps at SS and port hold +19.1 ps at FF against the
-neighbours. A neighbour 400 ps early and a missing SPEF are its bad inputs.
-The clock report gives 512.3 to 566.4 ps of insertion at every flop of the
-chip and 54.1 ps of skew. The scan shift simulation flushes all 88 chains
-of that ECO netlist. ``make equiv-top`` proves the same netlist equal to the
-RTL (tile as a box, scan off); a tile netlist with one AND2 drawn as OR2 is
-its bad input.
+   * - Check
+     - Result in run 032
+     - Bad input it fails on
+   * - Flat timing, top with every tile (``make flat-timing``)
+     - setup +11.3 ps at SS, hold +9.2 ps at FF, shift mode +541.4 and
+       +9.2 ps; core ports against the neighbours at 595 ps, setup +5.5 ps
+       at SS and hold +19.1 ps at FF
+     - a neighbour 400 ps early, a missing SPEF
+   * - Flat timing, tile alone
+     - setup +11.8 ps at SS, hold +15.0 ps at FF
+     -
+   * - Crosstalk bound (below)
+     - reported, not judged
+     - parasitics without coupling capacitance
+   * - Clock report over every flop of the chip (``make clock-report-top``)
+     - 512.3 to 566.4 ps, skew 54.1 ps; ``ring_clk`` 141.2 to 142.8 ps
+     - a tile flop clocked through 1.4 ns of extra delay, a database
+       without a tree
+   * - Scan shift (``make scan-shift-top``)
+     - all 88 chains flush, the longest of 1,157 flops in 1,413 cycles
+     - a chain bypassed, a scan input tied
+   * - Equivalence with the RTL
+     - the top's ECO netlist (tile as a box) and the tile's ECO netlist
+       are equivalent
+     - a tile netlist with one AND2 drawn as OR2
+   * - Target checks (``make check-targets``)
+     - SLVT 11.2% of all cells, tile utilization 58.2%, outline 2.99:1,
+       channels 10.37 um
+     - an all-SLVT tile, a failed floorplan check
+   * - Floorplan checks of both levels
+     - pass
+     - the bad copies of ``tests/faults/``
 
-The top's first whole sign-off run (run 015, layout of commit f808504)
-failed the crossing check, the IR drop and the record of figures; the
-fixes and the routing closure that followed are in run record 007.
-The whole run on the layout of commit 240224f (run 029) gives SIGNOFF
-PASS: equivalence, the RTL check, gate-level simulation from random and
-all-ones starts, structure, crossings, LVS, DRC, routing, every timing and
-electrical check, power, IR drop and the level check against the tile's
-run, 29 checks in all. Its figures are recorded in ``runs/signoff.csv``.
+The parts and their times are in run record 008, and the earlier sign-off
+runs with the fixes that followed them in run records 004 to 007. The hand-off SDCs were
+read back alone on the same layout (``make check-handoff-sdc``): no port
+is unconstrained, and the core ports' slacks equal the flat timing's port
+check within 0.1 ps. Their bad inputs (a removed port budget, a ``source``
+line, a Tcl command, a neighbour 5 ps late, a stale layout, and a tile port
+without its budgets) each fail.
+
+Crosstalk bound
+---------------
+
+Nothing in the flow or in the sign-off command analyses crosstalk, so the
+flat timing bounds it with the extracted coupling capacitance. Setup is
+timed at SS with every coupling capacitance counted at twice its value, and
+hold at FF with none. This is a bound, not a crosstalk sign-off. The
+top's ECO makes a first round of repair against the same bound. In run 032:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Worst slack
+     - Endpoints below zero
+   * - Top, setup at SS, coupling doubled
+     - -45.9 ps (59 feed paths into the tiles of orientations 1 and 3,
+       8 minima paths into the cluster registers)
+     - 67
+   * - Top, core ports' setup against the neighbours, coupling doubled
+     - +24.2 ps
+     - 0
+   * - Top, hold at FF, no coupling
+     - -3.8 ps (``chan_r`` into ``u_qr.u_scaled``)
+     - 6
+   * - Top, core ports' hold against the neighbours at their nominal
+       latency, no coupling
+     - -17.8 ps (57 bits of ``llr_data``, ``vec_ready``, ``prior_ready``)
+     - 59
+   * - Tile alone, setup / hold
+     - +9.5 ps / +0.6 ps
+     - 0
+
+Before the ECO's bound round (run 031, layout of 240224f) the top's setup
+bound was -229.1 ps at 348 endpoints.
+
+The release
+-----------
+
+The sign-off command's release bars (``signoff run --release``) ran on the
+layout of run 032 at both levels, at commit 4e3ffbe, which adds the
+hand-off targets and the recorded power figure to 9c649d7 and changes no
+synthesis, layout or constraint file (run 033). A release runs every check,
+compares the figures with ``runs/signoff.csv`` and fails on an open item.
+The tile gives SIGNOFF PASS with 28 checks, the record of figures among
+them, in 20 minutes. The top gives SIGNOFF PASS with 30 checks in 125
+minutes, with the figures of run 032. The project's own checks were not
+run again for the release, since they ran on the same layout in run 032.
+
+``make handoff`` from a clean checkout of commit a4a45d0 with an empty
+build folder rebuilt both levels and wrote all 30 hand-off files in
+15 minutes (run 034). Its layout is byte for byte that of run 032, and the
+read-back of the hand-off SDCs passed in it.
 
 Known weaknesses
 ----------------
 
-- The three copies of the core reset now have synchronizers of their own,
-  so after a metastable first stage they may change a cycle apart. The
-  port gates tolerate either order by design, but no simulation forces
-  that case.
+- The crosstalk bound is not met at the top (run 032): setup at SS with the
+  coupling doubled misses by up to 45.9 ps at 67 endpoints, hold at FF
+  without coupling by 3.8 ps at 6 endpoints, and the core outputs' hold
+  against a neighbour at its nominal latency by 17.8 ps at 59 ports. The
+  bound is pessimistic (every neighbour switching against the victim at
+  once), but nothing sharper has been run. Run record 008 gives the causes
+  and the next changes.
 - The margin of the port check against the neighbours is small (5.5 ps of
-  setup at SS, run 028), and moves with the clock tree; a neighbour
-  balanced above 595 ps must be checked again. The insertion cap has
-  28.6 ps to spare.
-- Nothing in the flow or in the sign-off command analyses crosstalk, and
-  the layout tool's buffering against switching neighbours is off at the
-  top (run record 007), so long nets over the tiles carry no noise margin
-  beyond the 27 ps of setup uncertainty and the 9.3 ps of hold slack.
+  setup at SS, run 032) and moves with the clock tree. A neighbour balanced
+  above 595 ps must be checked again. The insertion cap has 28.6 ps to
+  spare.
+- The core reset's copies were released apart in simulation, but a copy
+  that asserts a cycle later than the others was only tried outside the
+  committed bench. There the top bench's exact in-reset window failed
+  (``ready or llr_valid high ... while the core is in reset``), which the
+  specification's discard rule allows but the bench does not. A copy held
+  three or more cycles late, beyond what a synchronizer can do, opens an
+  input port while the output port is still in reset.
 - The sign-off command's RTL check rests 427 of its 27,964 compare points
   (in ``u_issue.u_scale``) on random simulation, not on a proof; the
   project's own proof of the ECO netlist covers them.
-- The SRAMs count at about 6.2 mW each in the top's IR drop: the command
-  adds the specification's 3 mW to their own Liberty power.
-- The tie rule of the choice (``cost(lo) <= cost(lo+2)``) cannot show at the
-  top's LLRs, since every layer is enumerated at the root in some
-  orientation. Only the tile's cases can check it, and they hold few exact
-  ties.
-- The configuration with three tiles per orientation is checked only by the
-  RTL engineers' harnesses and a scratch copy of the package, not by the
-  committed benches.
-- The SRAMs have typical-only views, so every timing figure that rests on
-  them is an estimate, derated by 10%.
+- The tie rule of the choice cannot show at the top's LLRs, since every
+  layer is enumerated at the root in some orientation. The tile's ``ties``
+  cases check it, built as tile inputs; some of them (no off-diagonal
+  elements, a large R_23) are legal words that the QR update would hardly
+  produce.
+- The top's bench at three tiles per orientation runs in the simulator in
+  four states only. The sign-off command's two-state bench, coverage and
+  mutant checks run at four.
+- The SRAMs have typical-only views, so every timing, power and IR-drop
+  figure that rests on them is an estimate, timing derated by 10%.
+- The DRC of the sign-off command samples 432 of the top's 2,160 windows of
+  10 um, as it does for every die of that size.

@@ -6,11 +6,11 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 005,2026-12-19,mdet,8fc2162,placement,-193.7,-12397.9,,107944,,47599,,vectoring multiplier and rotator stages 700 to 775 ps of logic
 006,2026-12-20,mdet,537a050,placement,-91.7,-8087.7,,,,52532,,rotator and vectoring restaged; synthesis spends the new slack on area
 007,2026-12-20,mdet,96bd9ac,placement,17.0,0,-0.02,0,,53188,146622,reset copies at their ports; synthesis aim 0.85; repair settings; 77 slew misses left
-008,2026-12-20,mdet_tile,cdf6f74,eco (routed),3.8,0,15.0,0,0,32486,,router clean; insertion 207 ps mean at SS, skew 16 ps
-009,2026-12-20,mdet_tile,cdf6f74,whole sign-off,23.4,0,14.1,0,13,32486,,SIGNOFF FAIL on ir (1.09%),drc (13 V1.S.3),record; every timing check passes
-010,2026-12-20,mdet,6642921,route (extracted),21.1,0,10.6,0,0,,,insertion 566 ps at a tile's registers, skew 40 ps; flow's figures, no sign-off run
-011,2026-12-20,mdet_tile,aae2be6,whole sign-off,18.5,0,14.6,0,0,31885,4888,new grid: ir 0.33%; every check passed but the stale open-item rows, removed for the next run
-012,2026-12-20,mdet_tile,aae2be6,whole sign-off,18.5,0,14.6,0,0,31885,4888,SIGNOFF PASS: 27 checks passed, none open
+008,2026-12-20,mdet_tile,cdf6f74,eco (routed),3.8,0,15.0,0,0,32486,,"router clean; insertion 207 ps mean at SS, skew 16 ps"
+009,2026-12-20,mdet_tile,cdf6f74,whole sign-off,23.4,0,14.1,0,13,32486,,"SIGNOFF FAIL on ir (1.09%),drc (13 V1.S.3),record; every timing check passes"
+010,2026-12-20,mdet,6642921,route (extracted),21.1,0,10.6,0,0,,,"insertion 566 ps at a tile's registers, skew 40 ps; flow's figures, no sign-off run"
+011,2026-12-20,mdet_tile,aae2be6,whole sign-off,18.5,0,14.6,0,0,31885,4888,"new grid: ir 0.33%; every check passed but the stale open-item rows, removed for the next run"
+012,2026-12-20,mdet_tile,aae2be6,whole sign-off,18.5,0,14.6,0,0,31885,4888,"SIGNOFF PASS: 27 checks passed, none open"
 013,2026-12-20,mdet_tile,df0e297,whole sign-off,18.5,0,14.6,0,0,31885,4888,SIGNOFF PASS fed only at the top's stack landings: ir 0.62%
 014,2026-12-20,mdet,f808504,eco (routed),24.2,0,10.5,0,0,,,root delay 40 ps; flat timing passes both modes; port check against 595 ps +7.1 SS / +22.4 FF; insertion 521.5 to 586.6 ps; skew 65.1 ps
 015,2026-12-20,mdet,f808504,whole sign-off,29.1,0,3.1,0,0,60135,8470,SIGNOFF FAIL on crossings (one first stage for three reset copies; unlisted ring crossings); ir (VDD 2.92%; VSS 2.53%); record; 27 passed
@@ -30,3 +30,6 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 029,2026-12-20,mdet,240224f,whole sign-off,23.8,0,9.3,0,0,34587,7372,SIGNOFF PASS: 29 checks; ir VDD 1.86% and VSS 1.48%; 195.1 mW; figures recorded
 030,2026-12-20,mdet,f0f4f42,sign-off power and ir (layout of 240224f),,,,,,,,corrected limits without SRAM macro power: 174.1 mW; ir VDD 1.68% and VSS 1.47% (from 195.1 mW and 1.86%/1.48%)
 031,2026-12-20,mdet,2d3b3a5,flat timing with crosstalk bound (layout of 240224f),11.3,0,9.6,0,0,,,bound: setup at SS with coupling x2 -229.1 ps (348 endpoints); hold at FF with coupling 0 -3.2 ps; tile alone +9.5 / +0.6 ps
+032,2026-12-20,both,9c649d7,whole sign-off from a clean checkout (make signoff),23.8,0,9.3,0,0,34587,7379,SIGNOFF PASS at both levels (tile 27 checks: +20.6 / +14.6 ps; ir 0.40%; 8.71 mW); top 29 checks; ir 1.68% / 1.47%; 174.1 mW; every own check passed; crosstalk bound -45.9 ps setup / -3.8 ps hold; 158 min; figures recorded
+033,2026-12-20,both,4e3ffbe,release bars (signoff run --release) on the layout of run 032,23.8,0,9.3,0,0,34587,7379,SIGNOFF PASS at both levels: tile 28 checks in 20 min; top 30 checks in 125 min; record of figures passed
+034,2026-12-20,both,a4a45d0,make handoff from a clean checkout,,,,,,,,30 hand-off files in 15 min; layout byte for byte that of run 032; hand-off SDC read-back passed

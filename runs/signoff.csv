@@ -1,7 +1,7 @@
 name,figure,value
 mdet,bench_cycles_per_vector,16
 mdet,bench_latency_cycles,58
-mdet,cell_area_um2,7371.81
+mdet,cell_area_um2,7378.91
 mdet,core_area_um2,213511
 mdet,die_area_um2,214173
 mdet,excepted_endpoints,304
@@ -10,10 +10,10 @@ mdet,hold_slack_ns,0.00929
 mdet,max_delays_ns,0.889
 mdet,period_ns,0.889
 mdet,power_mw,174.088
-mdet,setup_slack_ns,0.023782
+mdet,setup_slack_ns,0.023757
 mdet,synth_cells,34587
 mdet,timed_endpoints,43980
-mdet,wire_length_um,1.609e+06
+mdet,wire_length_um,1.60901e+06
 mdet_tile,cell_area_um2,4872.23
 mdet_tile,core_area_um2,7718.77
 mdet_tile,die_area_um2,8062.16
