@@ -1,7 +1,7 @@
 Closure run and release 1.0
 ===========================
 
-Runs 030 to 033 in ``runs.csv``. The limits were corrected, the crosstalk
+Runs 030 to 034 in ``runs.csv``. The limits were corrected, the crosstalk
 was bounded and partly repaired, and then the whole sign-off was run once
 from a clean checkout, followed by the sign-off command's release bars on the
 same layout.
@@ -83,21 +83,23 @@ it added about 1,700 hold buffers.
 
 Of the 67 setup endpoints left, 59 are feed paths (``prior_word``,
 ``y_word``) into the tiles of orientations 1 and 3, the farthest from the
-spine's feed registers, and 8 are minima paths into the cluster registers. The layout tool repairs them against the tile's
-timing view, which was written without the bound, so it sees them met
-(-0.1 ps) while about 250 ps of each path lies inside the tile, behind the
-tile's input buffer (BUFx2 into 24 fF at twice the coupling). The hold
-misses are six ``chan_r`` inputs into ``u_qr.u_scaled``, which the layout
-tool's view shows at +4.2 ps, and 59 outputs (57 bits of ``llr_data``,
-``vec_ready``, ``prior_ready``) in the port hold check against a neighbour
-held at its nominal latency while our own tree runs without coupling. ``llr_data``
-keeps 126.3 ps of setup at SS, and 44.0 ps under the setup bound, and the
-two ready outputs keep over 170 ps. About 20 ps of delay at FF on them
-(roughly 35 ps at SS) would meet both bounds, with a few picoseconds left
-on ``llr_data``. That is the next
-change to the ECO; it was not made in this release, whose layout was
-already in sign-off.
-These stay listed as weaknesses; the bound is not a crosstalk sign-off.
+spine's feed registers, and 8 are minima paths into the cluster registers.
+The layout tool repairs the feed paths against the tile's timing view,
+which was written without the bound, so it sees them met (-0.1 ps), while
+about 250 ps of each path lies inside the tile, behind the tile's input
+buffer (a BUFx2 into 24 fF at twice the coupling).
+
+The hold misses are six ``chan_r`` inputs into ``u_qr.u_scaled``, which
+the layout tool's view shows at +4.2 ps, and 59 outputs (57 bits of
+``llr_data``, ``vec_ready``, ``prior_ready``) in the port hold check
+against a neighbour held at its nominal latency while our own tree runs
+without coupling. ``llr_data`` keeps 126.3 ps of setup at SS and 44.0 ps
+under the setup bound, and the two ready outputs keep over 170 ps. About
+20 ps of delay at FF on them (roughly 35 ps at SS) would meet both bounds,
+with a few picoseconds left on ``llr_data``. That is the next change to the
+ECO. It was not made in this release, whose layout was already in
+sign-off. These misses stay listed as weaknesses, and the bound is not a
+crosstalk sign-off.
 
 Whole sign-off from a clean checkout (run 032)
 ----------------------------------------------
