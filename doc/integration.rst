@@ -66,21 +66,102 @@ balanced above 595 ps must be checked again.
 Constraints in the hand-off
 ---------------------------
 
-The committed constraints use a helper of the sign-off command to find the
-mean arrival. The hand-off SDCs read no other file. For the top there is one
-pair for SS (``mdet.func.sdc``, ``mdet.shift.sdc``) and one for FF
-(``mdet.func.ff.sdc``, ``mdet.shift.ff.sdc``), since one SDC cannot hold the
-neighbours' latency of both corners. The core ports count from
-``neighbour_clk``; a chip team whose neighbours sit at another latency
-changes its ``set_clock_latency`` line. The ring and scan ports, and every
-port in shift mode, count from their own clock's mean arrival at the top's
-registers, written into their delays (``core_clk`` 527.2 ps at SS and
-318.4 ps at FF, ``ring_clk`` 139.5 ps and 90.1 ps). Each exception carries its
-reason as a comment. ``make check-handoff-sdc`` reads each file back alone on
-the hand-off netlists and parasitics: no port is unconstrained, and the core
-ports' slacks equal the flat timing's port check within 0.1 ps.
+The committed constraints place every port budget with a helper of the
+sign-off command, ``at_mean_arrival``. Over the built tree it takes, for
+each clock, the rising-edge register whose arrival (midway between early
+and late) lies nearest the mean of all of them, and gives that register's
+clock pin to the port delays as their reference pin. The timer then counts
+an input's budget from the pin's late arrival for setup and its early
+arrival for hold, derates included, and credits the clock reconvergence
+pessimism between the pin and the register that launches an output (13.5 ps
+on ``ring_out_data[0]`` at SS), though not that of an input. A number added
+to the delays of an ideal clock cannot give all of this. The former hand-off
+SDCs counted from the mean arrival in that way and missed the committed
+slack by up to 40.6 ps at a port.
 
-.. list-table:: Worst slack by bus in functional mode, read back from the hand-off SDCs in run 034 (ps)
+The hand-off SDCs read no other file. Each level has one pair for SS
+(``mdet.func.sdc``, ``mdet.shift.sdc``) and one for FF (``mdet.func.ff.sdc``,
+``mdet.shift.ff.sdc``). The top's files are written in a session that reads
+the committed constraints as flat timing does, on both levels' netlists and
+parasitics, and every port delay keeps the pin that the helper chose there,
+named with ``-reference_pin``. The budgets are therefore the committed ones
+at that corner, and each exception carries its reason as a comment. Flat
+timing counts the tiles' flops, so the pin of ``core_clk`` lies inside a
+tile, and the files must be read on the netlists of both levels. Note that
+the helper leaves macros out and the sign-off run reads the tiles as macros,
+so there it chooses among the top's own registers. The same pins serve both
+modes.
+
+.. list-table:: Reference pins on the release 1.0 layout, with their early and late arrival
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``
+     - ``ring_clk``
+   * - SS
+     - ``gen_orient[1].gen_part[3].u_tile/u_operands.r01[120]$_DFF_P_/CLK``,
+       489.9 and 567.8 ps
+     - ``u_ring.ring_out_data[23]$_DFF_P_/CLK``, 130.2 and 148.7 ps
+   * - FF
+     - ``gen_orient[3].gen_part[0].u_tile/u_operands.r01[61]$_DFF_P_/CLK``,
+       296.7 and 341.9 ps
+     - ``u_ring.ring_out_data[8]$_DFF_P_/CLK``, 84.2 and 95.9 ps
+
+In functional mode every core port carries its budget a second time,
+against ``neighbour_clk``, in ``-add_delay`` lines at the end of the file,
+just as flat timing adds them. A chip team whose neighbours sit at another
+latency changes the ``set_clock_latency`` line of that clock.
+
+``make check-handoff-sdc`` reads each mode and corner twice in the same kind
+of session, on the hand-off netlists and parasitics. The first reading takes
+the committed constraints as flat timing does and writes the worst setup and
+hold slack of every port. The second reads the hand-off SDC alone, sets the
+paths of ``neighbour_clk`` aside, and must find every port's slacks within
+0.5 ps of the first. A port that has a path in one reading and none in the
+other fails, as does a port without any path or a table that is missing or
+cut short. In functional mode the core ports' slacks against
+``neighbour_clk`` must also equal the flat timing's port check within
+0.5 ps. ``make check-faults-handoff-sdc`` shows the read-back failing on bad
+copies, among them one that holds ``scan_in[87]`` 1 ps late:
+``FAIL port scan_in[87] hold: 142.2 ps against ring_clk under the hand-off
+SDC, 141.2 ps against ring_clk under the committed constraints``.
+
+.. list-table:: Read-back on the release 1.0 layout
+   :header-rows: 1
+
+   * - Mode and corner
+     - Ports compared
+     - Slacks compared
+     - Largest difference
+     - Former hand-off SDCs
+   * - functional, SS
+     - 960
+     - 1,742
+     - 0.001 ps
+     - 37.3 ps (``scan_in[11]`` hold)
+   * - functional, FF
+     - 960
+     - 1,742
+     - 0.000 ps
+     - 21.7 ps (``scan_in[12]`` hold)
+   * - shift, SS
+     - 960
+     - 1,918
+     - 0.001 ps
+     - 40.6 ps (``prior_llr[45]`` setup)
+   * - shift, FF
+     - 960
+     - 1,918
+     - 0.001 ps
+     - 23.5 ps (``chan_r[82]`` setup)
+
+The three ports left out are the clocks and ``scan_en``, which case analysis
+holds. The table of committed slacks has three decimals, so a difference of
+0.001 ps is its rounding. The former files gave the core ports in functional
+mode no budget but that of ``neighbour_clk``, so their column covers the
+ring, scan and reset ports alone in that mode.
+
+.. list-table:: Worst core port slack by bus against ``neighbour_clk``, read back from the hand-off SDCs on the release 1.0 layout (ps)
    :header-rows: 1
 
    * - Port
@@ -159,16 +240,21 @@ ports' slacks equal the flat timing's port check within 0.1 ps.
      - 288.3
      - 27.0
 
-The ring ports keep over 1.1 ns of setup and 53 ps of hold, the scan ports
-38 ps of hold at FF, and the resets over 600 ps against their 889 ps bound.
-The ring and scan budgets count from an ideal clock at the mean arrival,
-while the committed constraints count from a reference register's derated
-arrival, so the hand-off gives those ports a little more slack than
-sign-off does (about 9 ps on the ring ports and 38 ps on the scan inputs'
-hold at SS, compared in one flat session).
+Under the budgets the hand-off now carries, the ring ports keep at least
+1,144 ps of setup and 47.9 ps of hold (at FF), the scan inputs 16.8 ps of
+hold at FF (the former files showed 38 ps), the resets over 620 ps against
+their 889 ps bound, and the core ports 32.7 ps of setup at SS and 9.2 ps of
+hold at FF against the reference pin.
+
 The tile's hand-off SDCs are its committed constraints resolved on the
-routed tile and written as plain SDC; read back alone, every port's slack is
-as written.
+routed tile and written as plain SDC, so their port delays always kept the
+reference pin. The helper chooses another pin at FF, though
+(``u_pipeline.slice1[91]$_DFF_P_/CLK``, against
+``u_operands.r33[8]$_DFF_P_/CLK`` at SS), and the one file that served both
+corners was up to 0.7 ps off at FF. Each corner now has its own file
+(``mdet_tile.func.ff.sdc`` and ``mdet_tile.shift.ff.sdc`` for FF), and read
+back alone, each gives every one of the tile's 631 ports the slack written
+at its corner.
 
 Resets
 ------
@@ -246,7 +332,7 @@ source commit and checksum.
      - maximum RC with SS, minimum RC with FF (one extraction, since the
        kit's rules hold one RC corner)
    * - SDC of each mode
-     - the top at SS and FF; the tile's for both
+     - SS, FF
    * - Clock insertion at every flop
      - SS and FF
 

@@ -1,14 +1,15 @@
-# Hand-off constraints of the top at one corner, from the committed SDC of
-# each mode and the clock arrivals of the routed top.
+# Hand-off constraints of the top in one mode at one corner, from the
+# committed SDC and the clock arrivals of the routed top.
 source flow/common/platform.tcl
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_SDC_OUT)
 set work $::env(HANDOFF_WORK)
-set modes {func shift}
-if {$corner ni {ss ff}} {
-  error "hand-off SDC cannot be written: no corner $corner"
+if {$mode ni {func shift} || $corner ni {ss ff}} {
+  error "hand-off SDC cannot be written: no mode $mode or corner $corner"
 }
 file mkdir $out $work
+set committed constraints/mdet.$mode.sdc
 
 # The preprocessor and the decoder clock their registers at this figure at SS.
 set neighbour_latency_ss 595.0
@@ -20,7 +21,7 @@ set netlists [list mdet_tile $::env(HANDOFF_TILE_NETLIST) mdet $::env(HANDOFF_TO
 set sources [list $::env(HANDOFF_TILE_NETLIST) $::env(HANDOFF_TILE_SPEF) $::env(HANDOFF_TOP_NETLIST) \
   $::env(HANDOFF_TOP_SPEF)]
 set missing {}
-foreach file [concat $sources $::env(HANDOFF_LIBERTY) [lmap mode $modes {string cat constraints/mdet.$mode.sdc}]] {
+foreach file [concat $sources $::env(HANDOFF_LIBERTY) $committed] {
   if {![file exists $file]} {
     lappend missing $file
   }
@@ -30,7 +31,7 @@ if {[llength $missing]} {
 }
 
 # Every port but the clocks, resets, scan and ring ports is a core port, and
-# its budget counts from the neighbours' registers in functional mode.
+# its budget also counts from the neighbours' registers in functional mode.
 proc core_port {name} {
   regsub {\[[^\]]*\]$} $name {} base
   if {[string match {*[*?]*} $base]} {
@@ -47,7 +48,7 @@ foreach lib [concat [liberty_files $corner] $::env(HANDOFF_LIBERTY)] {
 }
 foreach {module netlist} $netlists {
   set source [open $netlist]
-  set copy [open $work/$module.v w]
+  set copy [open $work/$module.$mode.$corner.v w]
   while {[gets $source line] >= 0} {
     if {![regexp {^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\);$} $line]} {
       puts $copy $line
@@ -55,11 +56,11 @@ foreach {module netlist} $netlists {
   }
   close $source
   close $copy
-  read_verilog $work/$module.v
+  read_verilog $work/$module.$mode.$corner.v
 }
 link_design mdet
 foreach {module netlist} $netlists {
-  file delete $work/$module.v
+  file delete $work/$module.$mode.$corner.v
 }
 set tiles [get_cells -filter "ref_name == mdet_tile" *]
 if {![llength $tiles]} {
@@ -69,86 +70,96 @@ foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(HANDOFF_TILE_SPEF)
 }
 
-# The committed constraints count the port budgets from the built tree, so
-# they follow the parasitics, which are read again for the port loads.
+# committed constraints, read as flat timing reads them
+# Their port budgets count from the built tree, so they follow the
+# parasitics, which are read again for the port loads.
 read_spef $::env(HANDOFF_TOP_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/mdet.func.sdc
+read_sdc $committed
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_TOP_SPEF)
 
-# mean arrival at the top's registers
-# Midway between early and late, over the rising-edge flops of the top
-# itself. The tiles' flops and the SRAMs stay out, as in the sign-off run,
-# which reads the tiles as macros.
-set tile_names [lmap tile $tiles {get_full_name $tile}]
-set arrival {}
-set registers {}
+# reference pins
+# at_mean_arrival gives each clock's port delays the clock pin of the
+# register nearest the mean arrival as their reference pin. The pin it chose
+# in this session is read back from the constraints as the timer holds them.
+write_sdc -no_timestamp -digits 6 $work/committed_${mode}_$corner.sdc
+set handle [open $work/committed_${mode}_$corner.sdc]
+set resolved [read $handle]
+close $handle
+set reference {}
+foreach line [split $resolved \n] {
+  if {![regexp {^set_(input|output)_delay } $line] || ![string match "*-reference_pin *" $line]} {
+    continue
+  }
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    error "hand-off SDC cannot be written: unparsed port delay in write_sdc's output: $line"
+  }
+  dict set reference $clock $pin 1
+}
 foreach clock {core_clk ring_clk} {
-  set mids {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    if {[lindex [split $name /] 0] in $tile_names} {
-      continue
-    }
-    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    lappend mids [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  if {![dict exists $reference $clock]} {
+    error "hand-off SDC cannot be written: no port delay of $committed counts from a register pin of $clock"
   }
-  if {![llength $mids]} {
-    error "hand-off SDC cannot be written: no register of the top on $clock"
+  set names [dict keys [dict get $reference $clock]]
+  if {[llength $names] != 1} {
+    error "hand-off SDC cannot be written: the port delays of $clock count from [llength $names] pins: [join $names {, }]"
   }
-  dict set arrival $clock [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
-  dict set registers $clock [llength $mids]
+  set pin [get_pins -quiet [lindex $names 0]]
+  if {[llength $pin] != 1} {
+    error "hand-off SDC cannot be written: [lindex $names 0] names [llength $pin] pins on reading"
+  }
+  dict set reference $clock [list [lindex $names 0] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 
 # port registers
 # The flops at the far end of the core inputs' paths and at the start of the
 # core outputs' paths, found as flat timing finds them. Their mean arrival
 # scales the neighbours' latency from SS to FF.
-set inputs {}
-foreach port [all_inputs] {
-  if {[core_port [get_full_name $port]]} {
-    lappend inputs $port
+if {$mode eq "func"} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[core_port [get_full_name $port]]} {
+      lappend inputs $port
+    }
   }
-}
-set outputs {}
-foreach port [all_outputs] {
-  if {[core_port [get_full_name $port]]} {
-    lappend outputs $port
+  set outputs {}
+  foreach port [all_outputs] {
+    if {[core_port [get_full_name $port]]} {
+      lappend outputs $port
+    }
   }
-}
-set clock_pin_of {}
-foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-    dict set clock_pin_of [get_full_name $cell] $pin
+  set clock_pin_of {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      dict set clock_pin_of [get_full_name $cell] $pin
+    }
   }
-}
-set port_pins {}
-foreach end [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_pins [get_property $end endpoint]
-}
-foreach end [find_timing_paths -path_delay max -to $outputs -group_path_count 100000 -endpoint_path_count 10 \
-               -unique_paths_to_endpoint] {
-  lappend port_pins [get_property $end startpoint]
-}
-set port_registers {}
-foreach pin $port_pins {
-  set name [get_full_name $pin]
-  set cell [string range $name 0 [expr {[string last / $name] - 1}]]
-  if {[dict exists $clock_pin_of $cell]} {
-    dict set port_registers $cell [dict get $clock_pin_of $cell]
+  set port_pins {}
+  foreach end [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_pins [get_property $end endpoint]
   }
+  foreach end [find_timing_paths -path_delay max -to $outputs -group_path_count 100000 -endpoint_path_count 10 \
+                 -unique_paths_to_endpoint] {
+    lappend port_pins [get_property $end startpoint]
+  }
+  set port_registers {}
+  foreach pin $port_pins {
+    set name [get_full_name $pin]
+    set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {[dict exists $clock_pin_of $cell]} {
+      dict set port_registers $cell [dict get $clock_pin_of $cell]
+    }
+  }
+  if {![dict size $port_registers]} {
+    error "hand-off SDC cannot be written: no flop on the core ports' paths"
+  }
+  set mids [lmap pin [dict values $port_registers] {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+  }]
+  set port_mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
 }
-if {![dict size $port_registers]} {
-  error "hand-off SDC cannot be written: no flop on the core ports' paths"
-}
-set mids [lmap pin [dict values $port_registers] {
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
-}]
-set port_mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
 
 # source of the figures
 set checksums {}
@@ -156,8 +167,7 @@ foreach {label file} [list netlist $::env(HANDOFF_TOP_NETLIST) parasitics $::env
                         tile_netlist $::env(HANDOFF_TILE_NETLIST) tile_parasitics $::env(HANDOFF_TILE_SPEF)] {
   dict set checksums $label [string range [lindex [exec sha256sum $file] 0] 0 11]
 }
-if {[catch {exec git rev-parse --short HEAD} commit]
-    || [catch {exec git status --porcelain -- {*}[lmap mode $modes {string cat constraints/mdet.$mode.sdc}]} changes]} {
+if {[catch {exec git rev-parse --short HEAD} commit] || [catch {exec git status --porcelain -- $committed} changes]} {
   set commit "outside a git checkout"
 } else {
   set commit "commit $commit[expr {$changes eq "" ? "" : " with local changes"}]"
@@ -166,60 +176,72 @@ if {[catch {exec git rev-parse --short HEAD} commit]
 # neighbours' latency
 # At FF their trees are taken to speed up as ours does, by the ratio of our
 # port registers' mean arrival at FF to that at SS, which the SS run records.
-set figures_ss $work/arrivals_ss.tsv
-if {$corner eq "ss"} {
-  set port_mean_ss $port_mean
-} else {
-  set recorded {}
-  if {[file exists $figures_ss]} {
-    set handle [open $figures_ss]
-    foreach line [split [string trim [read $handle]] \n] {
-      dict set recorded {*}[split $line \t]
+set figures_ss $work/figures_func_ss.tsv
+if {$mode eq "func"} {
+  if {$corner eq "ss"} {
+    set port_mean_ss $port_mean
+  } else {
+    set recorded {}
+    if {[file exists $figures_ss]} {
+      set handle [open $figures_ss]
+      foreach line [split [string trim [read $handle]] \n] {
+        dict set recorded {*}[split $line \t]
+      }
+      close $handle
     }
-    close $handle
-  }
-  if {![dict exists $recorded port_register_mean_ps]} {
-    error "hand-off SDC cannot be written: no port_register_mean_ps in $figures_ss, which the SS run writes"
-  }
-  dict for {label sum} $checksums {
-    if {![dict exists $recorded ${label}_sha256] || [dict get $recorded ${label}_sha256] ne $sum} {
-      error "hand-off SDC cannot be written: $figures_ss comes from another layout (its $label differs)"
+    if {![dict exists $recorded port_register_mean_ps]} {
+      error "hand-off SDC cannot be written: no port_register_mean_ps in $figures_ss, which the functional SS run writes"
     }
+    dict for {label sum} $checksums {
+      if {![dict exists $recorded ${label}_sha256] || [dict get $recorded ${label}_sha256] ne $sum} {
+        error "hand-off SDC cannot be written: $figures_ss comes from another layout (its $label differs)"
+      }
+    }
+    set port_mean_ss [dict get $recorded port_register_mean_ps]
   }
-  set port_mean_ss [dict get $recorded port_register_mean_ps]
+  set neighbour_latency [expr {$neighbour_latency_ss * $port_mean / $port_mean_ss}]
 }
-set neighbour_latency [expr {$neighbour_latency_ss * $port_mean / $port_mean_ss}]
 
-set figures [open $work/arrivals_$corner.tsv w]
+set figures [open $work/figures_${mode}_$corner.tsv w]
+puts $figures "mode\t$mode"
 puts $figures "corner\t$corner"
-foreach clock {core_clk ring_clk} {
-  puts $figures [format "%s_mean_ps\t%.3f" $clock [dict get $arrival $clock]]
-  puts $figures [format "%s_registers\t%d" $clock [dict get $registers $clock]]
+dict for {clock found} $reference {
+  lassign $found pin early late
+  puts $figures "${clock}_reference_pin\t$pin"
+  puts $figures [format "%s_reference_early_ps\t%.3f" $clock $early]
+  puts $figures [format "%s_reference_late_ps\t%.3f" $clock $late]
 }
-puts $figures [format "port_register_mean_ps\t%.6f" $port_mean]
-puts $figures [format "port_registers\t%d" [llength $mids]]
-puts $figures [format "neighbour_latency_ps\t%.3f" $neighbour_latency]
+if {$mode eq "func"} {
+  puts $figures [format "port_register_mean_ps\t%.6f" $port_mean]
+  puts $figures [format "port_registers\t%d" [llength $mids]]
+  puts $figures [format "neighbour_latency_ps\t%.3f" $neighbour_latency]
+}
 dict for {label sum} $checksums {
   puts $figures "${label}_sha256\t$sum"
 }
 close $figures
-puts [format "arrivals at %s: core_clk %.1f ps over %d registers, ring_clk %.1f ps over %d, port registers %.1f ps over %d;\
-  neighbour latency %.1f ps" $corner [dict get $arrival core_clk] [dict get $registers core_clk] \
-  [dict get $arrival ring_clk] [dict get $registers ring_clk] $port_mean [llength $mids] $neighbour_latency]
+dict for {clock found} $reference {
+  puts [format "reference pin of %s in %s at %s: %s, early %.1f ps, late %.1f ps" $clock $mode $corner {*}$found]
+}
+if {$mode eq "func"} {
+  puts [format "port registers in func at %s: %.1f ps over %d; neighbour latency %.1f ps" $corner $port_mean \
+    [llength $mids] $neighbour_latency]
+}
 
 # translation
-# Each committed SDC runs command by command in an interpreter of its own,
-# in which the SDC commands only print themselves with their objects as
+# The committed SDC runs command by command in an interpreter of its own, in
+# which the SDC commands only print themselves with their objects as
 # written. at_mean_arrival there returns the clock and a mark, which the
-# port delays resolve: against neighbour_clk for the core ports in
-# functional mode, and else against the clock itself, with its mean arrival
-# added to input delays and taken from output delays. Any other command
-# stops the run.
+# port delays resolve to the reference pin chosen above. In functional mode
+# each core port's budget is given once more against neighbour_clk, in lines
+# that follow all others, as flat timing adds them. Any other command stops
+# the run.
 namespace eval handoff {
   variable lines {}
+  variable neighbour_lines {}
   variable clocks {}
   variable mode ""
-  variable arrival {}
+  variable reference {}
   variable getters {
     get_ports ports get_pins pins get_cells cells get_nets nets get_clocks clocks get_lib_cells lib_cells
     all_inputs all_inputs all_outputs all_outputs all_clocks all_clocks
@@ -335,7 +357,8 @@ namespace eval handoff {
   # A port delay, resolved where it counts from a mean arrival.
   proc delay {command words} {
     variable mode
-    variable arrival
+    variable reference
+    variable neighbour_lines
     set clock ""
     set value ""
     set ports {}
@@ -371,20 +394,19 @@ namespace eval handoff {
     if {$clock eq ""} {
       return [join [list $command {*}$options $value [render $ports]]]
     }
-    if {![dict exists $arrival $clock]} {
-      error "$command against $clock, whose arrival was not measured"
+    if {![dict exists $reference $clock]} {
+      error "$command against $clock, whose reference pin was not found"
     }
     set names [lmap port $ports {string range $port [string length @ports:] end}]
     set core [lsort -unique [lmap name $names {::core_port $name}]]
     if {[llength $core] > 1} {
       error "$command mixes core ports with others: $names"
     }
+    set pin [render [list @pins:[dict get $reference $clock]]]
     if {$mode eq "func" && $clock eq "core_clk" && $core == 1} {
-      return [join [list $command -clock neighbour_clk {*}$options $value [render $ports]]]
+      lappend neighbour_lines [join [list $command -clock neighbour_clk -add_delay {*}$options $value [render $ports]]]
     }
-    set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-    set value [format %.1f [expr {$value + $sign * [dict get $arrival $clock]}]]
-    return [join [list $command -clock $clock {*}$options $value [render $ports]]]
+    return [join [list $command -clock $clock -reference_pin $pin {*}$options $value [render $ports]]]
   }
 
   proc record {command args} {
@@ -413,9 +435,10 @@ namespace eval handoff {
 }
 
 # The lines of one mode's hand-off SDC
-proc translate {mode header_lines clock_lines} {
+proc translate {mode header_lines clock_lines neighbour_comment} {
   set handoff::mode $mode
   set handoff::clocks {}
+  set handoff::neighbour_lines {}
   set sdc [interp create -safe]
   foreach {command kind} $handoff::getters {
     interp alias $sdc $command {} handoff::get $kind
@@ -473,57 +496,63 @@ proc translate {mode header_lines clock_lines} {
   if {!$clocked} {
     error "hand-off SDC cannot be written: constraints/mdet.$mode.sdc creates no clock"
   }
-  return [concat $output $pending]
+  lappend output {*}$pending
+  if {[llength $handoff::neighbour_lines]} {
+    lappend output "" {*}$neighbour_comment {*}$handoff::neighbour_lines
+  }
+  return $output
 }
 
-# the files
+# the file
 # neighbour_clk takes the functional period of core_clk, as read above.
 set core_period [format %g [get_property [get_clocks core_clk] period]]
 set corner_name [string toupper $corner]
-set handoff::arrival [dict map {clock time} $arrival {format %.1f $time}]
-foreach mode $modes {
-  set name [expr {$corner eq "ss" ? "mdet.$mode.sdc" : "mdet.$mode.$corner.sdc"}]
-  set header [list \
-    "# Figures of the routed top at $corner_name: ECO netlist sha256 [dict get $checksums netlist], its parasitics\
+set handoff::reference [dict map {clock found} $reference {lindex $found 0}]
+set name [expr {$corner eq "ss" ? "mdet.$mode.sdc" : "mdet.$mode.$corner.sdc"}]
+set arrivals [lmap clock {core_clk ring_clk} {
+  lassign [dict get $reference $clock] pin early late
+  format "%s at %s (%.1f ps early, %.1f ps late)" $clock $pin $early $late
+}]
+set header [list \
+  "# Figures of the routed top at $corner_name: ECO netlist sha256 [dict get $checksums netlist], its parasitics\
 [dict get $checksums parasitics]," \
-    "# the tile's netlist [dict get $checksums tile_netlist] and parasitics [dict get $checksums tile_parasitics].\
-core_clk reaches the top's registers" \
-    "# at [dict get $handoff::arrival core_clk] ps on average, and ring_clk at [dict get $handoff::arrival ring_clk] ps.\
-[expr {$mode eq "func" ? "The ring and scan budgets count" : "Every budget but the resets' counts"}]" \
-    "# from that arrival, so it is added to the input delays and taken from the output delays, as if the" \
-    "# registers outside were clocked at our mean arrival."]
+  "# the tile's netlist [dict get $checksums tile_netlist] and parasitics [dict get $checksums tile_parasitics]." \
+  "# Every port budget counts from its clock's arrival at the register pin that the committed constraints" \
+  "# choose on this layout at $corner_name, the one nearest the mean arrival, given here as the reference pin:" \
+  "# [lindex $arrivals 0]," \
+  "# [lindex $arrivals 1]." \
+  "# Read these constraints on the netlists of both levels, since a reference pin may lie inside a tile."]
 
-  set clock_lines [list "# The routed tree gives both clocks their latency." \
-    "set_propagated_clock \[get_clocks {core_clk ring_clk}\]"]
-  if {$mode eq "func"} {
-    set figure [format %.1f $neighbour_latency_ss]
-    if {$corner eq "ss"} {
-      lappend clock_lines \
-        "# The preprocessor and the decoder clock their registers at $figure ps at SS, the specification's" \
-        "# insertion figure, and every core port's budget counts from them."
-    } else {
-      lappend clock_lines \
-        "# The preprocessor and the decoder clock their registers at $figure ps at SS, the specification's" \
-        "# insertion figure, and every core port's budget counts from them. At $corner_name their trees are taken" \
-        "# to speed up as ours does, by the ratio of our port registers' mean arrival at $corner_name\
-([format %.1f $port_mean] ps)" \
-        "# to that at SS ([format %.1f $port_mean_ss] ps)."
-    }
-    lappend clock_lines "create_clock -name neighbour_clk -period $core_period" \
-      "set_clock_latency [format %.1f $neighbour_latency] \[get_clocks neighbour_clk\]"
+set clock_lines [list "# The routed tree gives both clocks their latency." \
+  "set_propagated_clock \[get_clocks {core_clk ring_clk}\]"]
+if {$mode eq "func"} {
+  set figure [format %.1f $neighbour_latency_ss]
+  lappend clock_lines \
+    "# The preprocessor and the decoder clock their registers at $figure ps at SS, the specification's" \
+    "# insertion figure."
+  if {$corner ne "ss"} {
+    lappend clock_lines \
+      "# At $corner_name their trees are taken to speed up as ours does, by the ratio of our port registers'" \
+      "# mean arrival at $corner_name ([format %.1f $port_mean] ps) to that at SS ([format %.1f $port_mean_ss] ps)."
   }
-
-  set lines [translate $mode $header $clock_lines]
-  if {[regexp {@[a-z_]+:} [join $lines \n]]} {
-    error "hand-off SDC cannot be written: an object of constraints/mdet.$mode.sdc stayed unresolved"
-  }
-  set temporary $out/.$name.new
-  set handle [open $temporary w]
-  puts $handle "# Generated by handoff_sdc.tcl from mdet.$mode.sdc ($commit) and the routed top at $corner_name.\
-Edit the source and generate again."
-  puts $handle [join $lines \n]
-  close $handle
-  file rename -force $temporary $out/$name
-  puts "wrote $name"
+  lappend clock_lines "create_clock -name neighbour_clk -period $core_period" \
+    "set_clock_latency [format %.1f $neighbour_latency] \[get_clocks neighbour_clk\]"
 }
-puts "HANDOFF SDC WRITTEN at $corner"
+set neighbour_comment [list "# core ports against the neighbours' registers" \
+  "# Every core port's budget holds once more from neighbour_clk, beside the one from our reference pin." \
+  "# These lines add to the ones above, and a chip team whose neighbours sit at another latency changes" \
+  "# the latency of neighbour_clk."]
+
+set lines [translate $mode $header $clock_lines $neighbour_comment]
+if {[regexp {@[a-z_]+:} [join $lines \n]]} {
+  error "hand-off SDC cannot be written: an object of $committed stayed unresolved"
+}
+set temporary $out/.$name.new
+set handle [open $temporary w]
+puts $handle "# Generated by handoff_sdc.tcl from mdet.$mode.sdc ($commit) and the routed top at $corner_name.\
+Edit the source and generate again."
+puts $handle [join $lines \n]
+close $handle
+file rename -force $temporary $out/$name
+puts "wrote $name"
+puts "HANDOFF SDC WRITTEN in $mode at $corner"

@@ -1,16 +1,19 @@
 # Read-back of one hand-off SDC on the routed top with every tile's netlist
-# and parasitics, one mode and corner a session.
+# and parasitics, one mode and corner a session. HANDOFF_READ=committed
+# instead reads the committed constraints as flat timing reads them and
+# writes the slack of every port, which the hand-off session compares with.
 source flow/common/platform.tcl
-set folder [file normalize $::env(HANDOFF_DIR)]
-set sdc [file normalize $::env(HANDOFF_SDC)]
+set read [expr {[info exists ::env(HANDOFF_READ)] ? $::env(HANDOFF_READ) : "handoff"}]
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_OUT)
+set reference_table $::env(HANDOFF_REFERENCE)
 file mkdir $out
-if {$mode ni {func shift} || $corner ni {ss ff}} {
-  error "hand-off SDC check cannot run: no mode $mode or corner $corner"
+if {$mode ni {func shift} || $corner ni {ss ff} || $read ni {handoff committed}} {
+  error "hand-off SDC check cannot run: no mode $mode, corner $corner or reading $read"
 }
 set failed 0
+set tolerance 0.5
 
 # Each line is printed as it is found, so that a session that stops early
 # still shows what it had.
@@ -27,6 +30,118 @@ proc verdict {} {
   }
   puts "HANDOFF SDC PASS in $mode at $corner"
 }
+
+proc checksum {file} {
+  return [string range [lindex [exec sha256sum $file] 0] 0 11]
+}
+
+# Taps and fillers have no timing view, so they are left out of a copy of
+# each netlist, which goes once it is read.
+proc read_design {} {
+  global corner out
+  foreach lib [concat [liberty_files $corner] $::env(HANDOFF_LIBERTY)] {
+    read_liberty $lib
+  }
+  set netlists [list mdet_tile $::env(HANDOFF_TILE_NETLIST) mdet $::env(HANDOFF_TOP_NETLIST)]
+  foreach {module netlist} $netlists {
+    set source [open $netlist]
+    set copy [open $out/$module.v w]
+    while {[gets $source line] >= 0} {
+      if {![regexp {^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\);$} $line]} {
+        puts $copy $line
+      }
+    }
+    close $source
+    close $copy
+    read_verilog $out/$module.v
+  }
+  link_design mdet
+  foreach {module netlist} $netlists {
+    file delete $out/$module.v
+  }
+}
+
+proc read_tile_parasitics {} {
+  set tiles [get_cells -filter "ref_name == mdet_tile" *]
+  if {![llength $tiles]} {
+    error "hand-off SDC check cannot run: no mdet_tile instance in $::env(HANDOFF_TOP_NETLIST)"
+  }
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(HANDOFF_TILE_SPEF)
+  }
+}
+
+# The worst setup and hold slack of every port, with the clock it is timed
+# against: the launch clock of an input, the capture clock of an output.
+# A check without a path is left out.
+proc port_slacks {} {
+  set slacks {}
+  foreach {direction option ports} [list input -from [all_inputs] output -to [all_outputs]] {
+    foreach port $ports {
+      set name [get_full_name $port]
+      dict set slacks $name direction $direction
+      foreach {check side} {setup max hold min} {
+        foreach end [find_timing_paths -path_delay $side $option $port -group_path_count 1 -endpoint_path_count 1] {
+          set clock [get_name [get_property $end [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]]
+          set slack [get_property $end slack]
+          if {![dict exists $slacks $name $check] || $slack < [lindex [dict get $slacks $name $check] 0]} {
+            dict set slacks $name $check [list $slack $clock]
+          }
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+set table_title "committed constraints in $mode at $corner on netlist [checksum $::env(HANDOFF_TOP_NETLIST)],\
+parasitics [checksum $::env(HANDOFF_TOP_SPEF)]"
+set table_columns "port\tdirection\tsetup_ps\tsetup_clock\thold_ps\thold_clock"
+
+# committed constraints
+# Read as flat timing reads them: over the built tree, so after the
+# parasitics, which are read again for the port loads.
+if {$read eq "committed"} {
+  set committed constraints/mdet.$mode.sdc
+  if {![file exists $committed]} {
+    error "hand-off SDC check cannot run: missing $committed"
+  }
+  read_design
+  read_tile_parasitics
+  read_spef $::env(HANDOFF_TOP_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $committed
+  set_propagated_clock [all_clocks]
+  read_spef $::env(HANDOFF_TOP_SPEF)
+
+  set slacks [port_slacks]
+  set rows {}
+  dict for {name found} $slacks {
+    set row [list $name [dict get $found direction]]
+    foreach check {setup hold} {
+      if {[dict exists $found $check]} {
+        lassign [dict get $found $check] slack clock
+        lappend row [format %.3f $slack] $clock
+      } else {
+        lappend row - -
+      }
+    }
+    lappend rows [join $row \t]
+  }
+  set temporary $reference_table.new
+  set handle [open $temporary w]
+  puts $handle "# $table_title"
+  puts $handle $table_columns
+  puts $handle [join [lsort $rows] \n]
+  puts $handle "# ports [llength $rows]"
+  close $handle
+  file rename -force $temporary $reference_table
+  puts "HANDOFF SDC REFERENCE in $mode at $corner: [llength $rows] ports under $committed"
+  return
+}
+
+set folder [file normalize $::env(HANDOFF_DIR)]
+set sdc [file normalize $::env(HANDOFF_SDC)]
 
 # the file
 if {[file dirname $sdc] ne $folder} {
@@ -132,62 +247,70 @@ if {!$plain} {
 
 # flat timing's port table
 # Flat timing times the core ports once more against neighbour_clk, and its
-# table of worst slacks by bus must come out again here within 1 ps.
+# table of worst slacks by bus must come out again here within 0.5 ps.
 set flat {}
 if {$mode eq "func"} {
-  set reference $::env(HANDOFF_FLAT_DIR)/ports_func_$corner.tsv
-  if {![file exists $reference]} {
-    error "hand-off SDC check cannot run: missing $reference, which flat timing writes"
+  set flat_table $::env(HANDOFF_FLAT_DIR)/ports_func_$corner.tsv
+  if {![file exists $flat_table]} {
+    error "hand-off SDC check cannot run: missing $flat_table, which flat timing writes"
   }
-  set handle [open $reference]
+  set handle [open $flat_table]
   set rows [split [string trim [read $handle]] \n]
   close $handle
   if {[lindex $rows 0] ne "direction\tport\tsetup_ps\thold_ps\tfailing_ports"} {
-    error "hand-off SDC check cannot run: $reference starts with [lindex $rows 0]"
+    error "hand-off SDC check cannot run: $flat_table starts with [lindex $rows 0]"
   }
   foreach row [lrange $rows 1 end] {
     set fields [split $row \t]
     if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]} {
-      error "hand-off SDC check cannot run: unparsed line in $reference: $row"
+      error "hand-off SDC check cannot run: unparsed line in $flat_table: $row"
     }
     dict set flat [lrange $fields 0 1] [lrange $fields 2 3]
   }
 }
 
-# design
-# Taps and fillers have no timing view, so they are left out of a copy of
-# each netlist, which goes once it is read.
-foreach lib [concat [liberty_files $corner] $::env(HANDOFF_LIBERTY)] {
-  read_liberty $lib
+# the committed constraints' port table
+set committed_slacks {}
+if {![file exists $reference_table]} {
+  error "hand-off SDC check cannot run: missing $reference_table, which the reading of the committed constraints writes"
 }
-set netlists [list mdet_tile $::env(HANDOFF_TILE_NETLIST) mdet $::env(HANDOFF_TOP_NETLIST)]
-foreach {module netlist} $netlists {
-  set source [open $netlist]
-  set copy [open $out/$module.v w]
-  while {[gets $source line] >= 0} {
-    if {![regexp {^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\);$} $line]} {
-      puts $copy $line
-    }
+set handle [open $reference_table]
+set rows [split [string trim [read $handle]] \n]
+close $handle
+if {[lindex $rows 0] ne "# $table_title"} {
+  error "hand-off SDC check cannot run: $reference_table is not of the $table_title: [lindex $rows 0]"
+}
+if {[lindex $rows 1] ne $table_columns} {
+  error "hand-off SDC check cannot run: $reference_table has the columns [lindex $rows 1]"
+}
+if {![regexp {^# ports ([0-9]+)$} [lindex $rows end] -> count] || $count != [llength $rows] - 3} {
+  error "hand-off SDC check cannot run: $reference_table is cut short or ends with [lindex $rows end]"
+}
+foreach row [lrange $rows 2 end-1] {
+  set fields [split $row \t]
+  if {[llength $fields] != 6 || [lindex $fields 1] ni {input output}} {
+    error "hand-off SDC check cannot run: unparsed line in $reference_table: $row"
   }
-  close $source
-  close $copy
-  read_verilog $out/$module.v
+  lassign $fields name direction
+  dict set committed_slacks $name direction $direction
+  foreach check {setup hold} slack [list [lindex $fields 2] [lindex $fields 4]] clock [list [lindex $fields 3] [lindex $fields 5]] {
+    if {$slack eq "-" && $clock eq "-"} {
+      continue
+    }
+    if {![string is double -strict $slack] || $clock eq "-"} {
+      error "hand-off SDC check cannot run: unparsed line in $reference_table: $row"
+    }
+    dict set committed_slacks $name $check [list $slack $clock]
+  }
 }
-link_design mdet
-foreach {module netlist} $netlists {
-  file delete $out/$module.v
-}
+
+# design
+read_design
 
 # The hand-off SDC needs no tree before it, so it comes ahead of the
 # parasitics, and the port loads are timed from the first reading.
 read_sdc $sdc
-set tiles [get_cells -filter "ref_name == mdet_tile" *]
-if {![llength $tiles]} {
-  error "hand-off SDC check cannot run: no mdet_tile instance in $::env(HANDOFF_TOP_NETLIST)"
-}
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(HANDOFF_TILE_SPEF)
-}
+read_tile_parasitics
 read_spef $::env(HANDOFF_TOP_SPEF)
 
 # unconstrained ports
@@ -293,10 +416,66 @@ if {$mode eq "func"} {
         continue
       }
       set slack [dict get $neighbour $key $check]
-      report [expr {abs($slack - $expected) <= 1.0}] [format "port %s %s against neighbour_clk: %.1f ps, flat timing %.1f ps" \
+      report [expr {abs($slack - $expected) <= $tolerance}] [format "port %s %s against neighbour_clk: %.1f ps, flat timing %.1f ps" \
         [join $key { }] $check $slack $expected]
     }
   }
 }
+
+# against the committed constraints
+# In functional mode the paths of neighbour_clk are set aside, so that each
+# core port shows the slack of its signed-off budget. Every port's setup and
+# hold slack must then be that under the committed constraints.
+if {$mode eq "func"} {
+  set_false_path -from [get_clocks neighbour_clk]
+  set_false_path -to [get_clocks neighbour_clk]
+}
+set handoff_slacks [port_slacks]
+set differing {}
+set compared 0
+set compared_ports {}
+set largest 0.0
+set largest_at "none"
+foreach name [lsort -unique [concat [dict keys $handoff_slacks] [dict keys $committed_slacks]]] {
+  if {![dict exists $committed_slacks $name] || ![dict exists $handoff_slacks $name]} {
+    lappend differing "port $name: [expr {[dict exists $committed_slacks $name] ? "not in the design read here"
+      : "not in the committed constraints' table"}]"
+    continue
+  }
+  foreach check {setup hold} {
+    set in_handoff [dict exists $handoff_slacks $name $check]
+    set in_committed [dict exists $committed_slacks $name $check]
+    if {!$in_handoff && !$in_committed} {
+      continue
+    }
+    if {!$in_handoff || !$in_committed} {
+      set found [dict get [expr {$in_handoff ? $handoff_slacks : $committed_slacks} ] $name $check]
+      lappend differing [format "port %s %s: no path under the %s, %.1f ps against %s under the %s" $name $check \
+        [expr {$in_handoff ? "committed constraints" : "hand-off SDC"}] {*}$found \
+        [expr {$in_handoff ? "hand-off SDC" : "committed constraints"}]]
+      continue
+    }
+    lassign [dict get $handoff_slacks $name $check] slack clock
+    lassign [dict get $committed_slacks $name $check] expected expected_clock
+    set difference [expr {abs($slack - $expected)}]
+    incr compared
+    dict set compared_ports $name 1
+    if {$difference > $largest || $largest_at eq "none"} {
+      set largest $difference
+      set largest_at "$name $check"
+    }
+    if {$difference > $tolerance || $clock ne $expected_clock} {
+      lappend differing [format "port %s %s: %.1f ps against %s under the hand-off SDC, %.1f ps against %s under the\
+        committed constraints" $name $check $slack $clock $expected $expected_clock]
+    }
+  }
+}
+foreach line [lrange $differing 0 19] {
+  report 0 $line
+}
+report [expr {![llength $differing] && $compared}] [format "ports against the committed constraints: %d of %d ports with\
+  %d slacks compared, %d differ by more than %.1f ps or have no path; largest difference %.3f ps%s" \
+  [dict size $compared_ports] [dict size $committed_slacks] $compared [llength $differing] $tolerance $largest \
+  [expr {$largest > 0 ? " ($largest_at)" : ""}]]
 
 verdict

@@ -1,14 +1,18 @@
 # Tile hand-off SDC: the committed constraints resolved on the routed tile
-# and written as plain SDC, then read back alone in a second session.
-# HANDOFF_STEP is write or check.
+# at one corner and written as plain SDC, then read back alone in a second
+# session. HANDOFF_STEP is write or check.
 source flow/common/platform.tcl
 set step $::env(HANDOFF_STEP)
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 set sdc $::env(HANDOFF_TILE_SDC)
 set summary $::env(HANDOFF_TILE_SUMMARY)
+if {$step ni {write check} || $mode ni {func shift} || $corner ni {ss ff}} {
+  error "TILE HANDOFF SDC FAIL: no step $step, mode $mode or corner $corner"
+}
 
 # design
-foreach lib [liberty_files ss] {
+foreach lib [liberty_files $corner] {
   read_liberty $lib
 }
 set source [open $::env(HANDOFF_TILE_NETLIST)]
@@ -25,19 +29,24 @@ link_design mdet_tile
 read_spef $::env(HANDOFF_TILE_SPEF)
 
 # constraints
-# The committed file counts the port budgets from the mean clock arrival, so
-# it is read over the built tree and written out with its reference pin.
+# The committed file counts the port budgets from the register pin nearest
+# the mean clock arrival, which the helper chooses at each corner anew, so it
+# is read over the built tree and written out with that corner's reference
+# pin. The parasitics are read again after either file for the port loads,
+# as flat timing does.
 if {$step eq "write"} {
   set ::clock_tree_built 1
   read_sdc constraints/mdet_tile.$mode.sdc
   set_propagated_clock [all_clocks]
+  read_spef $::env(HANDOFF_TILE_SPEF)
   write_sdc -no_timestamp -digits 6 $sdc.raw
   set raw [open $sdc.raw]
   set text [read $raw]
   close $raw
   file delete $sdc.raw
   set handle [open $sdc w]
-  puts $handle "# mdet_tile $mode mode, written by scripts/handoff_tile_sdc.tcl from constraints/mdet_tile.$mode.sdc on the routed tile (ps, fF)"
+  puts $handle "# mdet_tile $mode mode at [string toupper $corner], written by scripts/handoff_tile_sdc.tcl from\
+constraints/mdet_tile.$mode.sdc on the routed tile (ps, fF)"
   puts -nonewline $handle $text
   close $handle
 } else {
@@ -53,6 +62,7 @@ if {$step eq "write"} {
     }
   }
   read_sdc $sdc
+  read_spef $::env(HANDOFF_TILE_SPEF)
 }
 
 # slack by port
@@ -87,7 +97,7 @@ if {$step eq "write"} {
   puts $handle $figures
   puts $handle $table
   close $handle
-  puts "wrote $sdc: $figures"
+  puts "wrote $sdc at $corner: $figures"
 } else {
   set handle [open $summary]
   set written [string trim [read $handle]]
@@ -96,7 +106,7 @@ if {$step eq "write"} {
     error "TILE HANDOFF SDC FAIL: [llength $untimed] ports without a timed path in $mode mode, such as [lindex $untimed 0]"
   }
   if {"$figures\n$table" ne $written} {
-    error "TILE HANDOFF SDC FAIL: $mode mode reads back as $figures, or with other port slacks, against what was written"
+    error "TILE HANDOFF SDC FAIL: $mode mode at $corner reads back as $figures, or with other port slacks, against what was written"
   }
-  puts "TILE HANDOFF SDC PASS in $mode mode: $figures, [llength $rows] ports as written"
+  puts "TILE HANDOFF SDC PASS in $mode mode at $corner: $figures, [llength $rows] ports as written"
 }
