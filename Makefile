@@ -217,6 +217,9 @@ clean-tile:
 # hand-off
 -include scripts/handoff.mk
 
+# release 1.1: crosstalk ECO on the released top
+-include eco/xtalk/xtalk.mk
+
 clean: clean-tile
 
 versions:

@@ -209,12 +209,18 @@ check-faults-handoff-tile-sdc: handoff-tile-sdc
 	  $(call handoff_tile_run,check,func,ss,$(HANDOFF_TILE_WORK)/untimed.sdc,_untimed))
 
 # hand-off folder
-# Both levels' views from the routed layout, with the per-flop insertion at
-# FF from the flat timing, in one folder with a listing.
-HANDOFF_DIR := build/handoff
+# Both levels' views from a release's routed layout, with the per-flop
+# insertion at FF from the flat timing, in one folder with a listing. The
+# current release is 1.1 (eco/xtalk/xtalk.mk); release 1.0's views stay
+# buildable into a folder of their own.
+HANDOFF_RELEASE := 1.1
 
-handoff:
+.PHONY: handoff-1.0
+handoff: handoff-$(HANDOFF_RELEASE)
+
+handoff-1.0:
 	$(MAKE) --no-print-directory gds-tile views-tile gds-top views-top
 	test -f $(FLAT_DIR)/insertion_ff.tsv || $(MAKE) --no-print-directory flat-timing
 	$(MAKE) --no-print-directory handoff-sdc check-handoff-sdc handoff-tile-sdc
-	python3 scripts/handoff_package.py --tile $(TILE_BUILD) --top $(TOP_BUILD) --sdc $(HANDOFF_SDC_DIR) --flat $(FLAT_DIR) --out $(HANDOFF_DIR)
+	python3 scripts/handoff_package.py --release 1.0 --tile $(TILE_BUILD) --top $(TOP_BUILD) --sdc $(HANDOFF_SDC_DIR) \
+	  --flat $(FLAT_DIR) --out build/handoff-1.0

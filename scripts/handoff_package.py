@@ -55,7 +55,7 @@ def commit():
 
 def main():
     parser = argparse.ArgumentParser()
-    for option in ("--tile", "--top", "--sdc", "--flat", "--out"):
+    for option in ("--release", "--tile", "--top", "--sdc", "--flat", "--out"):
         parser.add_argument(option, required=True)
     options = parser.parse_args()
     folders = {"tile": options.tile, "top": options.top, "sdc": options.sdc, "flat": options.flat}
@@ -74,15 +74,15 @@ def main():
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source.format(**folders), target)
         digest = hashlib.sha256(target.read_bytes()).hexdigest()[:16]
-        rows.append((f"{level}/{name}", level, corner, what, source_commit, f"{target.stat().st_size}", digest))
+        rows.append((f"{level}/{name}", level, corner, what, options.release, source_commit, f"{target.stat().st_size}", digest))
 
-    header = ("file", "level", "corner", "what", "commit", "bytes", "sha256")
+    header = ("file", "level", "corner", "what", "release", "commit", "bytes", "sha256")
     with open(out / "LISTING.tsv", "w") as listing:
-        listing.write("# Hand-off views of mdet and mdet_tile, written by scripts/handoff_package.py. The kit's\n")
+        listing.write(f"# Hand-off views of mdet and mdet_tile, release {options.release}, written by scripts/handoff_package.py. The kit's\n")
         listing.write("# extraction rules hold one RC corner, so each level's rcmax and rcmin files are one extraction.\n")
         for row in (header, *rows):
             listing.write("\t".join(row) + "\n")
-    print(f"handoff: {len(rows)} files in {out}, commit {source_commit}")
+    print(f"handoff: release {options.release}, {len(rows)} files in {out}, commit {source_commit}")
 
 
 if __name__ == "__main__":
