@@ -10,10 +10,12 @@ XTALK_START_SPEF := $(TOP_BUILD)/parasitics/eco.spef
 XTALK_SRAM_VIEWS := $(patsubst $(TOP_BUILD)/%,$(XTALK_BUILD)/%,$(TOP_SRAM_VIEWS) $(TOP_SRAM_TT_VIEWS))
 XTALK_TILE_VIEWS := $(XTALK_BUILD)/tile_views/mdet_tile_SS_bound.lib $(XTALK_BUILD)/tile_views/mdet_tile_FF_bound.lib
 
-.PHONY: xtalk-views xtalk-eco xtalk-gds xtalk-equiv
-xtalk-views: $(XTALK_TILE_VIEWS)
-xtalk-eco: $(XTALK_BUILD)/eco.odb
-xtalk-gds: $(XTALK_BUILD)/final/$(TOP).gds
+# The top's floorplan reads the abstract that the tile's floorplan stage
+# leaves, so the tile's placement comes first from a clean checkout.
+.PHONY: xtalk-tile-views xtalk-eco xtalk-gds xtalk-equiv
+xtalk-tile-views: place-tile $(XTALK_TILE_VIEWS)
+xtalk-eco: place-tile $(XTALK_BUILD)/eco.odb
+xtalk-gds: place-tile $(XTALK_BUILD)/final/$(TOP).gds
 xtalk-equiv: $(XTALK_BUILD)/equiv/equivalent
 
 # SRAM views by corner, as the top's stages read them
@@ -114,7 +116,7 @@ XTALK_HANDOFF := $(addprefix $(XTALK_HANDOFF_DIR)/,$(TOP).lef $(TOP).v $(TOP)_SS
   $(TOP)_insertion_ss.tsv)
 
 .PHONY: xtalk-views
-xtalk-views: $(XTALK_HANDOFF)
+xtalk-views: place-tile $(XTALK_HANDOFF)
 
 $(XTALK_BUILD)/views.inputs: $(XTALK_BUILD)/eco.odb $(XTALK_SRAM_VIEWS) FORCE
 	$(call stage_inputs,$(XTALK_BUILD)/eco.odb $(XTALK_BUILD)/parasitics/eco.spef $(XTALK_SRAM_VIEWS) constraints/mdet.func.sdc \
@@ -162,3 +164,19 @@ build/signoff/mdet_xtalk/report.json: $(XTALK_BUILD)/final/$(TOP).gds $(XTALK_HA
 	signoff run signoff/mdet_xtalk.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mdet_xtalk
 
 .PRECIOUS: build/signoff/mdet_xtalk/report.json
+
+# further DRC draws
+# The sign-off command's DRC judges a fifth of the die's windows in each
+# draw. Four more draws of the ECO layout run side by side, one core each,
+# and the share of the die judged by them and by the sign-off run's own draw
+# is summed up.
+XTALK_DRC_SEEDS := 2 3 4 5
+
+.PHONY: xtalk-drc-draws
+xtalk-drc-draws: $(XTALK_BUILD)/final/$(TOP).gds
+	@for seed in $(XTALK_DRC_SEEDS); do \
+	  signoff run signoff/mdet_xtalk.toml --only drc --seed $$seed -j 1 --out build/signoff/xtalk_drc_s$$seed \
+	    > build/signoff/xtalk_drc_s$$seed.log 2>&1 & done; wait
+	@grep -h -E '^(PASS|FAIL) +drc' $(foreach seed,$(XTALK_DRC_SEEDS),build/signoff/xtalk_drc_s$(seed).log)
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py --die 799.632 267.84 signoff=build/signoff/mdet_xtalk \
+	  $(foreach seed,$(XTALK_DRC_SEEDS),seed$(seed)=build/signoff/xtalk_drc_s$(seed)) | tee build/signoff/xtalk_drc_windows.tsv
