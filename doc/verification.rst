@@ -98,8 +98,10 @@ twelve runs are listed in ``design.json``:
        saturated on both sides, 15 with bits saturated on one side, 8 with
        one side saturated and the other less than the clip below it, 4 of
        them within 3 LLR units), clips of 0, 1 and 127, noise scales over the
-       whole range, values near the 16-bit limits
-     - 136
+       whole range, values near the 16-bit limits; then 768 pairs on four
+       diagonal channels whose LLRs the bench forms itself, with one tile
+       alone holding a bit's smallest metric
+     - 904
      - DR-13
    * - ``together``
      - every vector offered in the cycle of its prior, the next pair swept
@@ -250,8 +252,85 @@ a wrong LLR. The bench checks no tile reset pin: the sign-off command's
 bench may not reach inside ``dut``, and its mutant and gate-level runs build
 the bench on flat netlists, in which such a reference does not compile.
 
-With a second draw (``--seed 2``) the top catches 26 of 30 and 17 of
-20 once the ``stalls`` run fills the output buffer.
+With a second draw (``--seed 2``) the top's bench caught 26 of 30 mutants
+and 17 of 20 in control logic. Three survivors were tile faults that show
+only when one tile alone holds a bit's smallest metric, which random
+channels hardly give, since the four orientations find most candidates
+more than once. The ``limits`` run therefore ends with 768 pairs on four
+diagonal channels (904 pairs in all), whose LLRs the bench forms itself:
+with R diagonal, its entries at most 64 and a noise scale of 1.0, every
+rotation only swaps rows, so each orientation sees each layer alone. In
+each pair the priors of one layer call for a level at the far edge from
+its received value, so only one tile of that layer's orientation reaches
+the smallest metric. The other layers are received one LSB beyond an outer
+level, and a third sweep gives near-equal metrics within a tile. The
+twelve runs then take 7.6 s of simulation in the sign-off command's bench
+check, against 6.3 s for the same build without the diagonal channels. The
+same draw now catches 28 of 30 and 17 of 20 (1,077 s), and the default
+draw still catches 29 of 30 and 20 of 20 (822 s), as in run 032.
+The survivors of the second draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Now
+   * - 0
+     - ``mdet_tile_minima.sv:37``, tile 0 of orientation 0: bit 2 of the
+       metric inverted where the minimum of bit 8 is compared
+     - caught by ``limits`` (near-equal metrics: B8 -5 where -7 is
+       expected)
+   * - 6
+     - ``mdet_tile_cost.sv:14``, tile 3 of orientation 3, lower level of
+       position 2, real part: ``residual < 0`` becomes ``residual < -1``,
+       so a residual of exactly -1 costs 65,532 instead of 0
+     - caught by ``limits`` (a layer one LSB below -7: B16 -11 where -22
+       is expected)
+   * - 98
+     - ``mdet_tile_minima.sv:36``, tile 2 of orientation 1: bit 1 reads the
+       stale flag of bit 9
+     - caught by ``limits`` (B1 31 where 40 is expected)
+   * - 104
+     - ``mdet_tile.sv:44``, tile 3 of orientation 3: the tile's reset stage
+       stuck at 1
+     - the four-state bench: on a copy with the same tile's reset tied
+       high at the top (``tests/faults/tile_reset_stuck.py --orient 3
+       --part 3``) all twelve runs fail on the unknown LLRs of pair 1, as
+       for mutant 25 above
+   * - 12
+     - ``mdet_vector_scale.sv:141``, lane 1: bit 3 of the rounded value
+       inverted in the lower saturation test
+     - listed, proved equivalent: -32768 is a multiple of 16, so that bit
+       never moves a value across it
+   * - 13
+     - ``mdet_tile_penalty.sv:15``, tile 3 of orientation 3: bit 2 of a
+       prior stuck at 0 in ``prior < 0``
+     - listed, proved equivalent: only the sign bit decides
+   * - 92
+     - ``mdet_issue.sv:92``: the issue starts a pair without an output
+       credit
+     - listed, by argument below
+   * - 101
+     - ``mdet_tile.sv:151``, tile 3 of orientation 0: a candidate in every
+       active cycle
+     - listed, by argument below
+
+The equivalence checker, through ``tools/equiv.sh``, proves a copy of the
+penalty module and of the vector scaling with the change equal to the
+frozen module. A copy with the sign bit of the prior stuck, and one with
+bit 15 of the rounded value inverted, are found not equal. The other two
+have no tool proof. For mutant 92 the runner, whose job applies no reset,
+reports a difference but finds no trace from the ports that shows it, and a
+run of the checker with both resets applied first was still undecided
+after 25 minutes. The argument: the word that completes a pair is accepted
+only while a credit is free and no other complete pair waits, and only a
+start spends a credit, so every start finds one. For mutant 101 the tile's
+own readout changes, so no module proof exists. In 64-QAM the condition
+it drops is always true. In 16-QAM the tile evaluates its 12 idle slot
+cycles as copies of candidates 0 to 11, which tiles 0 to 2 of the same
+orientation evaluate on the same operand word, and the cluster minimum is
+the same with or without the copies.
 
 Other checks
 ------------

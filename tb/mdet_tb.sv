@@ -909,6 +909,232 @@ module mdet_tb;
     forever @(posedge core_clk);
   endtask
 
+  // Diagonal channels
+  // With R diagonal, its entries at most 64, every value within -1023 to 1024 and a noise scale of
+  // 1.0, each rotation of the QR update only swaps two rows (a coefficient of 2047 or 2048 rounds such
+  // values back to themselves). Every orientation then sees each layer alone, so the bench forms
+  // these LLRs itself instead of reading them from the cases.
+  localparam int DIAGONAL_CHANNELS = 4;
+  localparam int DIAGONAL_FIRST_INDEX = 60;
+  localparam int DIAGONAL_SWEEP = 256;
+  localparam int DIAGONAL_VECTORS = 3 * DIAGONAL_SWEEP;
+  localparam int DIAGONAL_CLIP = 127;
+
+  // 64-QAM labels {b4, b2, b0} of the levels -7, -5, .. 7 (the same for b5, b3, b1)
+  function automatic logic [2:0] level_label(input int index);
+    case (index)
+      0: return 3'b111;
+      1: return 3'b011;
+      2: return 3'b001;
+      3: return 3'b101;
+      4: return 3'b100;
+      5: return 3'b000;
+      6: return 3'b010;
+      default: return 3'b110;
+    endcase
+  endfunction
+
+  function automatic int prior_of(input logic [PRIOR_WORD_BITS-1:0] priors, input int bit_number);
+    logic signed [4:0] prior;
+    prior = priors[5*bit_number +: 5];
+    return int'(prior);
+  endfunction
+
+  function automatic int level_cost(input int received, input int diagonal, input int index,
+                                    input logic [PRIOR_WORD_BITS-1:0] priors, input int layer, input int dimension);
+    logic [2:0] label;
+    int distance;
+    int penalty;
+    int prior;
+    distance = received - diagonal * (2 * index - 7);
+    if (distance < 0) distance = -distance;
+    if (distance > 32767) distance = 32767;
+    label = level_label(index);
+    penalty = 0;
+    for (int m = 0; m < 3; m++) begin
+      prior = prior_of(priors, 6 * layer + dimension + 2 * m);
+      if (label[m] && prior > 0) penalty += prior;
+      if (!label[m] && prior < 0) penalty -= prior;
+    end
+    return ((distance * distance) >>> 14) + 4 * penalty;
+  endfunction
+
+  function automatic logic [LLR_WORD_BITS-1:0] diagonal_llrs(input int diagonal [4], input int received [4][2],
+                                                            input logic [PRIOR_WORD_BITS-1:0] priors,
+                                                            input int clip);
+    int cost [4][2][8];
+    int chosen [4][2];
+    int minimum [24][2];
+    int count;
+    int base;
+    int metric;
+    int index;
+    int difference;
+    int magnitude;
+    logic [2:0] label;
+    logic [LLR_WORD_BITS-1:0] llrs;
+
+    // costs of every level, and the choice of the cancellation between the two nearest levels
+    for (int layer = 0; layer < 4; layer++) begin
+      for (int dimension = 0; dimension < 2; dimension++) begin
+        for (int i = 0; i < 8; i++)
+          cost[layer][dimension][i] = level_cost(received[layer][dimension], diagonal[layer], i, priors, layer,
+                                                 dimension);
+        count = 0;
+        for (int tau = -5; tau <= 5; tau += 2)
+          if (received[layer][dimension] >= tau * diagonal[layer]) count++;
+        chosen[layer][dimension] = (cost[layer][dimension][count] <= cost[layer][dimension][count + 1])
+                                   ? count : count + 1;
+      end
+    end
+
+    // every root candidate of every orientation
+    for (int b = 0; b < 24; b++) begin
+      minimum[b][0] = int'(METRIC_MAX);
+      minimum[b][1] = int'(METRIC_MAX);
+    end
+    for (int root = 0; root < 4; root++) begin
+      base = 0;
+      for (int layer = 0; layer < 4; layer++) begin
+        if (layer != root)
+          base += cost[layer][0][chosen[layer][0]] + cost[layer][1][chosen[layer][1]];
+      end
+      for (int real_index = 0; real_index < 8; real_index++) begin
+        for (int imaginary_index = 0; imaginary_index < 8; imaginary_index++) begin
+          metric = base + cost[root][0][real_index] + cost[root][1][imaginary_index];
+          if (metric > int'(METRIC_MAX)) metric = int'(METRIC_MAX);
+          for (int layer = 0; layer < 4; layer++) begin
+            for (int dimension = 0; dimension < 2; dimension++) begin
+              if (layer == root) index = (dimension == 0) ? real_index : imaginary_index;
+              else index = chosen[layer][dimension];
+              label = level_label(index);
+              for (int m = 0; m < 3; m++) begin
+                if (metric < minimum[6 * layer + dimension + 2 * m][label[m]])
+                  minimum[6 * layer + dimension + 2 * m][label[m]] = metric;
+              end
+            end
+          end
+        end
+      end
+    end
+
+    for (int b = 0; b < 24; b++) begin
+      difference = minimum[b][1] - minimum[b][0];
+      magnitude = (difference < 0) ? -difference : difference;
+      magnitude = (magnitude + 2) >>> 2;
+      if (magnitude > clip) magnitude = clip;
+      llrs[8*b +: 8] = 8'((difference < 0) ? -magnitude : magnitude);
+    end
+    return llrs;
+  endfunction
+
+  task automatic ring_write_now(input logic [3:0] address, input logic [15:0] data);
+    logic [RECORD_BITS-1:0] record;
+    record = '0;
+    record[RECORD_BITS-1 -: 4] = KIND_RING;
+    record[31:0] = {2'b00, 6'd0, address, 4'd0, data};
+    record[63:32] = {2'b11, record[29:0]};
+    record[FLAG_RESPONSE] = 1'b1;
+    ring_queue.push_back(record);
+    ring_words_sent++;
+  endtask
+
+  // In each pair one layer is received at the far edge from the level that priors of 15 and -16 call
+  // for, so the cancellation in the other orientations never reaches that level, and the smallest
+  // metric of every bit comes from one tile of the layer's own orientation. The other layers are
+  // received one LSB beyond an outer level. The first sweep holds every pair of favoured levels with
+  // the other layers below -7, the second the same above 7, and the third puts the imaginary part
+  // anywhere with small priors, which gives near-equal metrics within one tile.
+  task automatic diagonal_channels();
+    logic [RECORD_BITS-1:0] record;
+    int diagonal [DIAGONAL_CHANNELS][4];
+    int sequence_of [DIAGONAL_CHANNELS];
+    int received [4][2];
+    int entries [4];
+    int favoured [2];
+    int sweep;
+    int combination;
+    int root;
+    int channel;
+    int level;
+    int outer;
+    logic [PRIOR_WORD_BITS-1:0] priors;
+    logic [2:0] label;
+
+    wait_drained(1'b1);
+    while (!ring_idle()) wait_core_edges(1);
+    ring_write_now(4'd0, 16'd1);
+    ring_write_now(4'd1, 16'h1000);
+    ring_write_now(4'd2, 16'(DIAGONAL_CLIP));
+    while (ring_words_taken < ring_words_sent) wait_core_edges(1);
+    while (cycle < ring_taken_cycle + APPLY_CYCLES + 2) wait_core_edges(1);
+
+    for (int c = 0; c < DIAGONAL_CHANNELS; c++) begin
+      record = '0;
+      record[RECORD_BITS-1 -: 4] = KIND_CHANNEL;
+      for (int layer = 0; layer < 4; layer++) begin
+        diagonal[c][layer] = 32 + random_below(33);
+        record[16*layer +: 16] = 16'(diagonal[c][layer]);
+      end
+      record[261:256] = 6'(DIAGONAL_FIRST_INDEX + c);
+      channel_sequence++;
+      sequence_of[c] = channel_sequence;
+      record[FIELD_SEQUENCE +: 16] = 16'(channel_sequence);
+      channel_queue.push_back(record);
+    end
+
+    for (int n = 0; n < DIAGONAL_VECTORS; n++) begin
+      sweep = n / DIAGONAL_SWEEP;
+      combination = n % DIAGONAL_SWEEP;
+      root = combination % 4;
+      channel = (n / 4) % DIAGONAL_CHANNELS;
+      favoured[0] = (combination / 4) % 8;
+      favoured[1] = combination / 32;
+      for (int layer = 0; layer < 4; layer++) entries[layer] = diagonal[channel][layer];
+      priors = '0;
+      for (int layer = 0; layer < 4; layer++) begin
+        for (int dimension = 0; dimension < 2; dimension++) begin
+          if (layer != root) begin
+            outer = 7 * entries[layer] + 1;
+            if (sweep == 0 || (sweep == 2 && random_below(2) == 0)) received[layer][dimension] = -outer;
+            else received[layer][dimension] = outer;
+          end else if (sweep == 2 && dimension == 1) begin
+            received[layer][dimension] = random_below(14 * entries[layer] + 1) - 7 * entries[layer];
+            for (int m = 0; m < 3; m++)
+              priors[5*(6*layer + dimension + 2*m) +: 5] = 5'(random_below(7) - 3);
+          end else begin
+            level = 2 * favoured[dimension] - 7;
+            received[layer][dimension] = (level < 0) ? 7 * entries[layer] : -7 * entries[layer];
+            label = level_label(favoured[dimension]);
+            for (int m = 0; m < 3; m++)
+              priors[5*(6*layer + dimension + 2*m) +: 5] = label[m] ? 5'(-16) : 5'(15);
+          end
+        end
+      end
+
+      record = '0;
+      record[RECORD_BITS-1 -: 4] = KIND_VECTOR;
+      for (int layer = 0; layer < 4; layer++) begin
+        record[32*layer +: 16] = 16'(received[layer][0]);
+        record[32*layer+16 +: 16] = 16'(received[layer][1]);
+      end
+      vector_queue.push_back(record);
+
+      record = '0;
+      record[RECORD_BITS-1 -: 4] = KIND_PRIOR;
+      record[119:0] = priors;
+      record[125:120] = 6'(DIAGONAL_FIRST_INDEX + channel);
+      record[317:126] = diagonal_llrs(entries, received, priors, DIAGONAL_CLIP);
+      record[324:318] = 7'(DIAGONAL_CLIP);
+      record[FIELD_CHANNEL_SEQUENCE +: 16] = 16'(sequence_of[channel]);
+      record[FIELD_LEAD +: 16] = 16'(CHANNEL_LEAD);
+      record[FIELD_PAIR_NUMBER +: 16] = 16'(resolved_pairs + n + 1);
+      prior_queue.push_back(record);
+      expect_queue.push_back(record);
+    end
+    $display("test %s: %0d pairs on %0d diagonal channels queued", test_name, DIAGONAL_VECTORS, DIAGONAL_CHANNELS);
+  endtask
+
   // dispatcher
   initial begin : dispatcher
     logic [RECORD_BITS-1:0] record;
@@ -955,7 +1181,10 @@ module mdet_tb;
         KIND_RING_RESET: ring_reset(record);
         KIND_RING_RELEASE: ring_release(record);
         KIND_MODE: set_mode(record);
-        KIND_END: finish_run();
+        KIND_END: begin
+          if (test_name == "limits") diagonal_channels();
+          finish_run();
+        end
         default: fail($sformatf("record %0d has unknown kind %h", index, kind_of(record)));
       endcase
       index++;
