@@ -244,3 +244,22 @@ it, and a run now checks it.
      - ``make flat-timing`` (bound sessions, seen to fail on parasitics
        without coupling capacitance): run 031 on the layout of 240224f, and
        run 032 on the layout that the ECO round gives.
+   * - DR-19
+     - On release 1.0 the crosstalk bound still missed at the top: feed
+       paths into the far tiles by 45.9 ps, because the top's repair read
+       the tile's nominal timing view and saw them met while about 250 ps
+       of each lay inside the tile; six ``chan_r`` hold ends by 3.8 ps,
+       which the layout tool counted from another reference register than
+       the flat timing; and the core outputs' hold against the neighbours
+       by 17.8 ps.
+     - serious
+     - Release 1.1 is an ECO on release 1.0's routed top with its own
+       sign-off configuration and frozen checks. Its repair reads the
+       tile's timing views written under the bound and counts the core
+       inputs' hold from the flat timing's reference, and the feed,
+       minima and ``chan_r`` classes are met. The outputs' hold against
+       the neighbours conflicts with their setup under the bound and
+       stays open, with the attempts in run record 009.
+     - ``make xtalk-checks`` (flat timing with the bound, clock report,
+       scan shift, equivalence, targets) on the ECO layout, run 039; the
+       sign-off of ``signoff/mdet_xtalk.toml``, runs 040 and 042.

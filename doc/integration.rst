@@ -3,9 +3,13 @@ Integration notes
 
 These notes are for the chip team that places Molokai-MDET. The ports and
 their behaviour are in the interface document; this one covers what the
-block expects from its surroundings and what the hand-off holds. Every
-figure is from the layout that the whole sign-off run 032 built at commit
-9c649d7, unless a row names another run.
+block expects from its surroundings and what the hand-off holds. The
+hand-off is release 1.1: the layout that the whole sign-off run 032 built at
+commit 9c649d7, with one ECO round on the top against the crosstalk bound
+(run 039; the tile is release 1.0's). The ECO sized 120 cells and added 9
+hold buffers and left the clock tree, the pins and every other cell as they
+were, so the clock and pin figures below hold for both releases. Every
+figure is from release 1.1 unless a row names another run.
 
 Clocks
 ------
@@ -43,23 +47,23 @@ core inputs' paths and at the start of the core outputs' paths.
      - 512.3 to 561.8 ps, mean 540.8 ps
      - 296.5 to 348.7 ps, mean 325.2 ps
    * - Mean arrival at the 823 port registers (midway between early and late)
-     - 523.3 ps (509.4 to 535.2 ps)
-     - 324.2 ps (315.9 to 337.9 ps)
+     - 523.4 ps (509.4 to 535.2 ps)
+     - 324.3 ps (315.9 to 337.9 ps)
    * - ``neighbour_clk`` latency
      - 595.0 ps
-     - 368.7 ps
+     - 368.6 ps
    * - Worst core port setup against the neighbours
      - +5.5 ps (``chan_index``, ``llr_ready``)
-     - +189.4 ps
+     - +189.5 ps
    * - Worst core port hold against the neighbours
-     - +53.6 ps
-     - +19.1 ps (``vec_ready``)
+     - +103.6 ps
+     - +30.5 ps (``llr_data``; +19.1 ps at ``vec_ready`` in release 1.0)
    * - ``ring_clk`` insertion over its 67 flops
      - 141.2 to 142.8 ps
      -
 
 The clock report, which takes each tile at its own report, gives 512.3 to
-566.4 ps and 54.1 ps of skew at SS; the per-flop tables of the hand-off give
+566.4 ps and 54.1 ps of skew at SS on both releases; the per-flop tables of the hand-off give
 every flop at SS and at FF. The port setup margin is small, so a neighbour
 balanced above 595 ps must be checked again.
 
@@ -92,20 +96,26 @@ the helper leaves macros out and the sign-off run reads the tiles as macros,
 so there it chooses among the top's own registers. The same pins serve both
 modes.
 
-.. list-table:: Reference pins on the release 1.0 layout, with their early and late arrival
+.. list-table:: Reference pins on the release 1.1 layout, with their early and late arrival
    :header-rows: 1
 
    * - Corner
      - ``core_clk``
      - ``ring_clk``
    * - SS
-     - ``gen_orient[1].gen_part[3].u_tile/u_operands.r01[120]$_DFF_P_/CLK``,
-       489.9 and 567.8 ps
+     - ``gen_orient[2].gen_part[1].u_tile/u_operands.r12[64]$_DFF_P_/CLK``,
+       489.8 and 567.9 ps
      - ``u_ring.ring_out_data[23]$_DFF_P_/CLK``, 130.2 and 148.7 ps
    * - FF
-     - ``gen_orient[3].gen_part[0].u_tile/u_operands.r01[61]$_DFF_P_/CLK``,
-       296.7 and 341.9 ps
+     - ``gen_orient[1].gen_part[0].u_tile/u_minima.readout[103]$_DFF_P_/CLK``,
+       297.3 and 341.4 ps
      - ``u_ring.ring_out_data[8]$_DFF_P_/CLK``, 84.2 and 95.9 ps
+
+The pin of ``core_clk`` moved from release 1.0's
+(``gen_orient[1].gen_part[3].u_tile/u_operands.r01[120]`` at SS,
+``gen_orient[3].gen_part[0].u_tile/u_operands.r01[61]`` at FF), although the
+ECO left the clock tree as it was: the helper takes the register nearest
+the mean, and many lie within a fraction of a picosecond of it.
 
 In functional mode every core port carries its budget a second time,
 against ``neighbour_clk``, in ``-add_delay`` lines at the end of the file,
@@ -126,32 +136,37 @@ copies, among them one that holds ``scan_in[87]`` 1 ps late:
 ``FAIL port scan_in[87] hold: 142.2 ps against ring_clk under the hand-off
 SDC, 141.2 ps against ring_clk under the committed constraints``.
 
-.. list-table:: Read-back on the release 1.0 layout
+.. list-table:: Read-back of the hand-off SDCs
    :header-rows: 1
 
    * - Mode and corner
      - Ports compared
      - Slacks compared
-     - Largest difference
-     - Former hand-off SDCs
+     - Largest difference, release 1.1 (run 043)
+     - Largest difference, release 1.0
+     - Former hand-off SDCs, release 1.0
    * - functional, SS
      - 960
      - 1,742
+     - 0.001 ps
      - 0.001 ps
      - 37.3 ps (``scan_in[11]`` hold)
    * - functional, FF
      - 960
      - 1,742
+     - 0.001 ps
      - 0.000 ps
      - 21.7 ps (``scan_in[12]`` hold)
    * - shift, SS
      - 960
      - 1,918
      - 0.001 ps
+     - 0.001 ps
      - 40.6 ps (``prior_llr[45]`` setup)
    * - shift, FF
      - 960
      - 1,918
+     - 0.001 ps
      - 0.001 ps
      - 23.5 ps (``chan_r[82]`` setup)
 
@@ -161,7 +176,7 @@ holds. The table of committed slacks has three decimals, so a difference of
 mode no budget but that of ``neighbour_clk``, so their column covers the
 ring, scan and reset ports alone in that mode.
 
-.. list-table:: Worst core port slack by bus against ``neighbour_clk``, read back from the hand-off SDCs on the release 1.0 layout (ps)
+.. list-table:: Worst core port slack by bus against ``neighbour_clk`` on the release 1.1 layout, from the flat timing of run 039, which the hand-off SDCs read back within 0.1 ps (ps)
    :header-rows: 1
 
    * - Port
@@ -172,17 +187,17 @@ ring, scan and reset ports alone in that mode.
    * - ``chan_valid``
      - 7.8
      - 190.9
-     - 226.6
+     - 226.7
      - 108.2
    * - ``chan_r``
-     - 113.4
+     - 113.2
      - 152.1
-     - 291.6
+     - 291.5
      - 81.1
    * - ``chan_index``
      - 5.5
      - 182.0
-     - 248.5
+     - 248.4
      - 86.9
    * - ``vec_valid``
      - 76.9
@@ -191,13 +206,13 @@ ring, scan and reset ports alone in that mode.
      - 117.6
    * - ``vec_y``
      - 156.2
-     - 181.3
+     - 181.1
      - 328.6
      - 85.1
    * - ``prior_valid``
-     - 12.7
+     - 12.6
      - 262.3
-     - 214.1
+     - 214.0
      - 111.8
    * - ``prior_llr``
      - 69.9
@@ -206,42 +221,42 @@ ring, scan and reset ports alone in that mode.
      - 82.8
    * - ``prior_index``
      - 76.4
-     - 193.6
+     - 193.5
      - 242.8
      - 87.3
    * - ``llr_ready``
      - 5.5
-     - 200.6
+     - 200.5
      - 189.5
-     - 106.3
+     - 106.2
    * - ``chan_ready``
      - 182.5
      - 105.0
      - 279.5
      - 58.3
    * - ``vec_ready``
-     - 236.1
-     - 53.6
-     - 322.7
-     - 19.2
+     - 174.7
+     - 107.5
+     - 292.4
+     - 44.7
    * - ``prior_ready``
-     - 238.3
-     - 67.2
-     - 317.9
-     - 28.8
+     - 198.7
+     - 107.1
+     - 298.6
+     - 47.0
    * - ``llr_valid``
-     - 132.1
-     - 137.5
-     - 287.5
-     - 49.5
+     - 133.1
+     - 136.1
+     - 288.0
+     - 48.9
    * - ``llr_data``
-     - 126.3
-     - 102.8
-     - 288.3
-     - 27.0
+     - 126.7
+     - 103.6
+     - 290.7
+     - 30.5
 
-Under the budgets the hand-off now carries, the ring ports keep at least
-1,144 ps of setup and 47.9 ps of hold (at FF), the scan inputs 16.8 ps of
+Under the budgets the hand-off now carries, on the release 1.0 layout, the
+ring ports keep at least 1,144 ps of setup and 47.9 ps of hold (at FF), the scan inputs 16.8 ps of
 hold at FF (the former files showed 38 ps), the resets over 620 ps against
 their 889 ps bound, and the core ports 32.7 ps of setup at SS and 9.2 ps of
 hold at FF against the reference pin.
@@ -295,7 +310,7 @@ specification's 3 mW) and each tile at its own sign-off run's power.
      - 8.71 mW
      - 0.40%
      - 1%
-   * - ``mdet``, tiles and SRAMs included
+   * - ``mdet``, tiles and SRAMs included (release 1.1, run 042)
      - 174.1 mW
      - 1.68% / 1.47%
      - 2%
@@ -315,9 +330,11 @@ top's core logic (835 to 841 flops) and chain 87 through the ring node
 Hand-off views
 --------------
 
-``make handoff`` writes both levels' views from the signed-off layout into
+``make handoff`` writes both levels' views of release 1.1 into
 ``build/handoff``, with ``LISTING.tsv`` naming each file's level, corner,
-source commit and checksum.
+release, source commit and checksum. The tile's files are release 1.0's,
+since the ECO did not touch the tile. ``make handoff-1.0`` writes release
+1.0's views into ``build/handoff-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -347,9 +364,11 @@ What to check again at the chip
 - A bump pitch coarser than 50 um on M9, or feed points elsewhere.
 - Crosstalk. The project bounds it with the extracted coupling capacitance
   (setup at SS with every coupling capacitance doubled, hold at FF with
-  none). The bound is not met everywhere: feed paths into the far tiles
-  miss setup by up to 45.9 ps, and with our clock tree running without
-  coupling the core ports' hold against a neighbour held at its nominal
-  latency misses by up to 17.8 ps at FF. A chip's own noise analysis, with
-  the neighbours' wires, should judge these.
+  none). Release 1.1 meets the bound everywhere but at the core outputs:
+  39 ``llr_data`` outputs miss hold by up to 17.7 ps against a neighbour
+  held at its nominal latency while our tree runs without coupling, and
+  64 miss setup under the bound against the SDC's budget by up to
+  13.3 ps (against the neighbours' 595 ps they keep 44.5 ps). A chip's own
+  noise analysis, with the neighbours' wires and the decoder's real clock
+  arrival, should judge these.
 - The SRAMs' timing and power with characterized views.

@@ -405,11 +405,14 @@ run, gives SIGNOFF PASS (29 checks: setup +23.8 ps at SS, hold +9.3 ps at FF, IR
 
 The parts and their times are in run record 008, and the earlier sign-off
 runs with the fixes that followed them in run records 004 to 007. The hand-off SDCs were
-read back alone on the same layout (``make check-handoff-sdc``): no port
-is unconstrained, and the core ports' slacks equal the flat timing's port
-check within 0.1 ps. Their bad inputs (a removed port budget, a ``source``
-line, a Tcl command, a neighbour 5 ps late, a stale layout, and a tile port
-without its budgets) each fail.
+read back alone on the same layout (``make check-handoff-sdc``, see the
+integration notes): every port's slack under them equals its slack under
+the committed constraints within 0.5 ps in both modes at SS and FF, and the
+core ports' slacks against the neighbours equal the flat timing's port
+check within 0.5 ps. Their bad inputs (a removed port budget, a ``source``
+line, a Tcl command, a neighbour 5 ps late, a stale layout, a budget 1 ps
+off, a committed table cut short, and a tile port without its budgets)
+each fail.
 
 Crosstalk bound
 ---------------
@@ -465,16 +468,82 @@ build folder rebuilt both levels and wrote all 30 hand-off files in
 15 minutes (run 034). Its layout is byte for byte that of run 032, and the
 read-back of the hand-off SDCs passed in it.
 
+Release 1.1
+-----------
+
+Release 1.1 is one ECO round on release 1.0's routed top against the
+crosstalk bound (``eco/xtalk``, run record 009). The tile is release 1.0's.
+Its own checks ran on the ECO layout with ``make xtalk-checks`` (run 039):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 (run 032)
+     - Release 1.1 (run 039)
+   * - Flat timing, setup at SS / hold at FF
+     - +11.3 / +9.2 ps
+     - +11.3 / +9.7 ps
+   * - Core ports against the neighbours, setup at SS / hold at FF
+     - +5.5 / +19.1 ps
+     - +5.5 / +30.5 ps
+   * - Tile alone, setup / hold
+     - +11.8 / +15.0 ps
+     - +11.8 / +15.0 ps
+   * - Bound, setup at SS with coupling doubled
+     - -45.9 ps, 67 ends (feed and minima paths)
+     - -13.3 ps, 64 ends (``llr_data`` outputs only)
+   * - Bound, hold at FF without coupling, both modes
+     - -3.8 ps, 6 ends (``chan_r``)
+     - +1.2 ps
+   * - Bound, core outputs' hold against the neighbours at their nominal
+       latency
+     - -17.8 ps, 59 outputs
+     - -17.7 ps, 39 outputs
+   * - Clock report over every flop of the chip
+     - 512.3 to 566.4 ps, skew 54.1 ps
+     - the same (the clock tree is frozen)
+   * - Scan shift
+     - 88 chains, longest 1,157 flops
+     - the same
+   * - Equivalence of the top's netlist with the RTL (tile as a box)
+     - equivalent
+     - equivalent
+   * - SLVT share of all cells
+     - 11.2%
+     - 11.2% (top 9.1%)
+
+The sign-off configuration ``signoff/mdet_xtalk.toml`` holds the ECO to
+release 1.0's database with the frozen check (logic, ports, pins, outline,
+clock tree and placement, with the 24 resized cells that moved listed and
+reasoned). Under the release bars it gives SIGNOFF PASS with 31 checks
+(run 042): setup +23.8 ps at SS, hold +9.3 ps at FF, IR drop 1.68% on VDD
+and 1.47% on VSS, 174.1 mW, and the figures of ``runs/signoff.csv``, which
+a run limited to the recorded figures wrote (run 044). A clean clone
+rebuilt release 1.0 and the ECO byte for byte and built release 1.1's
+hand-off (run 043).
+
 Known weaknesses
 ----------------
 
-- The crosstalk bound is not met at the top (run 032): setup at SS with the
-  coupling doubled misses by up to 45.9 ps at 67 endpoints, hold at FF
-  without coupling by 3.8 ps at 6 endpoints, and the core outputs' hold
-  against a neighbour at its nominal latency by 17.8 ps at 59 ports. The
+- The crosstalk bound is not met at the top of release 1.1 (run 039) in
+  one class, the core outputs. 39 ``llr_data`` outputs miss hold at FF
+  without coupling against a neighbour at its nominal latency by up to
+  17.7 ps, and 64 miss setup at SS with the coupling doubled against the
+  SDC's budget by up to 13.3 ps. The second came with the flat session's
+  choice of reference register, which moved the outputs' required time by
+  22.5 ps, and with the ECO's hold delays on 19 outputs. The two conflict:
+  the delay that mends the hold takes more setup than the outputs have.
+  Both are in ``signoff/pending`` with the attempts of run record 009. The
   bound is pessimistic (every neighbour switching against the victim at
-  once), but nothing sharper has been run. Run record 008 gives the causes
-  and the next changes.
+  once, and our tree at its fastest against the neighbours' nominal one),
+  but nothing sharper has been run.
+- The flat timing counts port budgets from the register that
+  ``at_mean_arrival`` picks over the whole chip, which lies in a tile and
+  can change with a small edit. The common clock path that it shares with
+  the launching registers then changes too, by 23 ps on the outputs between
+  release 1.0 and 1.1. Port figures of the flat timing carry that
+  uncertainty.
 - The margin of the port check against the neighbours is small (5.5 ps of
   setup at SS, run 032) and moves with the clock tree. A neighbour balanced
   above 595 ps must be checked again. The insertion cap has 28.6 ps to
@@ -500,4 +569,6 @@ Known weaknesses
 - The SRAMs have typical-only views, so every timing, power and IR-drop
   figure that rests on them is an estimate, timing derated by 10%.
 - The DRC of the sign-off command samples 432 of the top's 2,160 windows of
-  10 um, as it does for every die of that size.
+  10 um in a draw, as it does for every die of that size. On release 1.1 a
+  second draw found nothing either, and the two together judged 28.7% of
+  the die (run record 009); the rest of the die has not been checked.

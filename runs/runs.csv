@@ -33,3 +33,14 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 032,2026-12-20,both,9c649d7,whole sign-off from a clean checkout (make signoff),23.8,0,9.3,0,0,34587,7379,SIGNOFF PASS at both levels (tile 27 checks: +20.6 / +14.6 ps; ir 0.40%; 8.71 mW); top 29 checks; ir 1.68% / 1.47%; 174.1 mW; every own check passed; crosstalk bound -45.9 ps setup / -3.8 ps hold; 158 min; figures recorded
 033,2026-12-20,both,4e3ffbe,release bars (signoff run --release) on the layout of run 032,23.8,0,9.3,0,0,34587,7379,SIGNOFF PASS at both levels: tile 28 checks in 20 min; top 30 checks in 125 min; record of figures passed
 034,2026-12-20,both,a4a45d0,make handoff from a clean checkout,,,,,,,,30 hand-off files in 15 min; layout byte for byte that of run 032; hand-off SDC read-back passed
+035,2026-12-21,mdet,ac40926+changes,crosstalk ECO attempt 1 and flat timing (layout tool's reference for the ports),11.3,0,9.5,0,0,,,bound: setup at SS with coupling x2 -0.6 ps (2 ends; -45.9 before); hold at FF with coupling 0 -3.3 ps; outputs' hold against the neighbours -17.7 ps (40 outputs)
+036,2026-12-21,mdet,ac40926+changes,crosstalk ECO attempt 2 and flat timing (outputs' setup counted as on release 1.0),11.3,0,9.7,0,0,,,bound: hold at FF +1.9 ps; outputs' hold -17.7 ps (31 outputs); outputs' setup under the bound -21.5 ps (70 llr_data); dropped
+037,2026-12-21,mdet,ac40926+changes,crosstalk ECO attempt 3 (hold repair allowed to break setup; layout tool only),,,,,,,,outputs' hold +0.1 ps with 39 buffers; setup at SS under the bound -33.7 ps; dropped
+038,2026-12-21,mdet,ac40926+changes,crosstalk ECO attempt 4 (outputs sped up against a budget 40 ps tighter; layout tool only),,,,,,,,7 ps of setup gained on the outputs before hold repair; outputs' hold -19.0 ps; dropped
+039,2026-12-21,mdet,633ca1d,release 1.1 ECO layout: own checks (make xtalk-checks),11.3,0,9.7,0,0,,,120 cells resized and 9 added; every own check passed in 4.6 min; bound: setup -13.3 ps (64 llr_data; feed and minima met); hold +1.2 ps; outputs' hold -17.7 ps (39 llr_data); port setup +5.5 ps and hold +30.5 ps at FF
+040,2026-12-21,mdet,633ca1d,whole sign-off of signoff/mdet_xtalk.toml with --record (stopped),,,,,,,,stopped by hand after 28 min (frozen; placement; gatesim; rtl; lvs; crossings passed) to give the release run memory
+041,2026-12-21,mdet,633ca1d,release bars of signoff/mdet_xtalk.toml (killed),,,,,,,,killed by the kernel after 16 min for lack of memory beside run 040 and four DRC draws
+042,2026-12-21,mdet,d2c3304,release bars of signoff/mdet_xtalk.toml on the ECO layout,23.8,0,9.3,0,0,34587,7382,SIGNOFF PASS mdet_xtalk: 31 checks in 115 min; frozen 9 added 120 resized 24 moved (listed); ir 1.68% / 1.47%; 174.1 mW; drc 0 violations
+043,2026-12-21,mdet,d2c3304,clean clone: make xtalk-gds xtalk-views then make handoff,,,,,,,,release 1.0 layout and ECO rebuilt byte for byte in 12 min; 32 release 1.1 hand-off files in 5 min; hand-off SDC read-back within 0.001 ps at 960 ports
+044,2026-12-21,mdet,d2c3304,signoff/mdet_xtalk.toml --only bench size placement routing power slack constrained exceptions --record,23.8,0,9.3,0,0,34587,7382,8 checks passed in 89 min; figures recorded (commit 4ca3c46)
+045,2026-12-21,mdet,d2c3304,DRC draws of the ECO layout (--only drc --seed 2),,,,,0,,,seed 2: 0 violations in 432 windows (89 min); with the sign-off draw 28.7% of the die judged
