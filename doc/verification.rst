@@ -569,6 +569,7 @@ Known weaknesses
 - The SRAMs have typical-only views, so every timing, power and IR-drop
   figure that rests on them is an estimate, timing derated by 10%.
 - The DRC of the sign-off command samples 432 of the top's 2,160 windows of
-  10 um in a draw, as it does for every die of that size. On release 1.1 a
-  second draw found nothing either, and the two together judged 28.7% of
-  the die (run record 009); the rest of the die has not been checked.
+  10 um in a draw, as it does for every die of that size. On release 1.1
+  four more draws found nothing either, and the five together judged 1,048
+  distinct windows, 45.5% of the die (run record 009); the rest of the die
+  has not been checked.

@@ -261,9 +261,12 @@ Further DRC draws
 -----------------
 
 The sign-off command's DRC judges 432 of the die's 2,160 windows of 10 um
-in each draw. The draws were run with ``--only drc --seed N``, each with
-its own folder. ``scripts/drc_windows.py`` places each judged window on the
-die from its clip and sums up the share of the die that the draws cover.
+in each draw. Four more draws of the ECO layout ran with ``--only drc
+--seed N``, each with its own folder (run 045; seed 2 at three cores beside
+the sign-off runs, seeds 3 to 5 at four cores each, side by side, about
+90 minutes a draw). ``scripts/drc_windows.py`` places each judged window on
+the die from its clip and sums up the share of the die that the draws
+cover.
 
 .. list-table::
    :header-rows: 1
@@ -280,18 +283,38 @@ die from its clip and sums up the share of the die that the draws cover.
      - 19.4%
      - 0
      - 215,923
-   * - seed 2 (run 045)
+   * - seed 2
      - 432
      - 19.2%
      - 9.3%
      - 0
      - 218,354
+   * - seed 3
+     - 432
+     - 19.4%
+     - 7.1%
+     - 0
+     - 219,752
+   * - seed 4
+     - 432
+     - 19.4%
+     - 5.6%
+     - 0
+     - 224,532
+   * - seed 5
+     - 432
+     - 19.3%
+     - 4.2%
+     - 0
+     - 218,164
 
-About half of each draw's windows are those of the sign-off draw (216 of
-seed 2's 432 lie within 2 um of one), so each further draw adds about a
-tenth of the die. The draws of seeds 3, 4 and 5 had not finished when this
-record was written; the first attempt at all four ran out of memory beside
-the sign-off runs.
+The five draws judged 2,160 windows, of which 1,048 are distinct, and
+together cover 45.5% of the die. About half of each draw's windows are
+those of the sign-off draw (216 of seed 2's 432 lie within 2 um of one), so
+each further draw adds less. No draw found a violation, so nothing needed
+a fix. The markers are of the 15 rules that stock blocks break too, which
+the command does not judge. The first attempt at the four draws ran out of
+memory beside the sign-off runs (runs 040 and 041).
 
 Not run
 -------

@@ -43,4 +43,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 042,2026-12-21,mdet,d2c3304,release bars of signoff/mdet_xtalk.toml on the ECO layout,23.8,0,9.3,0,0,34587,7382,SIGNOFF PASS mdet_xtalk: 31 checks in 115 min; frozen 9 added 120 resized 24 moved (listed); ir 1.68% / 1.47%; 174.1 mW; drc 0 violations
 043,2026-12-21,mdet,d2c3304,clean clone: make xtalk-gds xtalk-views then make handoff,,,,,,,,release 1.0 layout and ECO rebuilt byte for byte in 12 min; 32 release 1.1 hand-off files in 5 min; hand-off SDC read-back within 0.001 ps at 960 ports
 044,2026-12-21,mdet,d2c3304,signoff/mdet_xtalk.toml --only bench size placement routing power slack constrained exceptions --record,23.8,0,9.3,0,0,34587,7382,8 checks passed in 89 min; figures recorded (commit 4ca3c46)
-045,2026-12-21,mdet,d2c3304,DRC draws of the ECO layout (--only drc --seed 2),,,,,0,,,seed 2: 0 violations in 432 windows (89 min); with the sign-off draw 28.7% of the die judged
+045,2026-12-21,mdet,d2c3304,DRC draws of the ECO layout (--only drc --seed 2 to 5),,,,,0,,,four draws of 432 windows: 0 violations; with the sign-off draw 1048 distinct windows and 45.5% of the die judged; about 90 min a draw

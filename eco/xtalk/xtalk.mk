@@ -167,15 +167,16 @@ build/signoff/mdet_xtalk/report.json: $(XTALK_BUILD)/final/$(TOP).gds $(XTALK_HA
 
 # further DRC draws
 # The sign-off command's DRC judges a fifth of the die's windows in each
-# draw. Four more draws of the ECO layout run side by side, one core each,
-# and the share of the die judged by them and by the sign-off run's own draw
-# is summed up.
+# draw. Four more draws of the ECO layout run side by side, three cores
+# each, and the share of the die judged by them and by the sign-off run's
+# own draw is summed up. Each draw holds about 4.5 GB, so they do not fit
+# beside a whole sign-off run of the top.
 XTALK_DRC_SEEDS := 2 3 4 5
 
 .PHONY: xtalk-drc-draws
 xtalk-drc-draws: $(XTALK_BUILD)/final/$(TOP).gds
 	@for seed in $(XTALK_DRC_SEEDS); do \
-	  signoff run signoff/mdet_xtalk.toml --only drc --seed $$seed -j 1 --out build/signoff/xtalk_drc_s$$seed \
+	  signoff run signoff/mdet_xtalk.toml --only drc --seed $$seed -j 3 --out build/signoff/xtalk_drc_s$$seed \
 	    > build/signoff/xtalk_drc_s$$seed.log 2>&1 & done; wait
 	@grep -h -E '^(PASS|FAIL) +drc' $(foreach seed,$(XTALK_DRC_SEEDS),build/signoff/xtalk_drc_s$(seed).log)
 	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py --die 799.632 267.84 signoff=build/signoff/mdet_xtalk \
