@@ -322,8 +322,10 @@ Not run
 The whole sign-off of release 1.1 with ``--record`` was not run to its
 end (run 040); its figures were recorded by run 044 and its checks passed
 in the release run 042. ``make signoff``, which now rebuilds both releases
-and signs off each, was not run from a clean checkout this time; its parts
-were (runs 042 to 044). The tile was not signed off again, since the ECO
+and signs off each, was not run from a clean checkout this time. Its ECO
+parts ran one by one (runs 039 and 042 to 044), and release 1.0's parts
+last ran in run 032, whose layout the clean clone of run 043 rebuilt byte
+for byte. The tile was not signed off again, since the ECO
 does not change it. Nothing here analyses crosstalk beyond the bound, and
 the SRAMs' typical-only views make every figure that rests on them an
 estimate.
