@@ -102,6 +102,14 @@ not depend on ``ready``, and a source keeps its word unchanged while ``valid``
 is high and the word has not moved. Every ``ready`` output comes from a
 register, so it never depends on an input in the same cycle.
 
+Each input word goes first into a port register beside the pins, and the
+logic behind sees it one cycle later. A ``ready`` that is high promises
+room for a word moving in that cycle, counted with the word that may already
+wait in the port register. ``chan_ready`` is never high in two cycles
+running, because the QR update learns of a transfer only in the next cycle;
+while the update is free it is high in every other cycle. ``vec_ready`` and
+``prior_ready`` may stay high over many cycles.
+
 Channels
   A channel word is accepted when the QR update is free, which is at most
   once every 128 cycles. The channel is scaled by the noise scale in force in
@@ -113,8 +121,8 @@ Vectors and priors
   prior's ``prior_index`` selects the channel for both. Either stream may run
   ahead of the other by up to 256 words, and those words wait in the
   detector. The word that completes a pair (usually the prior) is accepted
-  only when the pair can be issued to the tiles within 6 cycles and the output
-  has room for its LLRs. A vector and its prior may also arrive in the same
+  only when the pair can be issued to the tiles within 6 cycles of its
+  transfer at the pins and the output has room for its LLRs. A vector and its prior may also arrive in the same
   cycle. If both move, that cycle completes the pair, and both were accepted
   under this rule. If only one moves, it waits as an unpaired word and the
   other completes the pair later. The latency bound of 64 cycles below is
@@ -124,7 +132,12 @@ LLRs
   One LLR word leaves for every pair, in pair order. ``llr_ready`` low holds
   the word on the port and, once the output buffer of 4 words is full, stops
   the admission of further pairs. It never stops a vector that has already
-  been issued.
+  been issued. ``llr_valid`` and ``llr_data`` come from the port register,
+  which reloads at the edge at which its word moves: a waiting word is on
+  the port in the next cycle, whatever ``llr_ready`` does then, so words may
+  leave in consecutive cycles. ``llr_valid`` never falls and ``llr_data``
+  never changes before the word on the port has moved, and no word is shown
+  twice.
 
 Throughput and latency
   With both streams ahead of the detector and ``llr_ready`` high, one LLR word
@@ -322,8 +335,9 @@ edges, by two flops. A domain's logic is therefore in reset from the second
 rising edge of its clock after the port asserts until the second rising edge
 after the port releases. The clock must run during reset.
 
-Core reset (``core_rst_n``). Stored vectors and priors, pairs in flight, the
-output buffer, channels in the QR update and all pending marks are
+Core reset (``core_rst_n``). Stored vectors and priors, words in the port
+registers, pairs in flight, the output buffer with its port and skid
+registers, channels in the QR update and all pending marks are
 discarded. ``chan_ready``, ``vec_ready``, ``prior_ready`` and ``llr_valid``
 are low while the core is in reset. A word that moves after the port
 asserts but before the synchronized reset does is discarded too, and so is
@@ -350,8 +364,8 @@ on ``ring_in`` in that time is lost, with no acknowledge or response. The
 core keeps the values it has while the node is in reset. After the node
 leaves reset the core takes the reset values, as for a write, within 8
 ``core_clk`` cycles of the node's first ``ring_clk`` edge out of reset, and
-the rules above apply. The core keeps running throughout, and its ``ready``
-outputs stay high.
+the rules above apply. The core keeps running throughout, with the words
+in its port registers, and its ``ready`` outputs keep to their rules.
 
 The node stays in reset for two ``ring_clk`` edges after the pin rises, so a
 word sampled at either of them is lost as well. The first word taken is the

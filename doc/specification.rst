@@ -217,14 +217,20 @@ Levels and names
 Data flow
 ~~~~~~~~~
 
-The input stage at the west end registers the three input streams.
-Vectors and priors wait in two 256x128 SRAMs used as FIFOs with a prefetched
-head register; a word that arrives at an empty store goes straight to the
-head. The word that completes a pair is admitted only when the pair can be
-issued within 6 cycles and an output credit is free, which holds every
-admitted pair to the latency bound.
+Every data and valid input goes from its input buffer straight into a port
+register, whose only gate is the load enable from the stream's own ``ready``
+flop. The vector and prior port registers belong to their word queues, and
+the channel's are the QR update's index and scaling registers with a
+transfer flop. Vectors and priors wait in two 256x128 SRAMs used as FIFOs
+with a prefetched head register; a word that arrives at an empty store goes
+straight to the head. The word that completes a pair is admitted only when
+the pair can be issued within 6 cycles of its transfer at the pins and an
+output credit is free, which holds every admitted pair to the latency bound.
 
-The QR update takes one channel every 128 cycles. It scales R, forms the
+The QR update takes one channel every 128 cycles. It sees a transfer one
+cycle after it happened at the pins, so ``chan_ready`` is never high in two
+cycles running, and the update starts in the cycle after the transfer. It
+scales R, forms the
 working matrices of orientations 0 to 2 in their own registers, runs the six
 vectoring steps on one shared vectoring unit (two multipliers) and the ten
 column-pair rotations on the shared rotator, then writes the four R words and
@@ -245,7 +251,15 @@ first reduction level beside each orientation's tiles takes the minimum over
 its four tiles; the final level at the center aligns the orientations,
 takes the minimum over the four and forms three LLRs per cycle. An output
 buffer of four LLR words, sized for every pair in flight, returns credits to
-the issue unit, so ``llr_ready`` never stops a tile.
+the issue unit, so ``llr_ready`` never stops a tile. Two of its places are
+the port register, which drives ``llr_data`` beside the LLR pins, and a skid
+register behind it that holds the next word while the port is stalled. The
+port register reloads at the edge at which its word moves, from the skid
+when it is full, so no word is shown twice or lost. ``llr_ready`` reaches
+only the port register's load enable, the port's and the skid's valid flops
+and the credit flop, all beside the east pins. The other two places and
+their pointers see only registered state, and the credit returns one cycle
+after the word leaves the port.
 
 Tile
 ~~~~
@@ -332,6 +346,17 @@ first edge at which ``llr_valid`` is sampled high, measures 58 cycles. With
 three tiles per orientation the tile takes 22 candidates, for 64 cycles
 against a bound of 70.
 
+The port registers of revision 2.0 add no cycle to this count. The vector
+and prior words already entered through the port registers of their word
+queues, whose transfer flop now takes nothing but ``valid`` gated by
+``ready``, and the LLR port register already was the last step. The
+channel's port registers delay the QR update by one cycle, so a channel is
+written at most 145 cycles after its transfer, within the 150 cycles that
+the interface asks between a channel and the first prior that uses it. The
+issue loop is unchanged too: a credit is taken at issue and returns one
+cycle after the word leaves the port, so four credits and four places still
+close it at one word every 16 cycles.
+
 Sizes and margins
 -----------------
 
@@ -405,3 +430,28 @@ both levels. From then on an RTL change needs a reason from a report, a
 review finding or a failing test. The frozen outlines are the top's die of
 799.632 x 267.84 um (214,173 um2) and the tile's of 82.944 x 97.2 um
 (8,062 um2).
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Change
+     - Reason
+   * - 2.0
+     - Channel port registers (transfer flop, index and scaling registers
+       loaded under ``chan_ready``), a pure transfer flop in the vector and
+       prior port registers, and the LLR port register with a skid behind
+       it, so that ``llr_ready`` drives only the port stage. The tile is
+       unchanged.
+     - Release 1.1's port check in flat timing against the neighbours at
+       595 ps (run 039) left 5.5 ps of setup at SS on ``chan_index`` and
+       ``llr_ready``, 7.8 ps on ``chan_valid`` and 12.6 ps on
+       ``prior_valid``. ``chan_valid`` drove the QR update's acceptance
+       (256 work-register selects and the pending-mask decode), and
+       ``llr_ready`` the output buffer's pop, bypass, pointers and the load
+       of 192 port-register bits. Run record 009 (crosstalk ECO) showed the
+       LLR outputs missing the crosstalk bound after four repair attempts,
+       with port registers spread over the east region.
