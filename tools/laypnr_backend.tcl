@@ -7,8 +7,10 @@ set stage_checks {
   cts       {placement power_grid clocked timed}
   groute    {placement power_grid clocked timed}
   route     {placement power_grid routed route_violations clocked timed}
+  bound     {placement power_grid routed route_violations clocked timed}
   eco       {placement power_grid routed route_violations clocked timed}
   views     {routed timed}
+  bound_view {routed timed}
   abstract  {routed}
 }
 
