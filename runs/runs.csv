@@ -44,3 +44,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 043,2026-12-21,mdet,d2c3304,clean clone: make xtalk-gds xtalk-views then make handoff,,,,,,,,release 1.0 layout and ECO rebuilt byte for byte in 12 min; 32 release 1.1 hand-off files in 5 min; hand-off SDC read-back within 0.001 ps at 960 ports
 044,2026-12-21,mdet,d2c3304,signoff/mdet_xtalk.toml --only bench size placement routing power slack constrained exceptions --record,23.8,0,9.3,0,0,34587,7382,8 checks passed in 89 min; figures recorded (commit 4ca3c46)
 045,2026-12-21,mdet,d2c3304,DRC draws of the ECO layout (--only drc --seed 2 to 5),,,,,0,,,four draws of 432 windows: 0 violations; with the sign-off draw 1048 distinct windows and 45.5% of the die judged; about 90 min a draw
+046,2026-12-21,mdet,15fd684,flat timing detail of the core interface paths on the release 1.1 ECO layout (func ss ff; ss coupling x2; ff coupling x0),11.3,0,9.7,,,,,port setup at SS 5.5 ps (chan_index and llr_ready) 7.8 (chan_valid) 12.6 (prior_valid); bound -13.3 ps setup (64 llr_data) and -17.7 ps output hold (39); llr_data register to pin 278-380 ps at SS x2 and 84-124 ps at FF x0; four sessions of 16-21 s at 4 threads
