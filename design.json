@@ -12,6 +12,8 @@
     "rtl/mdet_issue.sv",
     "rtl/mdet_llr_form.sv",
     "rtl/mdet_output_fifo.sv",
+    "rtl/mdet_output_port.sv",
+    "rtl/mdet_port_register.sv",
     "rtl/mdet_qr_register.sv",
     "rtl/mdet_qr_update.sv",
     "rtl/mdet_reset_sync.sv",

@@ -52,15 +52,10 @@ module mdet_input_stage
   logic completing_q;
 
   // ports
-  logic vec_transfer;
-  logic prior_transfer;
-
   // The port gates take their own copy of the synchronized reset, which has
   // the same timing as rst_n.
   assign vec_ready = vec_ready_q && port_rst_n;
   assign prior_ready = prior_ready_q && port_rst_n;
-  assign vec_transfer = vec_valid && vec_ready;
-  assign prior_transfer = prior_valid && prior_ready;
 
   // queues
   logic                        vec_read_next;
@@ -80,7 +75,7 @@ module mdet_input_stage
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .port_ready    (vec_ready),
-    .port_transfer (vec_transfer),
+    .port_valid_in (vec_valid),
     .port_word     (vec_y),
     .read_next     (vec_read_next),
     .held          (vec_held),
@@ -102,7 +97,7 @@ module mdet_input_stage
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .port_ready    (prior_ready),
-    .port_transfer (prior_transfer),
+    .port_valid_in (prior_valid),
     .port_word     ({prior_index, prior_llr}),
     .read_next     (prior_read_next),
     .held          (prior_held),

@@ -1,10 +1,10 @@
-// Output FIFO of LLR words
+// Output buffer of LLR words
 //
-// The port register holds the oldest word, and a small buffer behind it takes
-// the words that arrive while the port is stalled. The issue unit holds one
-// credit for every place, so an arriving word always finds room and the
-// reduction is never stopped. A credit returns one cycle after its word
-// leaves the port.
+// Words from the reduction wait in a small buffer and move on to the port
+// stage, straight through when the buffer is empty. The issue unit holds one
+// credit for every place in the buffer and the port stage, so an arriving
+// word always finds room and the reduction is never stopped. A credit returns
+// one cycle after its word leaves the port.
 module mdet_output_fifo
   import mdet_pkg::*;
 #(
@@ -25,33 +25,27 @@ module mdet_output_fifo
   output logic                     credit_return
 );
 
-  localparam int BUFFER_WORDS = WORDS - 1;
-  localparam int POINTER_BITS = $clog2(BUFFER_WORDS);
+  // The port stage holds two words, the port register and its skid.
+  localparam int BUFFER_WORDS = WORDS - 2;
+  localparam int POINTER_BITS = (BUFFER_WORDS > 1) ? $clog2(BUFFER_WORDS) : 1;
   localparam int COUNT_BITS = $clog2(BUFFER_WORDS + 1);
 
-  logic                    port_full;
   logic [COUNT_BITS-1:0]   count;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic                    buffer_empty;
+  logic                    offer_valid;
+  logic                    offer_space;
+  logic [LLR_WORD_BITS-1:0] offer_word;
+  logic                    bypass;
+  logic                    push;
+  logic                    pop;
 
-  // port register
-  // Like the ready outputs, llr_valid is its flop ANDed with the
-  // synchronized reset, so no word leaves in the cycle the reset asserts.
-  // The port gate takes its own copy of that reset, with the same timing.
-  logic port_free;
-  logic buffer_empty;
-  logic port_load;
-  logic bypass;
-  logic push;
-  logic pop;
-
-  assign llr_valid = port_full && port_rst_n;
-  assign port_free = !port_full || llr_ready;
   assign buffer_empty = count == '0;
-  assign pop = port_free && !buffer_empty;
-  assign bypass = port_free && buffer_empty && word_valid;
+  assign offer_valid = word_valid || !buffer_empty;
+  assign pop = offer_space && !buffer_empty;
+  assign bypass = offer_space && buffer_empty && word_valid;
   assign push = word_valid && !bypass;
-  assign port_load = pop || bypass;
 
   // buffer
   logic [BUFFER_WORDS-1:0][LLR_WORD_BITS-1:0] buffer;
@@ -68,27 +62,14 @@ module mdet_output_fifo
     );
   end
 
-  mdet_feed_register #(
-    .WIDTH (LLR_WORD_BITS)
-  ) u_port (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .load    (port_load),
-    .d       (buffer_empty ? word_data : buffer[read_pointer]),
-    .q       (llr_data)
-  );
+  assign offer_word = buffer_empty ? word_data : buffer[read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_full <= 1'b0;
       count <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
-      credit_return <= 1'b0;
     end else begin
-      port_full <= port_load || !port_free;
-      credit_return <= llr_valid && llr_ready;
-
       if (push) begin
         write_pointer <= (write_pointer == POINTER_BITS'(BUFFER_WORDS - 1)) ? '0 : write_pointer + POINTER_BITS'(1);
       end
@@ -102,5 +83,20 @@ module mdet_output_fifo
       end
     end
   end
+
+  // port stage
+  mdet_output_port u_port (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
+    .scan_en       (scan_en),
+    .offer_valid   (offer_valid),
+    .offer_word    (offer_word),
+    .offer_space   (offer_space),
+    .llr_valid     (llr_valid),
+    .llr_ready     (llr_ready),
+    .llr_data      (llr_data),
+    .credit_return (credit_return)
+  );
 
 endmodule

@@ -48,6 +48,11 @@ module mdet_qr_update
   localparam logic [4:0] LAST_STEP = 5'd22;
 
   // acceptance, at most once per 128 cycles
+  // The channel's port registers are the index register and the scaling
+  // register, loaded while ready is high, and the transfer is seen here one
+  // cycle after it happened at the pins. Ready is therefore never high in
+  // two cycles running, or a second channel could move before the first one
+  // turns the update busy.
   logic accept;
   logic ready;
   logic active;
@@ -58,7 +63,6 @@ module mdet_qr_update
   // The port gate takes its own copy of the synchronized reset, which has
   // the same timing as rst_n.
   assign chan_ready = ready & port_rst_n;
-  assign accept = chan_valid & chan_ready;
   assign active_next = accept | (active & ~store_write);
 
   always_comb begin
@@ -77,20 +81,25 @@ module mdet_qr_update
       active <= 1'b0;
       holdoff <= '0;
     end else begin
-      ready <= cfg_valid & ~active_next & (holdoff_next == '0);
+      ready <= cfg_valid & ~active_next & (holdoff_next == '0) & ~ready;
       active <= active_next;
       holdoff <= holdoff_next;
     end
   end
 
+  // The noise scale is taken with the index, in the cycle of the transfer.
   logic [SCALE_BITS-1:0] noise_scale;
+
+  always_ff @(posedge core_clk) begin
+    accept <= chan_valid & chan_ready;
+  end
 
   mdet_qr_register #(
     .WIDTH (SCALE_BITS + INDEX_BITS)
   ) u_channel (
     .clk     (core_clk),
     .scan_en (scan_en),
-    .enable  (accept),
+    .enable  (chan_ready),
     .d       ({cfg_noise_scale, chan_index}),
     .q       ({noise_scale, store_index})
   );
@@ -101,7 +110,7 @@ module mdet_qr_update
       pending <= '0;
     end else begin
       for (int i = 0; i < 64; i++) begin
-        if (accept && chan_index == INDEX_BITS'(i)) begin
+        if (accept && store_index == INDEX_BITS'(i)) begin
           pending[i] <= 1'b1;
         end else if (store_write && store_index == INDEX_BITS'(i)) begin
           pending[i] <= 1'b0;
@@ -136,8 +145,8 @@ module mdet_qr_update
   ) u_scaled (
     .clk     (core_clk),
     .scan_en (scan_en),
-    .enable  (accept | scaling),
-    .d       (accept ? chan_r : {vectoring_scaled, scaled_r[15:2]}),
+    .enable  (chan_ready | scaling),
+    .d       (ready ? chan_r : {vectoring_scaled, scaled_r[15:2]}),
     .q       (scaled_r)
   );
 

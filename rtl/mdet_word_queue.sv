@@ -17,7 +17,7 @@ module mdet_word_queue #(
   input  logic             scan_en,
 
   input  logic             port_ready,
-  input  logic             port_transfer,
+  input  logic             port_valid_in,
   input  logic [WIDTH-1:0] port_word,
   output logic             read_next,
   output logic [8:0]       held,
@@ -42,22 +42,27 @@ module mdet_word_queue #(
   logic [7:0]       read_pointer;
   logic             reading;
   logic             loading;
-  logic             arrived;
   logic [8:0]       queued;
 
   // port register
-  logic port_clk;
+  // A word that a store read kept from its write stays in the port register
+  // for one more cycle (port_held), while the port's ready is low.
+  logic port_taken;
+  logic port_held;
 
-  mdet_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (port_ready),
-    .test_enable (scan_en),
-    .gclk        (port_clk)
+  mdet_port_register #(
+    .WIDTH (WIDTH)
+  ) u_port (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ready   (port_ready),
+    .valid   (port_valid_in),
+    .word    (port_word),
+    .taken   (port_taken),
+    .data    (port_data)
   );
 
-  always_ff @(posedge port_clk) begin
-    port_data <= port_word;
-  end
+  assign port_valid = port_taken || port_held;
 
   // bypass and store write
   logic store_idle;
@@ -105,17 +110,16 @@ module mdet_word_queue #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
+      port_held <= 1'b0;
       head_full <= 1'b0;
       stored <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       reading <= 1'b0;
       loading <= 1'b0;
-      arrived <= 1'b0;
       queued <= '0;
     end else begin
-      port_valid <= port_transfer || port_stays;
+      port_held <= port_stays;
       reading <= read_next;
       loading <= reading;
 
@@ -136,10 +140,9 @@ module mdet_word_queue #(
         stored <= stored - 9'd1;
       end
 
-      arrived <= port_transfer;
-      if (arrived && !head_take) begin
+      if (port_taken && !head_take) begin
         queued <= queued + 9'd1;
-      end else if (head_take && !arrived) begin
+      end else if (head_take && !port_taken) begin
         queued <= queued - 9'd1;
       end
     end
@@ -147,7 +150,7 @@ module mdet_word_queue #(
 
   // Words are counted from the port register, which keeps the port's valid
   // off the counter.
-  assign held = queued + 9'(arrived);
+  assign held = queued + 9'(port_taken);
 
   // store port, the read first
   assign store_ce = reading || write;
