@@ -79,13 +79,15 @@ $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.inputs
 
 # Equivalence of the last layout netlist with the RTL. CI checks the netlist
 # of global placement: make equiv-tile TILE_EQUIV_STAGE=gpl
+# The proof reads a copy without the unused spare cells, which the RTL lacks.
 $(TILE_BUILD)/equiv.inputs: $(TILE_BUILD)/$(TILE_EQUIV_STAGE).odb FORCE
-	$(call stage_inputs,$(TILE_BUILD)/$(TILE_EQUIV_STAGE).v $(TILE_RTL) tools/equiv.sh flow/common/platform.tcl,$(EQUIV_RUN) $(TILE_EQUIV_STAGE))
+	$(call stage_inputs,$(TILE_BUILD)/$(TILE_EQUIV_STAGE).v $(TILE_RTL) tools/equiv.sh scripts/strip_spares.py flow/common/platform.tcl,$(EQUIV_RUN) $(TILE_EQUIV_STAGE))
 
 $(TILE_BUILD)/equiv/equivalent: $(TILE_BUILD)/equiv.inputs
 	rm -f $@
 	mkdir -p $(TILE_BUILD)/logs
-	$(EQUIV_RUN) $(TILE) $(TILE_BUILD)/$(TILE_EQUIV_STAGE).v $(TILE_BUILD)/equiv $(TILE_BUILD)/synth/stages \
+	python3 scripts/strip_spares.py $(TILE_BUILD)/$(TILE_EQUIV_STAGE).v $(TILE_BUILD)/$(TILE_EQUIV_STAGE).nospares.v
+	$(EQUIV_RUN) $(TILE) $(TILE_BUILD)/$(TILE_EQUIV_STAGE).nospares.v $(TILE_BUILD)/equiv $(TILE_BUILD)/synth/stages \
 	  $(TOOL_THREADS) core_clk $(TILE_RTL) > $(TILE_BUILD)/logs/equiv.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/logs/equiv.log; exit 1; }
 	tail -1 $(TILE_BUILD)/logs/equiv.log
@@ -166,7 +168,7 @@ $(TILE_BUILD)/final/$(TILE).gds: $(TILE_BUILD)/gds.inputs
 # Each corner's timing view is written in a session of its own from the
 # routed tile, under the tile's constraints without their driving cells.
 $(TILE_BUILD)/views.inputs: $(TILE_BUILD)/eco.odb FORCE
-	$(call stage_inputs,$< $(TILE_SDC) flow/common/platform.tcl $(PNR_BACKEND_HOOKS) flow/$(TILE)/backend.tcl flow/$(TILE)/views.tcl flow/$(TILE)/abstract.tcl,$(PNR_BACKEND_RUN))
+	$(call stage_inputs,$< $(TILE_SDC) flow/common/platform.tcl $(PNR_BACKEND_HOOKS) flow/$(TILE)/backend.tcl flow/$(TILE)/views.tcl flow/$(TILE)/bound_view.tcl flow/$(TILE)/abstract.tcl,$(PNR_BACKEND_RUN))
 
 $(TILE_VIEWS_DIR)/$(TILE).views.sdc: $(TILE_BUILD)/views.inputs
 	mkdir -p $(@D)
@@ -176,6 +178,17 @@ $(TILE_VIEWS_DIR)/$(TILE)_%.lib: $(TILE_VIEWS_DIR)/$(TILE).views.sdc
 	@mkdir -p $(TILE_BUILD)/logs
 	VIEW_CORNER=$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$*))) FLOW_BLOCK=$(TILE) FLOW_BUILD=$(TILE_BUILD) FLOW_SCRIPT=flow/$(TILE)/views.tcl \
 	  $(PNR_BACKEND_RUN) > $(TILE_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
+
+# Views under the crosstalk bound for the top's bound round: SS with every
+# coupling capacitance doubled, FF with none, from the nominal views'
+# parasitics.
+TILE_BOUND_VIEWS := $(TILE_VIEWS_DIR)/$(TILE)_SS_bound.lib $(TILE_VIEWS_DIR)/$(TILE)_FF_bound.lib
+
+$(TILE_VIEWS_DIR)/$(TILE)_%_bound.lib: $(TILE_VIEWS_DIR)/$(TILE)_%.lib
+	@mkdir -p $(TILE_BUILD)/logs
+	VIEW_CORNER=$(if $(filter SS,$*),ss,ff) VIEW_COUPLING=$(if $(filter SS,$*),2.0,0.0) FLOW_BLOCK=$(TILE) FLOW_BUILD=$(TILE_BUILD) \
+	  FLOW_SCRIPT=flow/$(TILE)/bound_view.tcl $(PNR_BACKEND_RUN) > $(TILE_BUILD)/logs/bound_view_$*.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/bound_view_$*.log; exit 1; }
 
 $(TILE_VIEWS_DIR)/$(TILE).lef $(TILE_VIEWS_DIR)/$(TILE).v &: $(TILE_BUILD)/views.inputs
 	mkdir -p $(TILE_VIEWS_DIR)
@@ -217,8 +230,6 @@ clean-tile:
 # hand-off
 -include scripts/handoff.mk
 
-# release 1.1: crosstalk ECO on the released top
--include eco/xtalk/xtalk.mk
 
 clean: clean-tile
 

@@ -26,18 +26,3 @@ mdet_tile,setup_slack_ns,0.020565
 mdet_tile,synth_cells,26437
 mdet_tile,timed_endpoints,23478
 mdet_tile,wire_length_um,139995
-mdet_xtalk,bench_cycles_per_vector,16
-mdet_xtalk,bench_latency_cycles,58
-mdet_xtalk,cell_area_um2,7381.93
-mdet_xtalk,core_area_um2,213511
-mdet_xtalk,die_area_um2,214173
-mdet_xtalk,excepted_endpoints,304
-mdet_xtalk,exceptions,16
-mdet_xtalk,hold_slack_ns,0.00929
-mdet_xtalk,max_delays_ns,0.889
-mdet_xtalk,period_ns,0.889
-mdet_xtalk,power_mw,174.089
-mdet_xtalk,setup_slack_ns,0.023772
-mdet_xtalk,synth_cells,34587
-mdet_xtalk,timed_endpoints,43980
-mdet_xtalk,wire_length_um,1.60899e+06

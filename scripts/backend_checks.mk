@@ -78,11 +78,12 @@ TARGET_ARGUMENTS = --tile-def $(addprefix $(TILE_BUILD)/,$(addsuffix .def,$(TARG
   --top-def $(addprefix $(TOP_BUILD)/,$(addsuffix .def,$(TARGET_STAGES)))
 TARGET_FLOORPLAN_TILE = $(CHECKS_BUILD)/floorplan_tile.txt $(TILE_BUILD)/gpl.def
 TARGET_FLOORPLAN_TOP = $(CHECKS_BUILD)/floorplan_top.txt $(TOP_BUILD)/floorplan.def
+TARGET_LEFS = --lefs $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)
 
 check-targets:
 	@mkdir -p $(BACKEND_CHECKS)
 	@set -o pipefail; python3 scripts/check_targets.py $(TARGET_ARGUMENTS) --floorplan-tile $(TARGET_FLOORPLAN_TILE) \
-	  --floorplan-top $(TARGET_FLOORPLAN_TOP) | tee $(BACKEND_CHECKS)/targets.txt
+	  --floorplan-top $(TARGET_FLOORPLAN_TOP) $(TARGET_LEFS) | tee $(BACKEND_CHECKS)/targets.txt
 
 # flat timing
 # Both levels' final netlists and parasitics, setup and hold in both modes at
@@ -158,6 +159,10 @@ FAULT_DATABASE = $(call latest_stage,$(TILE_BUILD),$(CLOCK_STAGES),.odb)
 # 595 ps must fail the flat port check's hold at SS.
 FLAT_FAULT_NEIGHBOUR = 195
 
+# A neighbour 45 ps later than 595 ps must fail the 50 ps of port setup, and
+# a tile timed with its coupling counted four times the bound.
+FLAT_FAULT_NEIGHBOUR_LATE = 640
+
 # $(call fault_caught,NAME,LOG,PATTERN,COMMAND)
 define fault_caught
 	@if $(4); then echo "MISSED $(1): the check passed"; exit 1; fi; \
@@ -178,7 +183,7 @@ clock_run = mkdir -p $(1) && FLOW_BLOCK=mdet_tile FLOW_SCRIPT=scripts/clock_repo
 
 # $(call targets_run,LOG,TILE_DEF,FLOORPLAN_TILE)
 targets_run = python3 scripts/check_targets.py --tile-def $(2) --top-def $(addprefix $(TOP_BUILD)/,$(addsuffix .def,$(TARGET_STAGES))) \
-  --floorplan-tile $(3) --floorplan-top $(TARGET_FLOORPLAN_TOP) > $(1)
+  --floorplan-tile $(3) --floorplan-top $(TARGET_FLOORPLAN_TOP) $(TARGET_LEFS) > $(1)
 
 check-faults-backend:
 	@rm -rf $(FAULTS_BACKEND)
@@ -208,6 +213,10 @@ check-faults-backend:
 	  $(call targets_run,$(FAULTS_BACKEND)/targets_good.txt,$(FAULT_DEF),$(TARGET_FLOORPLAN_TILE)))
 	$(call fault_caught,tile_slvt,$(FAULTS_BACKEND)/targets_slvt.txt,^FAIL SLVT share$(comma) tile,\
 	  $(call targets_run,$(FAULTS_BACKEND)/targets_slvt.txt,$(FAULTS_BACKEND)/tile_slvt.def,$(TARGET_FLOORPLAN_TILE)))
+	$(call fault_caught,tile_spares,$(FAULTS_BACKEND)/targets_spares.txt,^FAIL spare cells$(comma) tile,\
+	  $(call targets_run,$(FAULTS_BACKEND)/targets_spares.txt,$(FAULTS_BACKEND)/tile_spares.def,$(TARGET_FLOORPLAN_TILE)))
+	$(call fault_caught,tile_rows_cut,$(FAULTS_BACKEND)/targets_rows_cut.txt,^FAIL tile utilization with spares,\
+	  $(call targets_run,$(FAULTS_BACKEND)/targets_rows_cut.txt,$(FAULT_DEF),$(CHECKS_BUILD)/floorplan_tile.txt $(FAULTS_BACKEND)/tile_rows_cut.def))
 	$(call fault_caught,floorplan_failed,$(FAULTS_BACKEND)/targets_floorplan.txt,^FAIL tile utilization,\
 	  $(call targets_run,$(FAULTS_BACKEND)/targets_floorplan.txt,$(FAULT_DEF),$(FAULTS_BACKEND)/floorplan_tile_failed.txt $(TILE_BUILD)/gpl.def))
 
@@ -216,8 +225,9 @@ check-faults-backend:
 	  $(subst $(FLAT_TOP_SPEF),$(FAULTS_BACKEND)/absent/mdet.spef,$(FLAT_VIEWS)) FLAT_LIBERTY= \
 	  $(PNR_RUN) > $(FAULTS_BACKEND)/flat_missing.log 2>&1)
 
+	python3 scripts/strip_spares.py $(FAULTS_BACKEND)/equiv_swapped.v $(FAULTS_BACKEND)/equiv_swapped.nospares.v
 	$(call fault_caught,equiv_swapped,$(FAULTS_BACKEND)/equiv_swapped.log,Verdict: NOT-EQUIVALENT,\
-	  $(EQUIV_RUN) $(TILE) $(FAULTS_BACKEND)/equiv_swapped.v $(FAULTS_BACKEND)/equiv_swapped $(TILE_BUILD)/synth/stages \
+	  $(EQUIV_RUN) $(TILE) $(FAULTS_BACKEND)/equiv_swapped.nospares.v $(FAULTS_BACKEND)/equiv_swapped $(TILE_BUILD)/synth/stages \
 	  $(TOOL_THREADS) core_clk $(TILE_RTL) > $(FAULTS_BACKEND)/equiv_swapped.log 2>&1)
 
 	@mkdir -p $(FAULTS_BACKEND)/bound
@@ -230,12 +240,18 @@ check-faults-backend:
 	$(call fault_caught,flat_neighbour_early,$(FAULTS_BACKEND)/flat_neighbour/flat_func_ss.log,^FAIL port hold against neighbour_clk,\
 	  FLAT_NEIGHBOUR_LATENCY=$(FLAT_FAULT_NEIGHBOUR) $(call flat_run,func,ss,$(FAULTS_BACKEND)/flat_neighbour,$(FLAT_VIEWS)))
 
+	@mkdir -p $(FAULTS_BACKEND)/flat_neighbour_late $(FAULTS_BACKEND)/bound_doubled
+	$(call fault_caught,flat_neighbour_late,$(FAULTS_BACKEND)/flat_neighbour_late/flat_func_ss.log,^FAIL port setup against neighbour_clk,\
+	  FLAT_NEIGHBOUR_LATENCY=$(FLAT_FAULT_NEIGHBOUR_LATE) $(call flat_run,func,ss,$(FAULTS_BACKEND)/flat_neighbour_late,$(FLAT_VIEWS)))
+	$(call fault_caught,bound_doubled,$(FAULTS_BACKEND)/bound_doubled/flat_func_ss_tile_cc4.log,^BOUND MISSED tile setup,\
+	  $(call flat_run,func,ss,$(FAULTS_BACKEND)/bound_doubled,$(FLAT_VIEWS) FLAT_LEVEL=tile FLAT_COUPLING=4,_tile_cc4))
+
 # whole sign-off
 # Both levels from their sources to GDS and hand-off views, the sign-off
 # command on each, and the project's own checks. Every part runs whatever the
 # others give, and the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := equiv-top equiv-tile-routed scan-shift-tile scan-shift-top clock-report-top check-floorplan-tile \
-  check-floorplan-top check-targets flat-timing check-faults-backend
+  check-floorplan-top check-targets flat-timing check-faults-backend check-faults-spares-tile check-faults-spares-top
 
 .PHONY: signoff equiv-tile-routed
 signoff:

@@ -22,6 +22,10 @@ SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV|CKBUF)")
 CLOCK_GATE = re.compile(r"^ICG")
 FLOP_OUTPUTS = ("QN", "Q")
+# Spare flops have their clocks tied, so they cannot shift and stay off the chains.
+SPARE = re.compile(r"^spare_")
+TIE = re.compile(r"^TIE(LO|HI)")
+SPARE_TIED_PINS = ("CLK", "SE", "SI")
 
 
 class Netlist:
@@ -94,6 +98,17 @@ class Netlist:
             if net is None:
                 return None
         return None
+
+
+def spare_tied(netlist, flop):
+    """Whether each of a spare flop's clock and scan pins hangs on a tie cell's net."""
+    for pin in SPARE_TIED_PINS:
+        net = netlist.net_of.get((flop, pin))
+        drivers = [instance for instance, _ in netlist.design.nets.get(net, [])
+                   if instance != "PIN" and TIE.match(netlist.master(instance))]
+        if net is None or not drivers:
+            return False
+    return True
 
 
 def flop_output(netlist, flop):
@@ -203,10 +218,17 @@ def chain_lengths(level, path, tile_lengths, report, quiet=False):
     longest = max(lengths.values()) if lengths else 0
     report.item(0 < longest <= CHAIN_LIMIT, "longest chain", f"{longest} flops", f"at most {CHAIN_LIMIT}")
 
+    spares = [name for name in scan_flops if SPARE.match(name)]
+    scan_flops = [name for name in scan_flops if not SPARE.match(name)]
     left = sorted(name for name in scan_flops if name not in owner)
     report.item(scan_flops and not left, "scan flops on a chain",
                 f"{len(scan_flops) - len(left)} of {len(scan_flops)}" + (f", first left out: {left[0]}" if left else ""),
                 "every scan flop on exactly one chain")
+
+    misused = sorted(name for name in spares if name in owner or not spare_tied(netlist, name))
+    report.item(not misused, "spare flops off the chains, clock and scan pins tied",
+                f"{len(spares) - len(misused)} of {len(spares)}" + (f", first not: {misused[0]}" if misused else ""),
+                "every spare flop off the chains with CLK, SE and SI on a tie cell")
 
     plain = sorted(name for name in flops if not SCAN_FLOP.match(design.components[name].master))
     report.item(not plain, "non-scan flops", f"{len(plain)}" + (f", such as {plain[0]}" if plain else ""), "none")

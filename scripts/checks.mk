@@ -14,7 +14,7 @@ TOP_SETTINGS = $(sort $(wildcard flow/common/*.tcl flow/mdet/*.tcl))
 
 .PHONY: check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top
 .PHONY: xcheck xcheck-tile xcheck-top check-faults check-faults-tile check-faults-top
-.PHONY: bench-four-state check-faults-bench
+.PHONY: bench-four-state check-faults-bench check-faults-ports
 .PHONY: ci ci-model ci-signoff-tile ci-signoff-top ci-equiv-tile ci-early-tile ci-early-top
 
 # $(call run_check,LOG,COMMAND)
@@ -37,6 +37,45 @@ check-scan-tile: gpl-tile
 # The tile's chains count at the top with the lengths of its stitched DEF.
 check-scan-top: gpl-top gpl-tile
 	$(call run_check,scan_top.txt,python3 scripts/check_scan.py mdet $(TOP_BUILD)/gpl.def $(TILE_BUILD)/gpl.def)
+
+# spare cells
+# Each level's check writes its spare map beside its output. The bad input is
+# the map without its first group, which must leave rows out of reach.
+SPARE_TILE_DEF ?= $(TILE_BUILD)/gpl.def
+SPARE_TOP_DEF ?= $(TOP_BUILD)/gpl.def
+SPARE_TILE_LEFS = $(CELL_LEFS)
+SPARE_TOP_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)
+
+# $(call spare_check,LEVEL,DEF,LEFS,OUT): the check's output into OUT.txt and the map into OUT.tsv
+spare_check = python3 scripts/check_spares.py $(1) $(2) $(3) --write-map $(4).tsv > $(4).txt \
+  || { cat $(4).txt; exit 1; }; grep -E '^(PASS spare coverage|SPARES)' $(4).txt
+
+.PHONY: check-spares-tile check-spares-top check-faults-spares-tile check-faults-spares-top
+check-spares-tile: gpl-tile
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call spare_check,mdet_tile,$(SPARE_TILE_DEF),$(SPARE_TILE_LEFS),$(CHECKS_BUILD)/spares_tile)
+
+check-spares-top: gpl-top
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call spare_check,mdet,$(SPARE_TOP_DEF),$(SPARE_TOP_LEFS),$(CHECKS_BUILD)/spares_top)
+
+# $(call spare_fault,LEVEL,DEF,LEFS,NAME)
+define spare_fault
+	@mkdir -p $(CHECKS_BUILD)/faults/spares
+	@group=$$(awk -F'\t' '$$2 ~ /^spare_/ { print $$2; exit }' $(CHECKS_BUILD)/$(4).tsv); \
+	  test -n "$$group" || { echo "MISSED $(4)_group_removed: no group in $(CHECKS_BUILD)/$(4).tsv"; exit 1; }; \
+	  awk -F'\t' -v group=$$group '$$2 != group' $(CHECKS_BUILD)/$(4).tsv > $(CHECKS_BUILD)/faults/spares/$(4)_group_removed.tsv; \
+	  echo "$(4)_group_removed.tsv: the map without $$group"
+	$(call fault_caught,$(4)_group_removed,$(CHECKS_BUILD)/faults/spares/$(4)_group_removed.txt,^FAIL spare coverage,\
+	  python3 scripts/check_spares.py $(1) $(2) $(3) --map $(CHECKS_BUILD)/faults/spares/$(4)_group_removed.tsv \
+	  > $(CHECKS_BUILD)/faults/spares/$(4)_group_removed.txt)
+endef
+
+check-faults-spares-tile: check-spares-tile
+	$(call spare_fault,mdet_tile,$(SPARE_TILE_DEF),$(SPARE_TILE_LEFS),spares_tile)
+
+check-faults-spares-top: check-spares-top
+	$(call spare_fault,mdet,$(SPARE_TOP_DEF),$(SPARE_TOP_LEFS),spares_top)
 
 # each check must fail on its bad inputs
 check-faults: check-faults-tile check-faults-top check-faults-bench
@@ -72,7 +111,8 @@ xcheck-top:
 	$(call run_xcheck,mdet_xcheck_tb,$(ALL_RTL))
 
 # the top's bench in four states
-# Every run of design.json's bench on its RTL, in the simulator's four states.
+# Every run of design.json's bench on its RTL, and every run of the extra
+# benches of signoff/mdet.toml, in the simulator's four states.
 # The sign-off command runs the bench in two states, where a register that
 # no reset reaches starts known; here it stays unknown until it is written.
 # A run passes only on a clean exit with the bench's pass line; a crash, a
@@ -85,22 +125,27 @@ BENCH4_SWAP =
 BENCH4_ONLY =
 
 # design.json's bench as lines: top, timescale and seconds, the files, then
-# the plusargs of one run a line
+# the plusargs of one run a line. An extra bench must be the same bench, so
+# that its runs add to the list.
 define BENCH4_SPEC
-import json, sys
+import json, sys, tomllib
 design = json.load(open("design.json"))
 bench = design["bench"]
 files = design["files"] + bench["files"]
+runs = list(bench["plusargs"])
+for extra in tomllib.load(open("signoff/mdet.toml", "rb")).get("extra_bench", []):
+    if (extra["top"], extra["files"], extra.get("timescale", bench["timescale"])) != (bench["top"], bench["files"], bench["timescale"]):
+        sys.exit("an extra bench of signoff/mdet.toml is not design.json's bench")
+    runs += extra["plusargs"]
 for swap in sys.argv[1].split():
     old, new = swap.split("=")
     if old not in files:
         sys.exit(f"{old} is not among design.json's RTL and bench files")
     files[files.index(old)] = new
-runs = bench["plusargs"]
 pick = sys.argv[2].split()
 missing = [run for run in pick if run not in runs]
 if missing or not runs:
-    sys.exit(f"not a run of design.json's bench: {' '.join(missing)}" if missing else "no bench runs in design.json")
+    sys.exit(f"not a run of the bench: {' '.join(missing)}" if missing else "no bench runs in design.json")
 print(bench["top"], bench["timescale"], bench["seconds"])
 print(" ".join(files))
 print("\n".join(run for run in runs if not pick or run in pick))
@@ -122,7 +167,8 @@ bench-four-state:
 	      > $$log 2>&1; status=$$?; \
 	    took=$$(awk "BEGIN { printf \"%.1f s\", $$EPOCHREALTIME - $$start }"); \
 	    if [ $$status = 0 ] && grep -qx 'BENCH PASS' $$log; then \
-	      passed=$$((passed + 1)); echo "PASS $$run ($$took)"; \
+	      figures=$$(grep -E '^FIGURE ' $$log | cut -d' ' -f2,3 | paste -sd, - | sed 's/,/, /g'); \
+	      passed=$$((passed + 1)); echo "PASS $$run ($$took)$${figures:+: $$figures}"; \
 	    elif [ $$status = 124 ] || [ $$status = 137 ]; then \
 	      echo "FAIL $$run: no end within $$seconds s"; \
 	    else \
@@ -162,6 +208,34 @@ check-faults-bench:
 	  echo "caught tile_reset_stuck: $$unknown of $$runs runs fail on unknown LLRs, first $$first"; \
 	} | tee -a $(BENCH_FAULTS)/summary.txt
 
+# Bad copies of the core's port logic (tests/faults/port_faults.py), each of
+# which must fail its run of the bench with its own message; the design must
+# pass the same runs.
+PORT_FAULTS = $(CHECKS_BUILD)/faults/ports
+
+check-faults-ports:
+	@rm -rf $(PORT_FAULTS)
+	@mkdir -p $(PORT_FAULTS)
+	@set -o pipefail; python3 tests/faults/port_faults.py rtl $(PORT_FAULTS)/rtl | tee $(PORT_FAULTS)/summary.txt
+	@set -o pipefail; { \
+	  runs=$$(cut -f3 $(PORT_FAULTS)/rtl/faults.txt | sort -u | tr '\n' ' '); \
+	  if $(MAKE) --no-print-directory bench-four-state BENCH4_ONLY="$$runs" BENCH4_BUILD=$(PORT_FAULTS)/good \
+	    > $(PORT_FAULTS)/good.txt 2>&1; then echo "good RTL passes: $$(tail -1 $(PORT_FAULTS)/good.txt)"; \
+	  else cat $(PORT_FAULTS)/good.txt; echo "PORT FAULTS FAIL: the good RTL fails"; exit 1; fi; \
+	  missed=0; \
+	  while IFS=$$'\t' read -r name swap run message; do \
+	    if $(MAKE) --no-print-directory bench-four-state BENCH4_ONLY="$$run" BENCH4_SWAP="$$swap" \
+	      BENCH4_BUILD=$(PORT_FAULTS)/$$name > $(PORT_FAULTS)/$$name.txt 2>&1; then \
+	      echo "MISSED $$name: $$run passed"; missed=1; \
+	    elif found=$$(grep -m1 -hE "$$message" $(PORT_FAULTS)/$$name/run_1.log); then \
+	      echo "caught $$name: $$run: $$found" | cut -c1-220; \
+	    else \
+	      echo "MISSED $$name: $$run failed without '$$message': $$(tail -1 $(PORT_FAULTS)/$$name.txt)" | cut -c1-220; missed=1; \
+	    fi; \
+	  done < $(PORT_FAULTS)/rtl/faults.txt; \
+	  if [ $$missed = 0 ]; then echo "PORT FAULTS PASS"; else echo "PORT FAULTS FAIL"; exit 1; fi; \
+	} | tee -a $(PORT_FAULTS)/summary.txt
+
 # CI
 ci-model:
 	python3 model/test_model.py
@@ -182,8 +256,8 @@ ci-early-top: synth-top
 	signoff run signoff/mdet.toml -j $(CHECK_JOBS) --early $(TOP_BUILD)/synth/$(TOP).v --out build/signoff/ci_mdet_early
 
 # Cheap pieces come first, so that a broken model or bench shows within minutes.
-ci: ci-model xcheck-tile xcheck-top bench-four-state check-faults-bench \
+ci: ci-model xcheck-tile xcheck-top bench-four-state check-faults-bench check-faults-ports \
   bench-tiles3 check-faults-tiles3 bench-tile-ties check-faults-tile-ties bench-reset-copies check-faults-reset-copies \
-  gpl-tile check-floorplan-tile check-scan-tile check-faults-tile ci-equiv-tile ci-early-tile \
+  gpl-tile check-floorplan-tile check-scan-tile check-faults-tile check-faults-spares-tile ci-equiv-tile ci-early-tile \
   synth-top ci-early-top \
   ci-signoff-tile ci-signoff-top

@@ -93,6 +93,11 @@ foreach inst [$block getInsts] {
                        [get_property $pin arrival_max_rise]]
   } elseif {[regexp {^(SDF|DFF)} $master]} {
     set name [get_full_name [get_cells [$inst getName]]]
+    # Spare flops have their clock pins tied; the spare check holds them
+    # to their ties.
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {![dict exists $arrivals $name]} {
       lappend unclocked $name
       continue

@@ -381,12 +381,16 @@ if {$mode eq "func" && $level eq "top"} {
   }
   close $table
 
+  # The specification asks 50 ps of setup at SS at every core port, with
+  # the nominal parasitics; every other port check asks for no miss.
   foreach check $judged {
     set slack [tcl::mathfunc::min {*}[concat {*}[lmap direction {input output} {dict values [dict get $worst $check $direction]}]]]
     foreach direction {input output} {
       puts $summary [format "port_%s_%s_ps %.1f" $check $direction [tcl::mathfunc::min {*}[dict values [dict get $worst $check $direction]]]]
     }
-    lappend checks [expr {$slack >= 0}] [format "port %s against neighbour_clk at %s%s: worst slack %.1f ps" $check $corner $bound $slack]
+    set least [expr {$check eq "setup" && $corner eq "ss" && $coupling == 1.0 ? 50.0 : 0.0}]
+    lappend checks [expr {$slack >= $least}] \
+      [format "port %s against neighbour_clk at %s%s: worst slack %.1f ps (at least %.0f)" $check $corner $bound $slack $least]
   }
   puts $summary [format "port_registers %d" [llength $mids]]
   puts $summary [format "port_register_mean_ps %.1f" $port_mean]
@@ -420,6 +424,11 @@ if {$mode eq "func" && $level eq "top" && $coupling == 1.0} {
       continue
     }
     set name [get_full_name $cell]
+    # Spare flops have their clock pins tied and are judged by the spare
+    # check, which holds them to their ties.
+    if {[regexp {(^|/)spare_} $name]} {
+      continue
+    }
     if {[dict exists $clocked $name]} {
       puts $table [format "%s\t%s\t%.1f" $name {*}[dict get $clocked $name]]
     } else {
@@ -435,7 +444,8 @@ if {$mode eq "func" && $level eq "top" && $coupling == 1.0} {
 
 # bound
 # A bound session reports what misses under the bound, with every endpoint
-# below zero, and fails only when it cannot run.
+# below zero, and fails on a miss, since revision 2.0 meets the bound at
+# every endpoint and port.
 if {$coupling != 1.0} {
   set side [expr {"setup" in $judged ? "max" : "min"}]
   set ends [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
@@ -448,10 +458,15 @@ if {$coupling != 1.0} {
   close $table
   report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {input_pins slew cap fanout} \
     -format full_clock_expanded -digits 2 > $out/bound_paths_$tag.txt
+  set missed 0
   foreach {passed line} $checks {
     puts "[expr {$passed ? {BOUND MET} : {BOUND MISSED}}] $line"
+    set missed [expr {$missed || !$passed}]
   }
   puts "CROSSTALK BOUND in $tag: [llength $ends] endpoints below zero"
+  if {$missed} {
+    error "CROSSTALK BOUND FAIL in $tag"
+  }
 } else {
 
   # verdict

@@ -209,18 +209,17 @@ check-faults-handoff-tile-sdc: handoff-tile-sdc
 	  $(call handoff_tile_run,check,func,ss,$(HANDOFF_TILE_WORK)/untimed.sdc,_untimed))
 
 # hand-off folder
-# Both levels' views from a release's routed layout, with the per-flop
-# insertion at FF from the flat timing, in one folder with a listing. The
-# current release is 1.1 (eco/xtalk/xtalk.mk); release 1.0's views stay
-# buildable into a folder of their own.
-HANDOFF_RELEASE := 1.1
+# Both levels' views from the routed layout, with the per-flop insertion at
+# FF from the flat timing and each level's spare cell map from the spare
+# check, in one folder with a listing. Releases 1.0 and 1.1 are rebuilt from
+# their own release commit, as the README says.
+HANDOFF_RELEASE := 2.0
 
-.PHONY: handoff-1.0
-handoff: handoff-$(HANDOFF_RELEASE)
-
-handoff-1.0:
+handoff:
 	$(MAKE) --no-print-directory gds-tile views-tile gds-top views-top
 	test -f $(FLAT_DIR)/insertion_ff.tsv || $(MAKE) --no-print-directory flat-timing
 	$(MAKE) --no-print-directory handoff-sdc check-handoff-sdc handoff-tile-sdc
-	python3 scripts/handoff_package.py --release 1.0 --tile $(TILE_BUILD) --top $(TOP_BUILD) --sdc $(HANDOFF_SDC_DIR) \
-	  --flat $(FLAT_DIR) --out build/handoff-1.0
+	$(call spare_check,mdet_tile,$(TILE_BUILD)/eco.def,$(SPARE_TILE_LEFS),$(TILE_BUILD)/spares)
+	$(call spare_check,mdet,$(TOP_BUILD)/eco.def,$(SPARE_TOP_LEFS),$(TOP_BUILD)/spares)
+	python3 scripts/handoff_package.py --release $(HANDOFF_RELEASE) --tile $(TILE_BUILD) --top $(TOP_BUILD) --sdc $(HANDOFF_SDC_DIR) \
+	  --flat $(FLAT_DIR) --out build/handoff

@@ -26,6 +26,7 @@ VIEWS = [
     ("mdet_tile", "mdet_tile.shift.ff.sdc", "FF", "{sdc}/mdet_tile.shift.ff.sdc", "shift mode constraints"),
     ("mdet_tile", "mdet_tile_insertion_ss.txt", "SS", "{tile}/views/mdet_tile_insertion_ss.txt", "clock insertion by flop"),
     ("mdet_tile", "mdet_tile_insertion_ff.txt", "FF", "{tile}/views/mdet_tile_insertion_ff.txt", "clock insertion by flop"),
+    ("mdet_tile", "mdet_tile_spares.tsv", "-", "{tile}/spares.tsv", "spare cells: instance, group, cell, place in um"),
     ("mdet", "mdet.odb", "-", "{top}/eco.odb", "routed database"),
     ("mdet", "mdet.def", "-", "{top}/eco.def", "routed DEF"),
     ("mdet", "mdet.gds", "-", "{top}/final/mdet.gds", "layout, tiles included"),
@@ -42,6 +43,7 @@ VIEWS = [
     ("mdet", "mdet.shift.ff.sdc", "FF", "{sdc}/mdet.shift.ff.sdc", "shift mode constraints"),
     ("mdet", "mdet_insertion_ss.tsv", "SS", "{top}/handoff/mdet_insertion_ss.tsv", "clock insertion at every flop of the chip"),
     ("mdet", "mdet_insertion_ff.tsv", "FF", "{flat}/insertion_ff.tsv", "clock insertion at every flop of the chip"),
+    ("mdet", "mdet_spares.tsv", "-", "{top}/spares.tsv", "spare cells: instance, group, cell, place in um"),
 ]
 
 

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Whole sign-off of both levels and of release 1.1's ECO, with the parts
-# that don't wait on each other side by side. Each part's log goes to
+# Whole sign-off of both levels, with the parts that don't wait on each
+# other side by side. Each part's log goes to
 # build/signoff_run/.
 set -u
 cd "$(dirname "$0")/.."
@@ -65,33 +65,19 @@ if [ $tile_done = 0 ]; then
   wait $tile; signoff_tile=$?
 fi
 
-# Release 1.1: the crosstalk ECO on the routed top, then its sign-off beside
-# its own checks
-eco() {
-  local failed=0
-  part backend-xtalk xtalk-gds xtalk-views || return 1
-  part signoff-xtalk signoff-xtalk & signoff=$!
-  part checks-xtalk xtalk-checks || failed=1
-  wait $signoff || failed=1
-  return $failed
-}
-
-# The top's sign-off beside the own checks and the ECO
+# The top's sign-off beside the own checks
 signoff_top=1
 own_done=1
-eco_done=1
 if [ $top_done = 0 ]; then
   own & checks=$!
-  eco & eco_run=$!
   part signoff-top signoff-top
   signoff_top=$?
   wait $checks; own_done=$?
-  wait $eco_run; eco_done=$?
 fi
 
 # verdicts and times
 echo
-for level in mdet_tile:signoff-tile mdet:signoff-top mdet_xtalk:signoff-xtalk; do
+for level in mdet_tile:signoff-tile mdet:signoff-top; do
   verdict=$(grep -h '^SIGNOFF ' "$log/${level#*:}.log" 2>/dev/null | tail -1)
   echo "${level%:*}: ${verdict:-no verdict}"
 done
@@ -100,7 +86,7 @@ awk -F'\t' '{ printf "%-16s %-7s %6.1f min  make %s\n", $1, ($3 == 0 ? "passed" 
 echo "whole sign-off: $(((SECONDS - begin) / 60)) min"
 
 failed=$(awk -F'\t' '$3 != 0 { printf " %s", $1 }' "$log/parts.tsv")
-for stage in tile_placed top_synthesized tile_done top_placed signoff_tile top_done signoff_top own_done eco_done; do
+for stage in tile_placed top_synthesized tile_done top_placed signoff_tile top_done signoff_top own_done; do
   if [ "${!stage}" != 0 ] && [ -z "$failed" ]; then
     failed=" $stage"
   fi

@@ -61,3 +61,11 @@ set layout_dont_use_cells [concat $dont_use_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_
 # D flops map to the scan twin of the same drive and flavor.
 set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$}
 set scan_flop_twin {SDFHx%s_ASAP7_75t_%s}
+
+# spare cells
+# Instances named with the prefix stay off the scan chains and out of the
+# equivalence proof. The kit has its ties in LVT and SLVT only.
+set spare_prefix spare_
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_high_kinds {nand2 inv aoi}

@@ -9,9 +9,10 @@ set stitch_block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set strip [expr {4 * $row_height}]
 
+# Spare flops stay off the chains: their clocks are tied, so they cannot shift.
 set flops {}
 foreach inst [$stitch_block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }

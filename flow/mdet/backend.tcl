@@ -131,11 +131,12 @@ proc repair_slew_rounds {corner share cell rounds} {
 # Core inputs against the neighbours' clock
 # The preprocessor and the decoder clock their registers at the
 # specification's 595 ps, while the SDC counts the input budgets from the
-# late arrival at our register nearest the mean. For repairs the core
-# inputs' -max budgets of the SDC are applied again, later by the gap
-# between 595 ps and that arrival at SS, plus a margin; with an extra of
-# "off" they go back to the SDC's values. The outputs keep the SDC's
-# budgets, which are the tighter ones for them.
+# late arrival at our reference register. For repairs the core inputs'
+# -max budgets of the SDC are applied again, later by the gap between 595 ps
+# and that arrival at SS, plus a margin; with an extra of "off" they go back
+# to the SDC's values. The outputs keep the SDC's budgets, which count from
+# the reference's early arrival, some 95 ps ahead of 595 ps at SS, and so
+# stay the tighter ones.
 proc set_neighbour_inputs {extra} {
   global block
   set source [open constraints/$block.func.sdc]
@@ -163,4 +164,237 @@ proc set_neighbour_inputs {extra} {
     lassign $entry budget ports
     set_input_delay {*}$::core -max [expr {$budget + $gap}] [uplevel #0 [list subst $ports]]
   }
+}
+
+# Core port budgets from the chip's mean
+# Flat timing reads every tile's registers, so the SDC there counts the
+# port budgets from a tile register at the chip's mean clock arrival, which
+# this session sees only through the tiles' views. The SDC's core budgets
+# are applied again from the top register nearest that mean at both
+# corners, as at_mean_arrival picks it over the chip. Each tile's registers
+# count at the tile's clock pin plus their own insertion, from the tile's
+# listing for the parasitics that this session reads.
+proc tile_insertion_mean {listing} {
+  set handle [open $listing]
+  set total 0.0
+  set count 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\S+\s+([-0-9.]+)\s+([-0-9.]+)$} $line -> early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  close $handle
+  if {$count == 0} {
+    error "tile_insertion_mean: no register in $listing"
+  }
+  list [expr {$total / $count}] $count
+}
+
+proc use_chip_reference {listings} {
+  global block
+  set sinks [::clock_arrival::sinks core_clk]
+  set means {}
+  foreach corner {ss ff} {
+    if {![dict exists $sinks $corner]} {
+      error "use_chip_reference: no register arrivals at $corner"
+    }
+    set times [dict values [dict get $sinks $corner]]
+    set total [tcl::mathop::+ {*}$times]
+    set count [llength $times]
+    lassign [tile_insertion_mean [dict get $listings $corner]] tile_mean tile_count
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne "mdet_tile"} {
+        continue
+      }
+      set arrival [clock_arrival [$inst getName]/core_clk $corner core_clk]
+      if {![llength $arrival]} {
+        error "use_chip_reference: no clock arrival at [$inst getName]/core_clk"
+      }
+      set total [expr {$total + $tile_count * ([tcl::mathop::+ {*}$arrival] / 2 + $tile_mean)}]
+      incr count $tile_count
+    }
+    dict set means $corner [expr {$total / $count}]
+  }
+  set best ""
+  dict for {pin time} [dict get $sinks ss] {
+    if {![dict exists $sinks ff $pin]} {
+      continue
+    }
+    set off [expr {max(abs($time - [dict get $means ss]), abs([dict get $sinks ff $pin] - [dict get $means ff]))}]
+    if {$best eq "" || $off < [lindex $best 0]} {
+      set best [list $off $pin]
+    }
+  }
+  set pin [lindex $best 1]
+  set ::core [list -clock core_clk -reference_pin $pin]
+  set source [open constraints/$block.func.sdc]
+  set applied 0
+  foreach line [split [read $source] \n] {
+    if {[regexp {^set_(input|output)_delay \{\*\}\$core (-max|-min) (\S+) (\[get_ports \{[^\}]+\}\])$} $line -> direction side budget ports]} {
+      set_${direction}_delay {*}$::core $side $budget [uplevel #0 [list subst $ports]]
+      incr applied
+    }
+  }
+  close $source
+  if {$applied == 0} {
+    error "use_chip_reference: no core port budget in constraints/$block.func.sdc"
+  }
+  puts [format "chip reference: mean %.1f ps at SS and %.1f ps at FF, %s %.1f and %.1f ps, %d budgets" \
+    [dict get $means ss] [dict get $means ff] [get_full_name $pin] [dict get $sinks ss $pin] [dict get $sinks ff $pin] $applied]
+  return $means
+}
+
+# Neighbours' latency at FF
+# The neighbours balance their registers to 595 ps at SS, and at FF their
+# trees are taken to speed up as ours does: 595 ps times our port registers'
+# mean arrival at FF over that at SS, with the nominal parasitics loaded.
+# The port registers are the flops at the far end of the core inputs' paths
+# and at the start of the core outputs'.
+proc neighbour_latency_ff {} {
+  global block
+  set source [open constraints/$block.func.sdc]
+  set inputs {}
+  set outputs {}
+  foreach line [split [read $source] \n] {
+    if {[regexp {^set_input_delay \{\*\}\$core -max \S+ \[get_ports \{([^\}]+)\}\]$} $line -> names]} {
+      lappend inputs {*}$names
+    } elseif {[regexp {^set_output_delay \{\*\}\$core -max \S+ \[get_ports \{([^\}]+)\}\]$} $line -> names]} {
+      lappend outputs {*}$names
+    }
+  }
+  close $source
+  set pins {}
+  foreach end [find_timing_paths -path_delay max -from [get_ports $inputs] -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $end endpoint]
+  }
+  foreach end [find_timing_paths -path_delay max -to [get_ports $outputs] -group_path_count 100000 -endpoint_path_count 10 \
+                 -unique_paths_to_endpoint] {
+    lappend pins [get_property $end startpoint]
+  }
+  set clock_pins {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      dict set clock_pins [get_full_name $cell] [get_full_name $cell]/CLK
+    }
+  }
+  if {![dict size $clock_pins]} {
+    error "neighbour_latency_ff: no flop on the core ports' paths"
+  }
+  foreach corner {ss ff} {
+    set mids {}
+    dict for {cell pin} $clock_pins {
+      set arrival [clock_arrival $pin $corner core_clk]
+      if {[llength $arrival]} {
+        lappend mids [expr {[tcl::mathop::+ {*}$arrival] / 2}]
+      }
+    }
+    if {![llength $mids]} {
+      error "neighbour_latency_ff: no clock arrival at the port registers at $corner"
+    }
+    set mean($corner) [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+  }
+  set latency [expr {595.0 * $mean(ff) / $mean(ss)}]
+  puts [format "neighbours: %d port registers at %.1f ps (SS) and %.1f ps (FF), latency at FF %.1f ps" \
+    [dict size $clock_pins] $mean(ss) $mean(ff) $latency]
+  return $latency
+}
+
+# Core outputs' hold against the neighbours at FF, where their registers
+# take the latency above while ours run as built. The SDC's output hold
+# budgets are applied against a clock with that latency as well.
+proc set_neighbour_output_hold {latency} {
+  global block
+  create_clock -name neighbour_clk -period [get_property [get_clocks core_clk] period]
+  set_clock_latency $latency [get_clocks neighbour_clk]
+  set_clock_uncertainty -setup 27 [get_clocks neighbour_clk]
+  set_clock_uncertainty -hold 8 [get_clocks neighbour_clk]
+  set source [open constraints/$block.func.sdc]
+  set lines 0
+  foreach line [split [read $source] \n] {
+    if {[regexp {^set_output_delay \{\*\}\$core -min (\S+) (\[get_ports \{[^\}]+\}\])$} $line -> budget ports]} {
+      set_output_delay -clock neighbour_clk -add_delay -min $budget [uplevel #0 [list subst $ports]]
+      incr lines
+    }
+  }
+  close $source
+  if {$lines == 0} {
+    error "set_neighbour_output_hold: no core output hold budget in constraints/$block.func.sdc"
+  }
+}
+
+# A buffer that drives one pin alone, so that taking it out leaves its
+# driver the same load count. Hold buffers that also spread a net are kept.
+proc single_load {inst} {
+  set net [[$inst findITerm Y] getNet]
+  expr {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}
+}
+
+# Spare hold buffers behind the core inputs
+# Hold repair before the route saw the port registers clocked up to 44 ps
+# later against the reference than the extracted wires show, and left
+# inputs with 40 to 75 ps of hold to spare at FF behind up to ten buffers,
+# each about 30 ps of the neighbours' setup budget at SS. A buffer that the
+# hold repair put in a chain goes where every path through it keeps at
+# least the given hold slack at FF plus the 25 ps that the slowest such
+# buffer takes.
+proc trim_input_hold_buffers {keep} {
+  global block
+  set source [open constraints/$block.func.sdc]
+  set ports {}
+  foreach line [split [read $source] \n] {
+    if {[regexp {^set_input_delay \{\*\}\$core -max \S+ \[get_ports \{([^\}]+)\}\]$} $line -> names]} {
+      foreach port [get_ports $names] {
+        lappend ports [get_full_name $port]
+      }
+    }
+  }
+  close $source
+  set db_block [ord::get_db_block]
+  set candidates {}
+  set seen {}
+  set pending {}
+  foreach port $ports {
+    lappend pending [[$db_block findBTerm $port] getNet]
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {![$pin isInputSignal] || [dict exists $seen [$inst getName]]
+          || [regexp {^(DFF|SDF|ICG|fakeram|mdet_tile)} $master]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[string match hold* [$inst getName]] && [string match BUF* $master] && [single_load $inst]} {
+        lappend candidates [$inst getName]
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  set removed 0
+  foreach name $candidates {
+    set pin [get_pins -quiet $name/Y]
+    if {$pin eq ""} {
+      continue
+    }
+    set ends [find_timing_paths -path_delay min -corner ff -through $pin -sort_by_slack -group_path_count 1]
+    if {![llength $ends]} {
+      continue
+    }
+    set slack [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
+    if {$slack >= $keep + 25.0} {
+      remove_buffers $name
+      incr removed
+    }
+  }
+  puts "input hold buffers: $removed of [llength $candidates] removed"
+  return $removed
 }

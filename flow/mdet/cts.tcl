@@ -43,11 +43,20 @@ set spine_top [tcl::mathfunc::min {*}[lmap tile $tiles {
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set center_x [expr {([lindex $column_x 3] + $tile_width + [lindex $column_x 4]) / 2}]
 
-proc region_box {name} {
-  set box [lindex [[[ord::get_db_block] findRegion $name] getBoundaries] 0]
-  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+# The bounding box of the named regions' boxes; the port registers' regions
+# belong to the end that they stand at.
+proc region_box {names} {
+  set boxes {}
+  foreach name $names {
+    foreach box [[[ord::get_db_block] findRegion $name] getBoundaries] {
+      lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
 }
-set regions [dict create west [region_box west] center [region_box center] east [region_box east]]
+set regions [dict create west [region_box {west vec_port prior_port chan_port}] center [region_box center] \
+  east [region_box {east llr_port}]]
 
 proc inside {x y box} {
   lassign $box x0 y0 x1 y1

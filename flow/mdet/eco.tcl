@@ -1,39 +1,33 @@
 # Top ECO on the routed database
-# Timing and slew are repaired once more on the extracted wires of the
-# route. Only the cells that the repair adds, sizes or moves get new wires.
+# After the bound round, timing and slew are repaired once more on the
+# nominal extracted wires. Only the cells that the repair adds, sizes or
+# moves get new wires.
 source flow/common/setup.tcl
 source flow/common/reports.tcl
 source flow/mdet/setup.tcl
 source flow/mdet/clock_report.tcl
 source flow/mdet/backend.tcl
 
-read_db $build/route.odb
+read_db $build/bound.odb
 read_constraints
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 read_clocked_constraints
-
-# crosstalk bound
-# The first round repairs what misses with every coupling capacitance of the
-# route counted twice at SS and not at all at FF, as the flat timing's bound
-# does. Without it the feed and minima buses over the tiles, driven by small
-# inverters, missed the bound by up to 229 ps. Its hold repair keeps to the
-# misses, since a margin of 8 ps there added about 1,700 hold buffers. The
-# second round sees the extracted wires of the first as they are.
 foreach corner $corners {
-  read_spef -corner $corner -coupling_reduction_factor [dict get {ss 2.0 ff 0.0} $corner] $build/parasitics/route.spef
+  read_spef -corner $corner $build/parasitics/bound.spef
 }
-report_corners eco_bound_before
+
+# The port budgets count from the chip's mean clock arrival and against the
+# neighbours, as flat timing's port check times them.
+set neighbour_ff [neighbour_latency_ff]
+use_chip_reference [dict create ss $::env(TILE_INSERTION_SS) ff $::env(TILE_INSERTION_FF)]
+set_neighbour_output_hold $neighbour_ff
+report_corners eco_before
+
+# Hold at FF keeps 15 ps behind the inputs, above flat timing's 9.7 ps of
+# release 1.1.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin -0.5
-repair_shift_hold -0.5
-report_corners eco_bound
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_bound_drc.rpt
-extract_stage eco_bound
-report_corners eco_before
+trim_input_hold_buffers 15.0
 
 # repair
 # Hold is mended only where it misses. With the stages' margin the repair
@@ -41,10 +35,9 @@ report_corners eco_before
 # asks for, and the route after them ended with 47 violations and shorts.
 set eco_hold_margin -0.5
 # The setup repair also closes the core inputs against the neighbours'
-# clock, which the flat timing check times; 5 ps cover the gap between the
-# flow's extraction and that check's.
-set_neighbour_inputs 5.0
-global_route -start_incremental
+# clock with the 50 ps that the specification asks there, and 5 ps for the
+# gap between the flow's extraction and flat timing's.
+set_neighbour_inputs 55.0
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_shift_hold $eco_hold_margin

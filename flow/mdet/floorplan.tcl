@@ -152,6 +152,94 @@ place_fixed $vecstore $edge_gap $vec_bottom MY
 place_fixed $priorstore $edge_gap [snap $margin_y 0.048] MY
 place_fixed $rotstore $edge_gap [snap [expr {$die_height / 2 - $rstore_height / 2}] 0.048] MY
 
+# port registers
+# Every core input goes from its pin into a port register, and the LLR
+# outputs come from one, so each register sits where its pin's wire is
+# shortest. The vector and prior registers take the first rows past their
+# stores' hold-buffer strips, 35 to 45 um from their pins. The channel's
+# transfer flop and index register take the row gaps above and below ROT,
+# beside their pins, and the LLR port register, its skid and the credit
+# flop the rows at the east edge. The ready flops and their gates join their
+# stream's registers. The channel's scaling register, which takes chan_r
+# and also scales R in place, stays with the QR update in the west region:
+# held in the gaps it added 70 um to its write buses into the R stores, and
+# the bus to R store 3 missed the crosstalk bound by 15 ps.
+set port_x1 [snap [expr {$edge_gap + $store_width + $macro_halo_x + $sram_front + $port_width}] $x_grid]
+set core_x0 $margin_x
+set rot_y0 [ord::dbu_to_microns [[$rotstore getBBox] yMin]]
+set rot_y1 [ord::dbu_to_microns [[$rotstore getBBox] yMax]]
+set prior_y1 [ord::dbu_to_microns [[$priorstore getBBox] yMax]]
+set vec_y0 [ord::dbu_to_microns [[$vecstore getBBox] yMin]]
+set port_x0 [expr {$port_x1 - $port_width}]
+set llr_x1 [expr {$die_width - $margin_x}]
+set llr_x0 [snap [expr {$llr_x1 - $llr_port_width}] $x_grid]
+
+proc port_region {name boxes pattern} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "port region $name: no cell matches $pattern"
+  }
+  puts "port region $name: $count cells"
+  return $region
+}
+
+set vec_port_region [port_region vec_port \
+  [list [list $port_x0 $vec_y0 $port_x1 [expr {$die_height - $margin_y}]]] \
+  {^u_input[./](u_vector_queue[./]u_port[./]|vec_ready_q)}]
+set prior_port_region [port_region prior_port \
+  [list [list $port_x0 $margin_y $port_x1 $prior_y1]] \
+  {^u_input[./](u_prior_queue[./]u_port[./]|prior_ready_q)}]
+set chan_port_region [port_region chan_port \
+  [list [list $core_x0 [expr {$prior_y1 + $macro_halo_y}] $port_x1 [expr {$rot_y0 - $macro_halo_y}]] \
+    [list $core_x0 [expr {$rot_y1 + $macro_halo_y}] $port_x1 [expr {$vec_y0 - $macro_halo_y}]]] \
+  {^u_qr[./](u_channel[./]|accept|ready)}]
+set llr_port_region [port_region llr_port \
+  [list [list $llr_x0 $spine_bottom $llr_x1 $spine_top]] \
+  {^u_output[./]u_port[./]}]
+
+# Synthesis left the inverter behind each LLR port register's QN, which
+# drives the pin, outside the output stage. Left free, it stood up to
+# 100 um from its register, and that wire cost the outputs about 100 ps at
+# SS under the crosstalk bound. Each output's inverters and buffers up to
+# its register join the port region.
+set joined 0
+foreach bterm [$top getBTerms] {
+  if {![string match llr_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]] || [$inst getRegion] ne "NULL"} {
+      break
+    }
+    $llr_port_region addInst $inst
+    incr joined
+    set net "NULL"
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+  }
+}
+puts "port region llr_port: $joined inverters and buffers before the pins"
+
 # west region
 # The QR update, the rotator that it shares with the issue unit, the issue
 # unit and the input stage form one tight loop. Left free, the placer spread
@@ -162,9 +250,9 @@ set rstore0 [lindex [lsearch -index 0 -inline $rstores 0] 1]
 set west_limit [expr {[ord::dbu_to_microns [[$rstore0 getBBox] xMin]] - $macro_halo_x - $sram_front}]
 set west_region [odb::dbRegion_create $top west]
 $west_region setRegionType INCLUSIVE
-odb::dbBox_create $west_region 0 0 [ord::microns_to_dbu $west_limit] [ord::microns_to_dbu $die_height]
+odb::dbBox_create $west_region [ord::microns_to_dbu $port_x1] 0 [ord::microns_to_dbu $west_limit] [ord::microns_to_dbu $die_height]
 foreach inst [$top getInsts] {
-  if {[regexp {^u_(input|qr|rotator|issue)[./]} [$inst getName]]} {
+  if {[$inst getRegion] eq "NULL" && [regexp {^u_(input|qr|rotator|issue)[./]} [$inst getName]]} {
     $west_region addInst $inst
   }
 }
@@ -197,9 +285,9 @@ set east_region [odb::dbRegion_create $top east]
 $east_region setRegionType INCLUSIVE
 odb::dbBox_create $east_region \
   [ord::microns_to_dbu $east_start] [ord::microns_to_dbu $spine_bottom] \
-  [ord::microns_to_dbu [expr {$die_width - $margin_x}]] [ord::microns_to_dbu $spine_top]
+  [ord::microns_to_dbu $llr_x0] [ord::microns_to_dbu $spine_top]
 foreach inst [$top getInsts] {
-  if {[regexp {^u_output[./]} [$inst getName]]} {
+  if {[$inst getRegion] eq "NULL" && [regexp {^u_output[./]} [$inst getName]]} {
     $east_region addInst $inst
   }
 }
@@ -208,12 +296,16 @@ foreach inst [$top getInsts] {
 # Each ready output, and llr_valid, is its flop ANDed with a copy of the
 # synchronized core reset. From the center, a copy's path to the west ports
 # ran 400 um and missed the 417 ps that the port budget leaves by 60 ps. So
-# the gate on each port's net and the reset copy that feeds it join the
-# region at that port's edge.
-foreach {port region} [list chan_ready $west_region vec_ready $west_region \
-    prior_ready $west_region llr_valid $east_region] {
+# the gate on each port's net joins its port registers, and the reset copy
+# that feeds it the region at that port's edge.
+foreach {port gate_region region} [list chan_ready $chan_port_region $west_region \
+    vec_ready $vec_port_region $west_region prior_ready $prior_port_region $west_region \
+    llr_valid $llr_port_region $east_region] {
   set gate [[[[$top findBTerm $port] getNet] getFirstOutput] getInst]
-  $region addInst $gate
+  if {[$gate getRegion] ne "NULL"} {
+    [$gate getRegion] removeInst $gate
+  }
+  $gate_region addInst $gate
   foreach iterm [$gate getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
       continue
@@ -301,6 +393,13 @@ foreach inst [list $rotstore $vecstore $priorstore {*}[lmap entry $rstores {lind
   }
   create_blockage -region [list $x0 $y0 $x1 $y1] -soft
 }
+
+# spare cells
+# After the pin-front blockages, which the groups keep clear of.
+set spare_pitch $top_spare_pitch
+set spare_least_rows $top_spare_least_rows
+set spare_content $top_spare_content
+source flow/common/spares.tcl
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -123,7 +123,16 @@ doc/images/mdet_routed.png doc/images/mdet_routed_small.png &: $(TOP_BUILD)/imag
 TOP_BACKEND_TCL := $(TOP_TCL) $(addprefix flow/mdet/,backend.tcl clock_report.tcl)
 TOP_BACKEND_VIEWS := $(TILE_VIEWS_DIR)/$(TILE).lef $(foreach corner,SS TT FF,$(TILE_VIEWS_DIR)/$(TILE)_$(corner).lib)
 TOP_BACKEND_ENV := TILE_LEF=$(TILE_VIEWS_DIR)/$(TILE).lef TILE_LIB_SS=$(TILE_VIEWS_DIR)/$(TILE)_SS.lib \
-  TILE_LIB_TT=$(TILE_VIEWS_DIR)/$(TILE)_TT.lib TILE_LIB_FF=$(TILE_VIEWS_DIR)/$(TILE)_FF.lib
+  TILE_LIB_TT=$(TILE_VIEWS_DIR)/$(TILE)_TT.lib TILE_LIB_FF=$(TILE_VIEWS_DIR)/$(TILE)_FF.lib \
+  TILE_INSERTION_SS=$(TILE_VIEWS_DIR)/$(TILE)_insertion_ss.txt TILE_INSERTION_FF=$(TILE_VIEWS_DIR)/$(TILE)_insertion_ff.txt
+TOP_TILE_INSERTION := $(TILE_VIEWS_DIR)/$(TILE)_insertion_ss.txt $(TILE_VIEWS_DIR)/$(TILE)_insertion_ff.txt
+
+# The bound round times the tiles by their views under the bound.
+TOP_BOUND_VIEWS := $(TILE_VIEWS_DIR)/$(TILE).lef $(TILE_BOUND_VIEWS)
+TOP_BOUND_INSERTION := $(TILE_VIEWS_DIR)/$(TILE)_insertion_ss_bound.txt $(TILE_VIEWS_DIR)/$(TILE)_insertion_ff_bound.txt
+TOP_BOUND_ENV := TILE_LEF=$(TILE_VIEWS_DIR)/$(TILE).lef TILE_LIB_SS=$(TILE_VIEWS_DIR)/$(TILE)_SS_bound.lib \
+  TILE_LIB_FF=$(TILE_VIEWS_DIR)/$(TILE)_FF_bound.lib \
+  TILE_INSERTION_SS=$(TILE_VIEWS_DIR)/$(TILE)_insertion_ss_bound.txt TILE_INSERTION_FF=$(TILE_VIEWS_DIR)/$(TILE)_insertion_ff_bound.txt
 
 # $(call run_top_backend,SCRIPT,RUN)
 define run_top_backend
@@ -132,11 +141,12 @@ define run_top_backend
 	  > $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log 2>&1 || { tail -40 $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log; exit 1; }
 endef
 
-.PHONY: cts-top groute-top route-top eco-top gds-top image-routed-top
+.PHONY: cts-top groute-top route-top bound-top eco-top gds-top image-routed-top
 image-routed-top: doc/images/mdet_routed.png doc/images/mdet_routed_small.png
 cts-top: $(TOP_BUILD)/cts.odb
 groute-top: $(TOP_BUILD)/groute.odb
 route-top: $(TOP_BUILD)/route.odb
+bound-top: $(TOP_BUILD)/bound.odb
 eco-top: $(TOP_BUILD)/eco.odb
 gds-top: $(TOP_BUILD)/final/$(TOP).gds
 
@@ -161,8 +171,17 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(call run_top_backend,flow/mdet/route.tcl,$(PNR_BACKEND_RUN))
 	cat $(TOP_BUILD)/reports/route_corners.txt $(TOP_BUILD)/reports/route_clock.txt
 
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb FORCE
-	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TOP_BACKEND_VIEWS) $(COMMON_TCL) $(PNR_BACKEND_HOOKS) $(TOP_BACKEND_TCL) flow/mdet/eco.tcl,$(PNR_BACKEND_RUN))
+$(TOP_BUILD)/bound.inputs: $(TOP_BUILD)/route.odb $(TOP_BOUND_VIEWS) FORCE
+	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TOP_BOUND_VIEWS) $(TOP_BOUND_INSERTION) $(COMMON_TCL) $(PNR_BACKEND_HOOKS) $(TOP_BACKEND_TCL) flow/mdet/bound.tcl,$(PNR_BACKEND_RUN))
+
+$(TOP_BUILD)/bound.odb: $(TOP_BUILD)/bound.inputs
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_BOUND_ENV) FLOW_BLOCK=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_SCRIPT=flow/mdet/bound.tcl $(PNR_BACKEND_RUN) \
+	  > $(TOP_BUILD)/logs/bound.log 2>&1 || { tail -40 $(TOP_BUILD)/logs/bound.log; exit 1; }
+	cat $(TOP_BUILD)/reports/bound_before_corners.txt $(TOP_BUILD)/reports/bound_after_corners.txt
+
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/bound.odb $(TOP_TILE_INSERTION) FORCE
+	$(call stage_inputs,$< $(TOP_SRAM_VIEWS) $(TOP_SDC) $(TOP_BACKEND_VIEWS) $(TOP_TILE_INSERTION) $(COMMON_TCL) $(PNR_BACKEND_HOOKS) $(TOP_BACKEND_TCL) flow/mdet/eco.tcl,$(PNR_BACKEND_RUN))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	$(call run_top_backend,flow/mdet/eco.tcl,$(PNR_BACKEND_RUN))
@@ -170,18 +189,20 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 
 # Equivalence of the ECO netlist with the RTL
 # The tile stands as a box in both designs, compared at its pins; the SRAMs
-# as their Liberty cells.
+# as their Liberty cells. The proof reads a copy without the unused spare
+# cells, which the RTL lacks.
 .PHONY: equiv-top
 equiv-top: $(TOP_BUILD)/equiv/equivalent
 
 $(TOP_BUILD)/equiv.inputs: $(TOP_BUILD)/eco.odb FORCE
-	$(call stage_inputs,$(TOP_BUILD)/eco.v $(TOP_RTL) $(TOP_MACRO_LIBS) tools/equiv.sh flow/common/platform.tcl,$(EQUIV_RUN) $(TOP_BLACKBOXES))
+	$(call stage_inputs,$(TOP_BUILD)/eco.v $(TOP_RTL) $(TOP_MACRO_LIBS) tools/equiv.sh scripts/strip_spares.py flow/common/platform.tcl,$(EQUIV_RUN) $(TOP_BLACKBOXES))
 
 $(TOP_BUILD)/equiv/equivalent: $(TOP_BUILD)/equiv.inputs
 	rm -f $@
 	mkdir -p $(TOP_BUILD)/logs
+	python3 scripts/strip_spares.py $(TOP_BUILD)/eco.v $(TOP_BUILD)/eco.nospares.v
 	EQUIV_BLACKBOXES="$(TOP_BLACKBOXES)" EQUIV_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
-	  $(EQUIV_RUN) $(TOP) $(TOP_BUILD)/eco.v $(TOP_BUILD)/equiv $(TOP_BUILD)/synth/stages \
+	  $(EQUIV_RUN) $(TOP) $(TOP_BUILD)/eco.nospares.v $(TOP_BUILD)/equiv $(TOP_BUILD)/synth/stages \
 	  $(TOOL_THREADS) core_clk,ring_clk $(TOP_RTL) > $(TOP_BUILD)/logs/equiv.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/equiv.log; exit 1; }
 	tail -1 $(TOP_BUILD)/logs/equiv.log

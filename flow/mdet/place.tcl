@@ -12,6 +12,52 @@ if {[info exists ::env(FLOW_STAGE_SETTINGS)]} {
 }
 
 buffer_ports
+
+# port buffers
+# buffer_ports puts each port's buffer where the placer had the port's
+# register, and in release 1.1 the repair then left every LLR output buffer
+# 43 to 76 um west of its pin, behind its own register. Each core port's
+# buffer joins its stream's port region instead, at the region's point
+# nearest the pin.
+set block [ord::get_db_block]
+set port_regions {chan_ chan_port vec_ vec_port prior_ prior_port llr_ llr_port}
+set moved 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set region ""
+  foreach {prefix candidate} $port_regions {
+    if {[string match $prefix* $name]} {
+      set region [$block findRegion $candidate]
+    }
+  }
+  if {$region eq "" || $region eq "NULL"} {
+    continue
+  }
+  set pins [lsearch -all -inline -not [[$bterm getNet] getITerms] {}]
+  if {[llength $pins] != 1} {
+    error "port $name: [llength $pins] cell pins on its net, expected its buffer alone"
+  }
+  set buffer [[lindex $pins 0] getInst]
+  set pin_x [[$bterm getBBox] xCenter]
+  set pin_y [[$bterm getBBox] yCenter]
+  set best ""
+  foreach box [$region getBoundaries] {
+    set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($pin_y, [$box yMin]), [$box yMax] - [[$buffer getMaster] getHeight])}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
+  }
+  if {[$buffer getRegion] ne "NULL"} {
+    [$buffer getRegion] removeInst $buffer
+  }
+  $region addInst $buffer
+  $buffer setLocation [lindex $best 1] [lindex $best 2]
+  incr moved
+}
+puts "port buffers: $moved moved into their port regions"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

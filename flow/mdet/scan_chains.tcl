@@ -4,7 +4,7 @@
 # node's flops form chain 87 alone, so that no chain crosses between the
 # clocks. A chain runs through its band in strips of four rows, turning at
 # each end. The kit's scan flops have only QN, so every chain inverts at each
-# flop.
+# flop. Spare flops, whose clocks are tied, stay off the chains.
 
 set stitch_block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -14,7 +14,7 @@ set ring_clock [[$stitch_block findBTerm ring_clk] getNet]
 set core_flops {}
 set ring_flops {}
 foreach inst [$stitch_block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y

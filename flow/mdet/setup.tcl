@@ -26,6 +26,24 @@ set east_width 10.0
 set edge_gap 1.08
 set sram_front 10.0
 set center_half_width 30.0
+set port_width 6.048
+set llr_port_width 12.096
+
+# spare cells
+# A 50 um grid over the core, with a group in each grid cell that holds rows
+# (the spine and the west and east ends). The content follows the
+# synthesized netlist's mix (scripts/spare_mix.py).
+set top_spare_pitch 50.0
+set top_spare_least_rows 0.1
+set top_spare_content {
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  inv INVx1_ASAP7_75t_R 4
+  buf BUFx2_ASAP7_75t_L 1
+  aoi AOI22x1_ASAP7_75t_R 1
+  oai OAI22x1_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 2
+}
 
 # power grid
 set rail_width 0.018

@@ -22,7 +22,7 @@ read_clocked_constraints
 # repair
 # The hold margin covers the step from placement estimates to extracted
 # wires and the few picoseconds that flat timing at the top adds.
-set hold_margin 15
+set hold_margin 16
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

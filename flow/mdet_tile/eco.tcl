@@ -17,7 +17,7 @@ report_corners eco_before
 # repair
 # The hold margin is kept as in the earlier stages, since flat timing at the
 # top reads hold inside the tile a few picoseconds worse.
-set hold_margin 15
+set hold_margin 16
 remove_fillers
 global_route -start_incremental
 repair_timing -setup

@@ -38,6 +38,12 @@ source flow/common/scan_swap.tcl
 # taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
+# spare cells
+set spare_pitch $tile_spare_pitch
+set spare_least_rows $tile_spare_least_rows
+set spare_content $tile_spare_content
+source flow/common/spares.tcl
+
 # power grid
 source flow/mdet_tile/pdn.tcl
 

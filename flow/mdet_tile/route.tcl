@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 report_corners global_route
 
 # repair on global routes
-set hold_margin 15
+set hold_margin 16
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -15,6 +15,23 @@ set tile_core_margin_y 1.08
 set tile_grid_x 1.728
 set tile_grid_y 2.16
 
+# spare cells
+# A 45 um grid cuts the tile into 2 x 3 cells of 40.6 x 31.7 um. On a 50 um
+# grid (2 x 2 cells) the groups moved the placement so that the routed tile
+# kept only 12.5 ps of sign-off setup, against 21.7 ps at 45 um. The content
+# follows the synthesized netlist's mix (scripts/spare_mix.py).
+set tile_spare_pitch 45.0
+set tile_spare_least_rows 0.1
+set tile_spare_content {
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  inv INVx1_ASAP7_75t_R 4
+  buf BUFx2_ASAP7_75t_L 1
+  aoi AOI22x1_ASAP7_75t_R 1
+  oai OAI22x1_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 2
+}
+
 # power grid
 # VDD and VSS straps alternate every half pitch. The top's analysis draws a
 # tile's current from the middle of each strap, 3.4 um from the nearest

@@ -83,7 +83,8 @@ def equiv_faults(netlist, out):
 
 
 def target_faults(tile_def, floorplan, out):
-    """A tile with every cell in SLVT, and a floorplan check that failed utilization."""
+    """A tile with every cell in SLVT, one with its flops named as spares, one with rows left out, and a
+    floorplan check that failed utilization."""
     lines = Path(tile_def).read_text().splitlines()
     inside = False
     changed = 0
@@ -99,6 +100,30 @@ def target_faults(tile_def, floorplan, out):
         raise ValueError(f"{tile_def}: no LVT or RVT cell")
     (out / "tile_slvt.def").write_text("\n".join(lines) + "\n")
     print(f"tile_slvt.def: {changed} cells moved to SLVT")
+
+    lines = Path(tile_def).read_text().splitlines()
+    inside = False
+    renamed = 0
+    for at, line in enumerate(lines):
+        if line.startswith("COMPONENTS "):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            inside = False
+        elif inside and re.match(r"\s*- \S+ SDFH", line):
+            lines[at] = re.sub(r"- \S+", f"- spare_99_99_flop_{renamed}", line, count=1)
+            renamed += 1
+    if not renamed:
+        raise ValueError(f"{tile_def}: no scan flop")
+    (out / "tile_spares.def").write_text("\n".join(lines) + "\n")
+    print(f"tile_spares.def: {renamed} flops named as spares")
+
+    lines = Path(tile_def).read_text().splitlines()
+    rows = [at for at, line in enumerate(lines) if line.startswith("ROW ")]
+    cut = set(rows[::20])
+    if not cut:
+        raise ValueError(f"{tile_def}: no rows")
+    (out / "tile_rows_cut.def").write_text("\n".join(line for at, line in enumerate(lines) if at not in cut) + "\n")
+    print(f"tile_rows_cut.def: {len(cut)} of {len(rows)} rows left out")
 
     text = Path(floorplan).read_text()
     failed, count = re.subn(r"^PASS standard-cell utilization: (.*)$", r"FAIL standard-cell utilization: \1 (58 +/- 3%)",

@@ -149,6 +149,21 @@ def scan_ends_on_synchronizer(design):
     design.lines.insert(end, "    - fault_clk + NET fault_clk + DIRECTION INPUT + USE SIGNAL ;")
 
 
+def scan_spare_clocked(design):
+    # The first spare flop's clock pin leaves its tie for a clock port of its own.
+    at = components(design, r"^\s*- spare_\S+ SDFH")[0]
+    spare = design.lines[at].split()[1]
+    start, end = design.section("NETS")
+    pin = f"( {spare} CLK )"
+    found = [line for line in range(start, end) if pin in design.lines[line]]
+    if len(found) != 1:
+        raise KeyError(f"{spare} CLK is on {len(found)} net lines")
+    design.lines[found[0]] = design.lines[found[0]].replace(pin + " ", "").replace(pin, "")
+    design.lines.insert(end, f"    - fault_clk ( PIN fault_clk ) {pin} + USE SIGNAL ;")
+    start, end = design.section("PINS")
+    design.lines.insert(end, "    - fault_clk + NET fault_clk + DIRECTION INPUT + USE SIGNAL ;")
+
+
 # top faults
 
 def tile_rows(design):
@@ -209,6 +224,7 @@ TILE_FAULTS = [
     ("chains_joined", "scan", scan_joined, "longest chain"),
     ("plain_flop", "scan", scan_plain_flop, "non-scan flops"),
     ("synchronizer_end", "scan", scan_ends_on_synchronizer, "chains ending on a synchronizer's first stage"),
+    ("spare_clocked", "scan", scan_spare_clocked, "spare flops off the chains, clock and scan pins tied"),
 ]
 TOP_FAULTS = [
     ("tile_rotated", "floorplan", top_tile_rotated, "north row orientation"),
