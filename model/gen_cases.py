@@ -17,7 +17,8 @@ import mdet_model as model
 # expected LLR word at 317:126 and the pair's clip at 324:318. Ring: the word sent and, at 63:32, the
 # word expected back. Ring reset: the word lost in reset at 95:64. Ring release: the first word after
 # it and its response, and an early write at 95:64 with its acknowledge at 127:96, sent at 135:128
-# ring cycles after the pin rises.
+# ring cycles after the pin rises. Ahead: the depth at 15:0, the stream at 16 (1 for priors) and the
+# cycles to hold the next word at 47:32.
 RECORD_DIGITS = 128
 
 KIND_CHANNEL = 0x1
@@ -25,17 +26,22 @@ KIND_VECTOR = 0x2
 KIND_PRIOR = 0x3
 KIND_RING = 0x4
 KIND_WAIT = 0x5
+KIND_AHEAD = 0x6
 KIND_CORE_RESET = 0x7
 KIND_RING_RESET = 0x8
 KIND_MODE = 0x9
 KIND_RING_RELEASE = 0xA
 KIND_END = 0xF
 
+FLAG_BEFORE_CHANNEL = 496
 FLAG_QAM16 = 497
 FLAG_HOLD = 498
 FLAG_RESPONSE = 499
+FLAG_AFTER_CHANNEL = 500
 FLAG_STEADY = 501
 FLAG_EARLY_WRITE = 503
+FLAG_STRIKE = 505
+FLAG_READY_EDGES = 506
 
 FIELD_WAIT_COUNT = 480
 FIELD_CHANNEL_SEQUENCE = 464
@@ -58,6 +64,7 @@ CHANNEL_LEAD = 150
 OUTPUT_WORDS = 4
 SLOT_CYCLES = 16
 CORE_RESET_OFFSET_PS = 300
+STORE_WORDS = 256
 
 
 def ring_word(kind, hop, address, data, reserved=0):
@@ -148,7 +155,7 @@ class Scenario:
 
     # records
 
-    def channel(self, index, chan_r=None, gain=None):
+    def channel(self, index, chan_r=None, gain=None, gap=0):
         if chan_r is None:
             chan_r = self.random_channel_word(gain)
         self.channel_count += 1
@@ -156,11 +163,14 @@ class Scenario:
         self.channels[sequence] = (index, chan_r, self.noise_scale, model.qr_update(chan_r, self.noise_scale))
         self.index_channel[index] = sequence
         word = chan_r | (index << 256)
-        word |= field(self.index_last_pair.get(index, 0), FIELD_WAIT_COUNT)
+        word |= field(self.index_last_pair.get(index, 0), FIELD_WAIT_COUNT) | field(gap, FIELD_GAP)
         self.records.append(Record(KIND_CHANNEL, word))
 
-    def vector(self, pair, wait_priors=0, gap=0):
+    def vector(self, pair, wait_priors=0, gap=0, after_channel=False):
+        """A vector; after_channel holds it back until its channel has been taken."""
         word = pair["y"] | field(wait_priors, FIELD_WAIT_COUNT) | field(gap, FIELD_GAP)
+        if after_channel:
+            word |= field(self.index_channel[pair["index"]], FIELD_CHANNEL_SEQUENCE) | 1 << FLAG_AFTER_CHANNEL
         self.records.append(Record(KIND_VECTOR, word))
         self.vectors_since_reset += 1
         if self.unmatched_priors:
@@ -168,7 +178,8 @@ class Scenario:
         else:
             self.unmatched_vectors.append(pair)
 
-    def prior(self, pair, lead=CHANNEL_LEAD, wait_vectors=0, gap=0, steady=False):
+    def prior(self, pair, lead=CHANNEL_LEAD, wait_vectors=0, gap=0, steady=False, before_channel=False):
+        """A prior; before_channel offers it before its channel has been taken."""
         index = pair["index"]
         sequence = self.index_channel[index]
         self.pair_count += 1
@@ -179,7 +190,7 @@ class Scenario:
         record.word |= field(lead, FIELD_LEAD)
         record.word |= field(gap, FIELD_GAP)
         record.word |= field(self.pair_count, FIELD_PAIR_NUMBER)
-        record.word |= int(steady) << FLAG_STEADY
+        record.word |= int(steady) << FLAG_STEADY | int(before_channel) << FLAG_BEFORE_CHANNEL
         self.records.append(record)
         self.index_last_pair[index] = self.pair_count
         self.priors_since_reset += 1
@@ -249,14 +260,24 @@ class Scenario:
         self.records.append(Record(KIND_WAIT, cycles | field(resolved, 32) | field(completed, 48)))
 
     def mode(self, channel_gap=0, vector_gap=0, prior_gap=0, gap_percent=0, llr_ready_percent=100,
-             llr_low_max=1, idle_noise=False, together=False):
-        """Stream pacing. Together offers each vector in the same cycle as its prior."""
+             llr_low_max=1, idle_noise=False, together=False, llr_toggle=False, strike_release_period=0):
+        """Stream pacing. Together offers each vector in the same cycle as its prior, llr_toggle
+        turns llr_ready over every cycle, and while a strike meters the streams the decoder takes
+        one LLR word every strike_release_period cycles."""
         word = channel_gap | vector_gap << 8 | prior_gap << 16 | gap_percent << 24
         word |= llr_ready_percent << 32 | llr_low_max << 40 | int(idle_noise) << 48 | int(together) << 49
+        word |= int(llr_toggle) << 50 | strike_release_period << 56
         self.records.append(Record(KIND_MODE, word))
 
-    def core_reset(self, low_cycles=20):
-        self.records.append(Record(KIND_CORE_RESET, low_cycles | CORE_RESET_OFFSET_PS << 16))
+    def ahead(self, priors=False, hold=40):
+        """Wait until one stream is a store ahead, then check that the next word stays held."""
+        self.records.append(Record(KIND_AHEAD, STORE_WORDS | int(priors) << 16 | field(hold, 32)))
+
+    def core_reset(self, low_cycles=20, strike=False):
+        """A strike asserts the reset right after an edge at which the bench's metered streams each
+        move a word and an LLR word is held."""
+        word = low_cycles | CORE_RESET_OFFSET_PS << 16 | int(strike) << FLAG_STRIKE
+        self.records.append(Record(KIND_CORE_RESET, word))
 
         # pairs not yet complete are discarded, and the channels must be reloaded
         self.unmatched_vectors.clear()
@@ -267,13 +288,13 @@ class Scenario:
         self.index_channel = {}
         self.take_ring_values()
 
-    def ring_reset(self):
+    def ring_reset(self, strike=False):
         """The node's registers reset, and the core keeps its values until the release."""
         self.ring = dict(RESET_VALUES)
         lost = ring_word(RING_READ, 0, NOISE_SCALE, 0)
-        self.records.append(Record(KIND_RING_RESET, lost << 64))
+        self.records.append(Record(KIND_RING_RESET, lost << 64 | int(strike) << FLAG_STRIKE))
 
-    def ring_release(self, first_address, early_write=None, early_cycles=0):
+    def ring_release(self, first_address, early_write=None, early_cycles=0, strike=False):
         """The node leaves reset. A core that left its own reset meanwhile takes the values now.
         An early write is sent the given number of ring cycles after the pin rises, while the node
         is still in reset, and repeated until it is acknowledged."""
@@ -286,11 +307,17 @@ class Scenario:
             word |= write << 64 | acknowledge << 96 | field(early_cycles, 128, 8) | 1 << FLAG_EARLY_WRITE
         first = ring_word(RING_READ, 0, first_address, 0)
         response = ring_word(RING_RESPONSE, 0, first_address, self.ring[first_address])
+        if strike and (self.qam64, self.noise_scale, self.clip) != (True, RESET_VALUES[NOISE_SCALE],
+                                                                   RESET_VALUES[LLR_CLIP]):
+            raise ValueError(f"{self.name}: pairs run through a release only while the core holds the reset values")
+        word |= int(strike) << FLAG_STRIKE
         self.records.append(Record(KIND_RING_RELEASE, word | first | response << 32))
         self.take_ring_values()
 
-    def end(self):
-        self.records.append(Record(KIND_END))
+    def end(self, ready_edges=False):
+        """With ready_edges, every input stream must have had a word taken in the last cycle before
+        its ready fell and a word offered in the first cycle it was low."""
+        self.records.append(Record(KIND_END, int(ready_edges) << FLAG_READY_EDGES))
 
     def lines(self):
         if self.unmatched_vectors or self.unmatched_priors:
@@ -728,6 +755,158 @@ def together():
     return s
 
 
+def llr_pacing(name, seed, **pacing):
+    """Pairs in every order and offered together, under one pacing of llr_ready."""
+    s = Scenario(name, seed)
+    s.mode(**pacing)
+    indices = s.fresh_indices(4)
+    for index in indices:
+        s.channel(index)
+    for order in ("vectors", "priors", "interleaved"):
+        s.traffic(indices, 14, order=order)
+    s.wait(0, resolved=s.pair_count)
+    s.mode(together=True, **pacing)
+    s.traffic(indices, 10, order="interleaved")
+    s.end()
+    return s
+
+
+def llr_toggle():
+    return llr_pacing("llr_toggle", 22, llr_toggle=True)
+
+
+def llr_stalls():
+    # llr_ready low in spells of 1 to 40 cycles, each after a cycle or more of high
+    return llr_pacing("llr_stalls", 23, llr_ready_percent=50, llr_low_max=40)
+
+
+def inputs():
+    s = Scenario("inputs", 24)
+    s.mode()
+    indices = s.fresh_indices(6)
+    loaded, spare = indices[:4], indices[4:]
+    for index in loaded:
+        s.channel(index)
+
+    # valid low for one cycle between words on every stream, held words among them
+    s.mode(channel_gap=1, vector_gap=1, prior_gap=1, gap_percent=100)
+    for order in ("vectors", "priors", "interleaved"):
+        s.traffic(loaded, 10, order=order)
+        s.channel(spare[0])
+        s.channel(spare[1])
+
+    # each word offered 0 to 3 cycles after the last one moved, so that some are offered as the
+    # stream's ready falls and some are taken in its last cycle high
+    s.mode()
+    for order in ("vectors", "priors", "interleaved"):
+        pairs = [s.make_pair(s.rng.choice(loaded)) for _ in range(12)]
+        for number, pair in enumerate(pairs):
+            if order != "priors":
+                s.vector(pair, gap=number % 4)
+            if order != "vectors":
+                s.prior(pair, gap=(number + 1) % 4)
+        if order == "vectors":
+            for number, pair in enumerate(pairs):
+                s.prior(pair, gap=number % 4)
+        if order == "priors":
+            for number, pair in enumerate(pairs):
+                s.vector(pair, gap=number % 4)
+        for number in range(3):
+            s.channel(spare[number % 2], gap=number)
+    s.end(ready_edges=True)
+    return s
+
+
+def store_depth():
+    s = Scenario("store_depth", 25)
+    s.mode()
+    indices = s.fresh_indices(4)
+    for index in indices:
+        s.channel(index)
+    s.traffic(indices, 4, order="interleaved")
+
+    # One stream a store ahead and more, with valid low between some words. The first word that
+    # finds no room waits with its ready low until the other stream moves.
+    s.wait(0, resolved=s.pair_count)
+    s.mode(vector_gap=1, prior_gap=1, gap_percent=25)
+    for priors in (False, True):
+        pairs = [s.make_pair(s.rng.choice(indices)) for _ in range(STORE_WORDS + 2)]
+        for pair in pairs:
+            if priors:
+                s.prior(pair)
+            else:
+                s.vector(pair)
+        s.ahead(priors=priors, hold=60)
+        for pair in pairs:
+            if priors:
+                s.vector(pair)
+            else:
+                s.prior(pair)
+        s.wait(0, resolved=s.pair_count)
+    s.end()
+    return s
+
+
+# odd, so that the priors it paces fall in both phases of chan_ready
+STRIKE_RELEASE_PERIOD = 41
+STRIKE_CHANNELS = 10
+STRIKE_PAIRS = 40
+
+
+def reset_edges():
+    s = Scenario("reset_edges", 26)
+    s.mode(strike_release_period=STRIKE_RELEASE_PERIOD)
+    indices = s.fresh_indices(5)
+    loaded, spare = indices[:3], indices[3:]
+    for index in loaded:
+        s.channel(index)
+    s.traffic(loaded, 6, order="interleaved")
+
+    # Traffic for a strike: channels on spare indices, vectors and priors on the loaded ones. The
+    # bench meters it, and what is left at a core reset is dropped.
+    def strike_traffic(count):
+        s.wait(0, resolved=s.pair_count)
+        for number in range(STRIKE_CHANNELS):
+            s.channel(spare[number % 2])
+        pairs = [s.make_pair(s.rng.choice(loaded)) for _ in range(count)]
+        for pair in pairs:
+            s.vector(pair)
+        for pair in pairs:
+            s.prior(pair)
+
+    # core reset, then a channel and a vector in the first cycle their ready is high
+    strike_traffic(STRIKE_PAIRS)
+    s.core_reset(strike=True)
+    s.channel(loaded[0])
+    pair = s.make_pair(loaded[0])
+    s.vector(pair)
+    s.prior(pair, lead=0)
+    for index in loaded[1:]:
+        s.channel(index)
+    s.traffic(loaded, 6, order="interleaved")
+
+    # core reset, then a channel and a prior in the first cycle their ready is high, and the vector
+    # once the channel has been taken
+    strike_traffic(STRIKE_PAIRS)
+    s.core_reset(strike=True)
+    s.channel(loaded[1])
+    pair = s.make_pair(loaded[1])
+    s.prior(pair, lead=0, before_channel=True)
+    s.vector(pair, after_channel=True)
+    for index in (loaded[0], loaded[2]):
+        s.channel(index)
+    s.traffic(loaded, 6, order="interleaved")
+
+    # ring reset, with the core taking words while the node is in reset and in the first cycle after
+    strike_traffic(STRIKE_PAIRS)
+    s.ring_reset(strike=True)
+    s.wait(200)
+    s.ring_release(QAM_MODE, strike=True)
+    s.traffic(loaded, 6, order="interleaved")
+    s.end()
+    return s
+
+
 def saturating_pair(s, index, want):
     """A vector far from every lattice point, chosen by its minima."""
     _, _, _, (r_words, rot) = s.channels[s.index_channel[index]]
@@ -931,6 +1110,11 @@ SCENARIOS = {
     "prior_burst": prior_burst,
     "limits": limits,
     "together": together,
+    "llr_toggle": llr_toggle,
+    "llr_stalls": llr_stalls,
+    "inputs": inputs,
+    "store_depth": store_depth,
+    "reset_edges": reset_edges,
 }
 
 

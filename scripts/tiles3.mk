@@ -148,7 +148,9 @@ for run in runs:
             elif rate != options.cycles:
                 problems.append(f"{rate} cycles per vector, expected {options.cycles}")
             else:
-                shown.append(f"{rate} cycles per vector")
+                shown.append(f"FIGURE cycles_per_vector {rate}")
+            if "latency_cycles" not in figures:
+                problems.append("no FIGURE latency_cycles printed")
         elif rate is not None:
             shown.append(f"{rate} cycles per vector, not judged")
         if latency is None:
@@ -157,6 +159,8 @@ for run in runs:
             problems.append(f"latency '{latency}' is not a number of cycles")
         elif int(latency) > latency_bound:
             problems.append(f"worst latency {latency} cycles, above {latency_bound}")
+        elif "latency_cycles" in figures:
+            shown.append(f"FIGURE latency_cycles {latency}")
         else:
             shown.append(f"worst latency {latency} cycles")
         if not worst or int(worst.group(1)) == 0:

@@ -11,6 +11,15 @@ sdc = ["constraints/mdet.func.sdc"]
 name = "shift"
 sdc = ["constraints/mdet.shift.sdc"]
 
+# design.json's bench holds the twelve runs that the bench check allows. The
+# handshake, store and reset runs of the same bench count for coverage and
+# mutants here, and make bench-four-state runs them with the others.
+[[extra_bench]]
+top = "mdet_tb"
+files = ["tb/mdet_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=llr_toggle", "+test=llr_stalls", "+test=inputs", "+test=store_depth", "+test=reset_edges"]
+
 [files]
 synth = "build/mdet/synth/mdet.v"
 def = "build/mdet/eco.def"

@@ -13,19 +13,24 @@ module mdet_tb;
   localparam logic [3:0] KIND_PRIOR = 4'h3;
   localparam logic [3:0] KIND_RING = 4'h4;
   localparam logic [3:0] KIND_WAIT = 4'h5;
+  localparam logic [3:0] KIND_AHEAD = 4'h6;
   localparam logic [3:0] KIND_CORE_RESET = 4'h7;
   localparam logic [3:0] KIND_RING_RESET = 4'h8;
   localparam logic [3:0] KIND_MODE = 4'h9;
   localparam logic [3:0] KIND_RING_RELEASE = 4'hA;
   localparam logic [3:0] KIND_END = 4'hF;
 
+  localparam int FLAG_BEFORE_CHANNEL = 496;
   localparam int FLAG_QAM16 = 497;
   localparam int FLAG_HOLD = 498;
   localparam int FLAG_RESPONSE = 499;
+  localparam int FLAG_AFTER_CHANNEL = 500;
   localparam int FLAG_STEADY = 501;
   localparam int FLAG_IN_RESET = 502;
   localparam int FLAG_EARLY_WRITE = 503;
   localparam int FLAG_REPEAT = 504;
+  localparam int FLAG_STRIKE = 505;
+  localparam int FLAG_READY_EDGES = 506;
 
   localparam int FIELD_WAIT_COUNT = 480;
   localparam int FIELD_CHANNEL_SEQUENCE = 464;
@@ -49,6 +54,9 @@ module mdet_tb;
   localparam int CYCLE_LIMIT = 200000;
   localparam int QUIET_CYCLES = 100;
   localparam int REPEAT_LIMIT = 4;
+  localparam int STRIKE_LIMIT = 24;
+  localparam int STRIKE_AHEAD = 3;
+  localparam int STRIKE_MIN_PERIOD = 24;
 
   // ports
   logic                       core_clk = 1'b0;
@@ -163,6 +171,41 @@ module mdet_tb;
   int steady_last_edge = -1;
   int steady_words = 0;
   int most_outstanding = 0;
+  int steady_records = 0;
+
+  // Ready edges of the channel, vector and prior streams (0, 1, 2): a word taken in the last cycle
+  // before ready fell, and a new word offered in the first cycle that ready is low
+  int taken_at_fall [3] = '{0, 0, 0};
+  int offered_at_fall [3] = '{0, 0, 0};
+  logic [2:0] last_valid = '0;
+  logic [2:0] last_ready = '0;
+  logic [2:0] last_fire = '0;
+  int most_ahead = 0;
+  int ahead_watch = 0;
+  int ahead_other = 0;
+
+  // strike: a reset right after an edge at which a word moves on every input stream and an LLR
+  // word is held on the port
+  bit strike_armed = 1'b0;
+  bit metered = 1'b0;
+  int strike_release_period = 0;
+  bit strike_hit = 1'b0;
+  bit strike_now = 1'b0;
+  int strike_edge = -1;
+  int strike_tries = 0;
+  int prior_fire_edges [$];
+  logic [3:0] chan_ready_history = '0;
+  logic [3:0] vec_ready_history = '0;
+
+  // the first transfers after a strike
+  bit first_check = 1'b0;
+  logic [2:0] first_seen = '0;
+  logic [2:0] first_taken = '0;
+  bit release_check = 1'b0;
+  int release_target_edge = -1;
+  int ring_reset_transfers [3] = '{0, 0, 0};
+  realtime edge_time = 0.0;
+  realtime ring_edge_time = 0.0;
 
   int core_assert_edge = 1;
   int core_release_edge = 1000000000;
@@ -180,6 +223,7 @@ module mdet_tb;
   int gap_percent = 0;
   int llr_ready_percent = 100;
   int llr_low_max = 1;
+  bit llr_toggle = 1'b0;
   bit idle_noise = 1'b0;
   bit together = 1'b0;
 
@@ -324,6 +368,79 @@ module mdet_tb;
     completed_pairs++;
   endtask
 
+  // ready edges and history of the input streams, bit 0 the channel, 1 the vector, 2 the prior
+  task automatic stream_edges(input logic [2:0] fire);
+    logic [2:0] valid;
+    logic [2:0] ready;
+    valid = {s_prior_valid === 1'b1, s_vec_valid === 1'b1, s_chan_valid === 1'b1};
+    ready = {s_prior_ready === 1'b1, s_vec_ready === 1'b1, s_chan_ready === 1'b1};
+    for (int s = 0; s < 3; s++) begin
+      if (last_fire[s] && !ready[s]) taken_at_fall[s]++;
+      if (valid[s] && !ready[s] && last_ready[s] && (!last_valid[s] || last_fire[s])) offered_at_fall[s]++;
+    end
+    last_valid = valid;
+    last_ready = ready;
+    last_fire = fire;
+    chan_ready_history = {chan_ready_history[2:0], ready[0]};
+    vec_ready_history = {vec_ready_history[2:0], ready[1]};
+
+    // the core keeps taking words while the ring node is in reset, from its second edge with the pin low
+    if (ring_rst_n === 1'b0 && ring_cycle >= ring_assert_edge + 1) begin
+      for (int s = 0; s < 3; s++) if (fire[s]) ring_reset_transfers[s]++;
+    end
+  endtask
+
+  task automatic check_strike(input logic [2:0] fire);
+    bit held;
+    if (!strike_armed || cycle != strike_edge) return;
+    held = s_llr_valid === 1'b1 && s_llr_ready === 1'b0;
+    if (&fire && held) begin
+      strike_armed = 1'b0;
+      strike_hit = 1'b1;
+      $display("strike at edge %0d, try %0d: channel, vector and prior taken, LLR word held", cycle, strike_tries);
+    end else begin
+      $display("strike at edge %0d missed: channel %0b, vector %0b, prior %0b taken, LLR word held %0b", cycle,
+               fire[0], fire[1], fire[2], held);
+      if (strike_tries >= STRIKE_LIMIT)
+        fail($sformatf("no edge with a word taken on every input stream and an LLR word held in %0d tries",
+                       strike_tries));
+    end
+  endtask
+
+  // The first cycle each ready is high after a strike's core reset, and the first core edge after a
+  // strike's ring reset ends, must each take a word.
+  task automatic check_first_transfers(input logic [2:0] fire);
+    logic [2:0] ready;
+    ready = {s_prior_ready === 1'b1, s_vec_ready === 1'b1, s_chan_ready === 1'b1};
+    if (first_check && cycle > core_release_edge + 1) begin
+      for (int s = 0; s < 3; s++) begin
+        if (ready[s] && !first_seen[s]) begin
+          first_seen[s] = 1'b1;
+          first_taken[s] = fire[s];
+        end
+      end
+      if (&first_seen) begin
+        first_check = 1'b0;
+        $display("first cycle each ready is high after the core reset: channel %s, vector %s, prior %s",
+                 first_taken[0] ? "taken" : "not taken", first_taken[1] ? "taken" : "not taken",
+                 first_taken[2] ? "taken" : "not taken");
+        if (!first_taken[0] || !(first_taken[1] || first_taken[2]))
+          fail("the channel, or both the vector and the prior, not taken in the first cycle their ready was high after the core reset");
+      end
+    end
+
+    if (release_check && cycle == release_target_edge) begin
+      release_check = 1'b0;
+      $display("first core edge %0d after ring edge %0d, the node's first out of reset: channel %0b, vector %0b, prior %0b taken",
+               cycle, ring_release_edge + 2, fire[0], fire[1], fire[2]);
+      $display("while the ring node was in reset with its pin low: %0d channels, %0d vectors and %0d priors taken",
+               ring_reset_transfers[0], ring_reset_transfers[1], ring_reset_transfers[2]);
+      if (fire == '0) fail("no word taken in the first core cycle after the ring node left reset");
+      if (ring_reset_transfers[1] == 0 || ring_reset_transfers[2] == 0)
+        fail("no vector or no prior taken while the ring node was in reset");
+    end
+  endtask
+
   task automatic check_llr_word();
     logic [RECORD_BITS-1:0] record;
     logic [LLR_WORD_BITS-1:0] expected;
@@ -447,6 +564,10 @@ module mdet_tb;
       last_progress = cycle;
     end
 
+    stream_edges({prior_fire, vec_fire, chan_fire});
+    check_strike({prior_fire, vec_fire, chan_fire});
+    check_first_transfers({prior_fire, vec_fire, chan_fire});
+
     if (vec_fire && prior_fire && vector_count == prior_count) together_pairs++;
     vector_held_edges = (s_vec_valid === 1'b1 && !vec_fire) ? vector_held_edges + 1 : 0;
     prior_held_edges = (s_prior_valid === 1'b1 && !prior_fire) ? prior_held_edges + 1 : 0;
@@ -479,6 +600,22 @@ module mdet_tb;
         prior_edges.push_back(cycle);
       end
       last_progress = cycle;
+    end
+
+    // a stream a store ahead takes its next word only after the other stream has moved
+    if (ahead_watch != 0 && (ahead_watch == 1 ? vec_fire : prior_fire)) begin
+      if ((ahead_watch == 1 ? prior_count : vector_count) == ahead_other)
+        fail($sformatf("the %s stream took a word beyond its store before the other stream moved",
+                       ahead_watch == 1 ? "vector" : "prior"));
+      $display("the held %s taken at edge %0d, after %0d words of the other stream", ahead_watch == 1 ? "vector" : "prior",
+               cycle, (ahead_watch == 1 ? prior_count : vector_count) - ahead_other);
+      ahead_watch = 0;
+    end
+    if (vector_count - prior_count > most_ahead) most_ahead = vector_count - prior_count;
+    if (prior_count - vector_count > most_ahead) most_ahead = prior_count - vector_count;
+    if (prior_fire) begin
+      prior_fire_edges.push_back(cycle);
+      if (prior_fire_edges.size() > 3) void'(prior_fire_edges.pop_front());
     end
 
     // LLR output
@@ -515,8 +652,13 @@ module mdet_tb;
 
   function automatic bit vector_allowed();
     logic [RECORD_BITS-1:0] record;
+    int needed;
     record = vector_queue[0];
     if (prior_count < field16(record, FIELD_WAIT_COUNT)) return 1'b0;
+    if (record[FLAG_AFTER_CHANNEL]) begin
+      needed = field16(record, FIELD_CHANNEL_SEQUENCE);
+      if (!channel_accept_edge.exists(needed) || cycle < channel_accept_edge[needed]) return 1'b0;
+    end
     return cycle + 1 >= vector_last_fire + 1 + field16(record, FIELD_GAP) + vector_extra_gap;
   endfunction
 
@@ -527,7 +669,7 @@ module mdet_tb;
     record = prior_queue[0];
     if (vector_count < field16(record, FIELD_WAIT_COUNT)) return 1'b0;
     needed = field16(record, FIELD_CHANNEL_SEQUENCE);
-    if (needed != 0) begin
+    if (needed != 0 && !record[FLAG_BEFORE_CHANNEL]) begin
       if (!channel_accept_edge.exists(needed)) return 1'b0;
       lead = field16(record, FIELD_LEAD);
       if (lead < 1) lead = 1;
@@ -535,6 +677,36 @@ module mdet_tb;
     end
     return cycle + 1 >= prior_last_fire + 1 + field16(record, FIELD_GAP) + prior_extra_gap;
   endfunction
+
+  // The next prior transfer, when the last three came at equal spacing
+  function automatic int next_prior_edge(output int period);
+    period = 0;
+    if (prior_fire_edges.size() < 3) return -1;
+    period = prior_fire_edges[2] - prior_fire_edges[1];
+    if (period != prior_fire_edges[1] - prior_fire_edges[0] || period < STRIKE_MIN_PERIOD) return -1;
+    return prior_fire_edges[2] + period;
+  endfunction
+
+  // Metered traffic for a strike. Vectors stay a few ahead of the priors, and the decoder takes one
+  // LLR word in every strike_release_period cycles, so the output buffer fills and each prior moves a
+  // fixed time after a credit returns. A channel and a vector are offered for the edge at which the
+  // next prior is expected, once the channel's ready was high two and four edges before it. While
+  // the QR update is free chan_ready is high only in every other cycle, and the odd release period
+  // puts every other prior into one of those cycles.
+  task automatic plan_strike();
+    int predicted;
+    int period;
+    strike_now = 1'b0;
+    if (!strike_armed) return;
+    predicted = next_prior_edge(period);
+    if (predicted < 0 || channel_offered || channel_queue.size() == 0 || vector_queue.size() == 0) return;
+    if (predicted == cycle + 1 && !vector_offered && chan_ready_history[1] && chan_ready_history[3]
+        && vec_ready_history[1] && channel_allowed() && vector_allowed()) begin
+      strike_now = 1'b1;
+      strike_edge = cycle + 1;
+      strike_tries++;
+    end
+  endtask
 
   task automatic core_drive();
     logic [255:0] noise;
@@ -550,7 +722,18 @@ module mdet_tb;
       if (core_waits_for_ring) ready_deadline = -1;
     end
 
-    if (!channel_offered && channel_queue.size() > 0 && channel_allowed()) channel_offered = 1'b1;
+    plan_strike();
+
+    // a channel and a vector offered for the first core edge after the ring node leaves reset
+    if (release_check && release_target_edge < 0 && ring_release_edge < 1000000000
+        && edge_time + core_period > ring_edge_time + (ring_release_edge + 2 - ring_cycle) * RING_PERIOD) begin
+      release_target_edge = cycle + 1;
+      if (!channel_offered && channel_queue.size() > 0 && channel_allowed()) channel_offered = 1'b1;
+      if (vector_queue.size() > 0 && !vector_offered && vector_allowed()) vector_offered = 1'b1;
+    end
+
+    if (!channel_offered && channel_queue.size() > 0 && channel_allowed() && (!metered || strike_now))
+      channel_offered = 1'b1;
     if (channel_offered) begin
       chan_valid = 1'b1;
       chan_r = channel_queue[0][255:0];
@@ -572,7 +755,9 @@ module mdet_tb;
         prior_offered = 1'b1;
       end
     end else begin
-      if (!vector_offered && vector_queue.size() > 0 && vector_allowed()) vector_offered = 1'b1;
+      if (!vector_offered && vector_queue.size() > 0 && vector_allowed()
+          && (!metered || strike_now || vector_count - prior_count < STRIKE_AHEAD))
+        vector_offered = 1'b1;
       if (!prior_offered && prior_queue.size() > 0 && prior_allowed()) prior_offered = 1'b1;
     end
 
@@ -601,7 +786,11 @@ module mdet_tb;
     end
 
     // decoder back pressure
-    if (llr_ready_percent >= 100) begin
+    if (metered && strike_release_period > 0) begin
+      llr_ready = (cycle + 1) % strike_release_period == 0;
+    end else if (llr_toggle) begin
+      llr_ready = !llr_ready;
+    end else if (llr_ready_percent >= 100) begin
       llr_ready = 1'b1;
     end else if (llr_low_left > 0) begin
       llr_ready = 1'b0;
@@ -631,6 +820,7 @@ module mdet_tb;
                          || (e_llr_valid === 1'b1 && s_llr_data !== e_llr_data)))
         fail("a ready or LLR output changed within the cycle, after the inputs did");
       @(posedge core_clk);
+      edge_time = $realtime;
       cycle++;
       core_edge();
       #(DRIVE_DELAY / 2.0);
@@ -731,6 +921,7 @@ module mdet_tb;
                               || (e_ring_out_valid === 1'b1 && s_ring_out_data !== e_ring_out_data)))
         fail("a ring output changed within the ring cycle, after the inputs did");
       @(posedge ring_clk);
+      ring_edge_time = $realtime;
       ring_cycle++;
       ring_edge();
       #(DRIVE_DELAY / 2.0);
@@ -783,6 +974,9 @@ module mdet_tb;
     completed_pairs = 0;
     llr_first_valid = -1;
     llr_waiting = 1'b0;
+    prior_fire_edges.delete();
+    metered = 1'b0;
+    strike_armed = 1'b0;
   endtask
 
   // ring writes in consecutive ring cycles, which no pair or channel may straddle
@@ -806,7 +1000,12 @@ module mdet_tb;
     int low_cycles;
     low_cycles = field16(record, 0);
     if (low_cycles < 3) low_cycles = 3;
-    #(0.001 * field16(record, 16));
+    if (record[FLAG_STRIKE]) begin
+      wait_strike();
+      #(0.001 * field16(record, 16) - DISPATCH_DELAY);
+    end else begin
+      #(0.001 * field16(record, 16));
+    end
     core_rst_n = 1'b0;
     core_assert_edge = cycle + 1;
     $display("core reset asserted before edge %0d: %0d vectors and %0d priors taken, %0d pairs completed,",
@@ -817,14 +1016,47 @@ module mdet_tb;
     core_waits_for_ring = 1'b0;
     while (cycle < core_assert_edge + 1) wait_core_edges(1);
     flush_core();
+    if (record[FLAG_STRIKE]) begin
+      first_check = 1'b1;
+      first_seen = '0;
+      first_taken = '0;
+    end
+  endtask
+
+  // metered traffic until the strike's edge has passed
+  task automatic wait_strike();
+    metered = 1'b1;
+    strike_armed = 1'b1;
+    strike_hit = 1'b0;
+    strike_tries = 0;
+    strike_edge = -1;
+    while (!strike_hit) begin
+      wait_core_edges(1);
+      if (!strike_hit && (channel_queue.size() == 0 || prior_queue.size() == 0))
+        fail($sformatf("the strike's traffic ran out after %0d tries", strike_tries));
+    end
   endtask
 
   // the ring reset asserts in mid-traffic, since the core keeps its values until the node leaves reset
   task automatic ring_reset(input logic [RECORD_BITS-1:0] record);
     logic [RECORD_BITS-1:0] lost;
+    realtime delay;
+    realtime phase;
     while (!ring_idle()) wait_core_edges(1);
-    @(posedge ring_clk);
-    #(0.3);
+    if (record[FLAG_STRIKE]) begin
+      // The pin falls before the next core edge and at least 0.25 ns from a ring edge, so that the
+      // node's reset edges are the ones the bench counts.
+      wait_strike();
+      delay = 0.2;
+      phase = $realtime + delay - RING_PHASE;
+      phase = phase - RING_PERIOD * $floor(phase / RING_PERIOD);
+      if (phase < 0.25 || phase > RING_PERIOD - 0.25) delay = 0.75;
+      #(delay);
+      ring_reset_transfers = '{0, 0, 0};
+    end else begin
+      @(posedge ring_clk);
+      #(0.3);
+    end
     ring_rst_n = 1'b0;
     ring_assert_edge = ring_cycle + 1;
     ring_release_edge = 1000000000;
@@ -845,9 +1077,17 @@ module mdet_tb;
   // takes no word before them, so its streams stay offered.
   task automatic ring_release(input logic [RECORD_BITS-1:0] record);
     logic [RECORD_BITS-1:0] first;
-    if (!core_waits_for_ring) wait_drained(1'b0);
+
+    // In a strike the streams keep running through the release, which is safe only while the node
+    // holds its reset values.
+    if (record[FLAG_STRIKE]) begin
+      release_check = 1'b1;
+      release_target_edge = -1;
+    end else if (!core_waits_for_ring) begin
+      wait_drained(1'b0);
+    end
     while (!ring_idle()) wait_core_edges(1);
-    if (!core_waits_for_ring) wait_core_edges(HOLD_CYCLES);
+    if (!core_waits_for_ring && !record[FLAG_STRIKE]) wait_core_edges(HOLD_CYCLES);
     ring_release_at = ring_cycle + 1;
 
     // a write sent before the node's own reset ends, from the cycle in which the pin rises
@@ -870,6 +1110,40 @@ module mdet_tb;
     ring_words_sent++;
     while (ring_words_taken < ring_words_sent || ring_early_pending || ring_repeat.num() > 0) wait_core_edges(1);
     while (cycle < ring_taken_cycle + APPLY_CYCLES + 2) wait_core_edges(1);
+    while (release_check) wait_core_edges(1);
+    if (record[FLAG_STRIKE]) metered = 1'b0;
+  endtask
+
+  // One stream a whole store ahead of the other: the last word that fits is taken, and the next one
+  // stays held with its ready low.
+  task automatic ahead_check(input logic [RECORD_BITS-1:0] record);
+    int depth;
+    int hold;
+    int ahead;
+    int held;
+    int start;
+    int last;
+    string stream;
+    depth = field16(record, 0);
+    hold = field16(record, 32);
+    stream = record[16] ? "priors" : "vectors";
+    start = cycle;
+    do begin
+      wait_core_edges(1);
+      ahead = record[16] ? prior_count - vector_count : vector_count - prior_count;
+      last = record[16] ? prior_last_fire : vector_last_fire;
+      if (ahead < depth && cycle > ((last > start) ? last : start) + hold)
+        fail($sformatf("%0d %s ahead, and none taken for %0d cycles; expected %0d ahead", ahead, stream, hold, depth));
+    end while (ahead < depth);
+    wait_core_edges(hold);
+    ahead = record[16] ? prior_count - vector_count : vector_count - prior_count;
+    held = record[16] ? prior_held_edges : vector_held_edges;
+    $display("test %s: %0d %s ahead, the next one held for %0d cycles", test_name, ahead, stream, held);
+    if (ahead < depth || held < hold / 2)
+      fail($sformatf("%0d %s ahead after %0d cycles, the next one held for %0d cycles; expected at least %0d ahead and it held",
+                     ahead, stream, hold, held, depth));
+    ahead_watch = record[16] ? 2 : 1;
+    ahead_other = record[16] ? vector_count : prior_count;
   endtask
 
   task automatic set_mode(input logic [RECORD_BITS-1:0] record);
@@ -882,12 +1156,31 @@ module mdet_tb;
     if (llr_low_max < 1) llr_low_max = 1;
     idle_noise = record[48];
     together = record[49];
+    llr_toggle = record[50];
+    strike_release_period = int'(record[63:56]);
   endtask
 
-  task automatic finish_run();
+  task automatic finish_run(input logic [RECORD_BITS-1:0] record);
     int interval_hundredths;
+    string names [3];
     wait_drained(1'b1);
     wait_core_edges(QUIET_CYCLES);
+    names = '{"channel", "vector", "prior"};
+    $display("test %s: words taken in the last cycle before ready fell: %0d channels, %0d vectors, %0d priors",
+             test_name, taken_at_fall[0], taken_at_fall[1], taken_at_fall[2]);
+    $display("test %s: words offered in the first cycle ready was low: %0d channels, %0d vectors, %0d priors",
+             test_name, offered_at_fall[0], offered_at_fall[1], offered_at_fall[2]);
+    $display("test %s: at most %0d words of one stream ahead of the other", test_name, most_ahead);
+    if (record[FLAG_READY_EDGES]) begin
+      for (int s = 0; s < 3; s++) begin
+        if (taken_at_fall[s] == 0 || offered_at_fall[s] == 0)
+          fail($sformatf("no %s taken in the last cycle before its ready fell, or none offered in the first cycle it was low",
+                         names[s]));
+      end
+    end
+    if (first_check) fail("not every ready was high after the strike's core reset");
+    if (strike_armed || release_check) fail("a strike or its ring release did not finish");
+    if (steady_records > 1 && steady_words < 2) fail("the steady pairs gave no rate");
     $display("test %s: %0d pairs checked, %0d ring words answered, worst latency %0d cycles over %0d pairs",
              test_name, checked_pairs, ring_responses, worst_latency, latency_pairs);
     $display("test %s: latency of %0d pairs counted from their channel's lead, of %0d with decoder stalls left out",
@@ -1164,6 +1457,7 @@ module mdet_tb;
         KIND_PRIOR: begin
           prior_queue.push_back(record);
           expect_queue.push_back(record);
+          if (record[FLAG_STEADY]) steady_records++;
         end
         KIND_RING: begin
           if (record[FLAG_HOLD]) begin
@@ -1181,9 +1475,10 @@ module mdet_tb;
         KIND_RING_RESET: ring_reset(record);
         KIND_RING_RELEASE: ring_release(record);
         KIND_MODE: set_mode(record);
+        KIND_AHEAD: ahead_check(record);
         KIND_END: begin
           if (test_name == "limits") diagonal_channels();
-          finish_run();
+          finish_run(record);
         end
         default: fail($sformatf("record %0d has unknown kind %h", index, kind_of(record)));
       endcase
