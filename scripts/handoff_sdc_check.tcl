@@ -356,7 +356,25 @@ if {$failed} {
 if {[catch {with_output_to_variable setup_text {check_setup -verbose}} message]} {
   set setup_text $message
 }
-set setup_lines [lsearch -all -inline -not [split [string trim $setup_text] \n] {}]
+# The spare flops' clock pins are tied, so check_setup lists them as
+# unclocked; the spare check holds them to their ties. A warning whose every
+# listed pin is a spare flop's goes, and any other line stays.
+set setup_lines {}
+set section {}
+foreach line [concat [split [string trim $setup_text] \n] [list "Warning: end"]] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[string match "Warning:*" $line]} {
+    set kept [lsearch -all -inline -not -regexp [lrange $section 1 end] {(^\s*|/)spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK\s*$}]
+    if {[llength $section] && ([llength $kept] || [llength $section] == 1)} {
+      lappend setup_lines [lindex $section 0] {*}$kept
+    }
+    set section [list $line]
+  } else {
+    lappend section $line
+  }
+}
 set shown [join [lrange $setup_lines 0 5] { | }]
 report [expr {![llength $setup_lines]}] [expr {[llength $setup_lines] ? "unconstrained or unclocked in\
   check_setup: $shown" : "check_setup: nothing unconstrained or unclocked"}]
