@@ -398,3 +398,26 @@ proc trim_input_hold_buffers {keep} {
   puts "input hold buffers: $removed of [llength $candidates] removed"
   return $removed
 }
+
+# Hold delay on the core outputs stands between each output's register and
+# its output buffer, where the buffer shields it from the pin's load. The
+# repair otherwise put it after the buffer on 137 of the 192 LLR outputs, so
+# the nets from the output buffers to the core output pins are kept from it.
+proc keep_core_output_nets {} {
+  global block
+  set source [open constraints/$block.func.sdc]
+  set nets 0
+  foreach line [split [read $source] \n] {
+    if {[regexp {^set_output_delay \{\*\}\$core -max \S+ \[get_ports \{([^\}]+)\}\]$} $line -> names]} {
+      foreach port [get_ports $names] {
+        set_dont_touch [get_nets -of_objects $port]
+        incr nets
+      }
+    }
+  }
+  close $source
+  if {$nets == 0} {
+    error "keep_core_output_nets: no core output in constraints/$block.func.sdc"
+  }
+  puts "core output nets kept from repair: $nets"
+}

@@ -52,6 +52,7 @@ foreach round {1 2} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin 5
+  keep_core_output_nets
   repair_timing -hold -hold_margin 2
   repair_shift_hold 2
   report_corners bound_repaired_$round

@@ -386,6 +386,7 @@ set_dont_touch [get_cells clock_*]
 read_clocked_constraints
 estimate_parasitics -placement
 repair_timing -setup
+keep_core_output_nets
 repair_timing -hold -hold_margin $top_hold_margin
 repair_shift_hold $top_hold_margin
 

@@ -39,6 +39,7 @@ set eco_hold_margin -0.5
 # gap between the flow's extraction and flat timing's.
 set_neighbour_inputs 55.0
 repair_timing -setup
+keep_core_output_nets
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_shift_hold $eco_hold_margin
 repair_slew_rounds ss 0.8 BUFx8_ASAP7_75t_R 3

@@ -22,6 +22,7 @@ report_corners groute_before
 # buffers that cost 570 ps, so the limits are left to the timing repair.
 global_route -start_incremental
 repair_timing -setup
+keep_core_output_nets
 repair_timing -hold -hold_margin $top_hold_margin
 repair_shift_hold $top_hold_margin
 detailed_placement
