@@ -6,7 +6,10 @@ requirements and the plan, each looking for one kind of failure (ordinary
 operation, limits and errors, mode changes, budgets). Each finding below was
 shown with a failing case, the plan was changed for it, and the last column
 names the test or run that shows the fix. Bench runs are the ``+test=`` runs
-of the top testbench; model tests are in the model's test script.
+of the top testbench; model tests are in the model's test script. The plan
+of revision 2.0 was reviewed once more the same way, by one reader with the
+requirements, the whole plan and the built design's documents (DR-20 to
+DR-22).
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +266,51 @@ it, and a run now checks it.
      - ``make xtalk-checks`` (flat timing with the bound, clock report,
        scan shift, equivalence, targets) on the ECO layout, run 039; the
        sign-off of ``signoff/mdet_xtalk.toml``, runs 040 and 042.
+   * - DR-20
+     - Revision 2.0 plan: with ``llr_ready`` registered ahead of the output
+       stage, the port register and ``llr_valid`` would load at the edge
+       after the one that moved the word. With the decoder's ready held
+       high every word is shown twice, or a ready dropped in that cycle
+       loses one, or ``llr_valid`` falls before its word moved, and a
+       40-cycle stall then counts about 79 cycles against 64.
+     - serious
+     - ``llr_ready`` goes from its input buffer only to the port stage
+       beside the east pins: the port register's eight clock gates, the
+       port's and the skid's valid flops and the credit flop. A skid
+       register holds the next word, so the port reloads at the edge at
+       which its word moves. The buffer ahead pops on registered state.
+     - Bench runs ``llr_toggle``, ``llr_stalls`` and ``inputs`` (every
+       word once in pair order, ``llr_valid`` never falling and
+       ``llr_data`` never changing while a word is held, the latency
+       bound), and the fault of ``make check-faults-ports`` that
+       registers ``llr_ready`` ahead of the port stage; the port check on
+       ``llr_ready`` in flat timing.
+   * - DR-21
+     - Revision 2.0 plan: an output register beside its pin with only a
+       reset gate and a buffer shortens the path at FF from about 84 ps
+       to about 60 ps, so the bound's output hold miss grows to about
+       -42 ps and the nominal hold falls to about +6.5 ps. A later clock
+       on the east registers would cost about 67 ps at SS and push the
+       insertion toward 595 ps.
+     - medium
+     - Hold delay cells, sized at FF under the bound, stand between each
+       output register and its output buffer. The top's bound round
+       times the outputs' hold against the neighbours' latency at FF,
+       computed in the session from the built tree.
+     - Flat timing of the revision's layout: output hold at FF against
+       the neighbours with and without the bound, and output setup at
+       SS under the bound, at every core output.
+   * - DR-22
+     - Revision 2.0 plan: the vector, prior and ROT stores stand at the
+       west edge with their pins facing east, so the 258 vector and prior
+       pins and about 127 channel pins have a store between them and the
+       first row, and no register can stand beside its pin. The planned
+       pin move on the east edge was void, since the LLR pins already lie
+       within the spine's height.
+     - low
+     - The input registers stand in the first rows past the stores'
+       hold-buffer strips, and the channel's index register and transfer
+       flop in the row gaps beside ROT; the 20 to 50 um from pin to
+       register is counted in the port budgets. The east pins stay.
+     - The port check at every core input against the neighbours (at
+       least 50 ps of setup at SS) and the floorplan check of pin sides.

@@ -259,7 +259,10 @@ when it is full, so no word is shown twice or lost. ``llr_ready`` reaches
 only the port register's load enable, the port's and the skid's valid flops
 and the credit flop, all beside the east pins. The other two places and
 their pointers see only registered state, and the credit returns one cycle
-after the word leaves the port.
+after the word leaves the port. Between each port register and its output
+buffer stand hold delay cells, sized at FF under the crosstalk bound: the
+path from a register beside its pin is short, and at FF the neighbours'
+registers are clocked later than ours.
 
 Tile
 ~~~~
@@ -385,6 +388,86 @@ the feed and minima buffers. With strips of 4.3 um global routing overflowed
 around R store 0. The die is 799.632 x 267.84 um, a ratio of 2.99. The
 output buffer sits in the spine's east end, so the 10 um east end needs only
 the LLR pins.
+
+Spare cells. A metal-only change needs spare cells at both levels, so each
+level carries groups of them on a regular grid over its rows. The flow cuts
+the core into equal grid cells of at most 45 um on a side in the tile and
+50 um at the top, and every grid cell whose rows cover at least a tenth of
+it gets one group, placed on the free sites nearest its middle. The tile's
+2 x 3 cells of 40.6 x 31.7 um put every point of its rows within 25.8 um of
+a group, and the top's 16 x 6 cells of 49.9 x 44.6 um within 34.4 um; grid
+cells over the tiles and channels hold no rows and get none. A 50 um grid in
+the tile (2 x 2 cells) also reaches every point, but its groups moved the
+placement so that the routed tile kept 12.5 ps of sign-off setup against
+21.7 ps on the 45 um grid. A group whose middle falls on a macro or in front
+of an SRAM's pins moves to the nearest free sites.
+
+The content follows the design's own netlist. ``scripts/spare_mix.py``
+counts the synthesized netlist's cells by kind and picks for each kind the
+cell it uses most, drive and threshold voltage together. The plan fixes one
+buffer, one AOI, one OAI and two flops a group, and the netlist's counts
+share eight places between two-input NANDs, NORs and inverters, at least two
+each. Inverters outnumber the NANDs and NORs by about 15 to 1 (tile 5,771
+against 324 and 364, top 9,078 against 618 and 356), mostly one behind each
+flop since the kit's flops have only QN, so both levels get two NANDs, two
+NORs and four inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Tile cell
+     - Top cell
+     - Per group
+     - Tied
+   * - NAND2
+     - NAND2x1 RVT (142 of 324)
+     - NAND2x1 LVT (241 of 618)
+     - 2
+     - high
+   * - NOR2
+     - NOR2x1 RVT (167 of 364)
+     - NOR2x1 LVT (152 of 356)
+     - 2
+     - low
+   * - Inverter
+     - INVx1 RVT (3,565 of 5,771)
+     - INVx1 RVT (5,192 of 9,078)
+     - 4
+     - high
+   * - Buffer
+     - BUFx2 LVT (5 of 5)
+     - BUFx2 LVT (8 of 8)
+     - 1
+     - low
+   * - AOI
+     - AOI22x1 RVT (81 of 301)
+     - AOI22x1 RVT (177 of 523)
+     - 1
+     - high
+   * - OAI
+     - OAI22x1 RVT (167 of 321)
+     - OAI22x1 RVT (128 of 484)
+     - 1
+     - low
+   * - Flop
+     - SDFHx1 RVT, the scan twin of DFFHQNx1 RVT (4,918 of 5,781)
+     - the same (5,516 of 5,948)
+     - 2
+     - low (D, SI, SE, CLK)
+   * - Ties
+     - TIELOx1 and TIEHIx1 LVT
+     - the same
+     - 1 each
+     -
+
+Each input is tied through its group's TIELO or TIEHI, the two splitting the
+group's 29 inputs as 12 high and 17 low, and every output is left open. The
+tile's six groups hold 90 cells and about 10 um2, 0.2% of its cell area,
+which keeps the utilization at 58% (58.4% of the rows with the spares, by
+``scripts/check_targets.py`` on the tile after global placement). The top's
+36 groups hold 540 cells and 61.4 um2, 1.0% of its own standard-cell area
+after placement, which the spine's rows hold easily.
 
 Boundary budgets. In the sign-off constraints port budgets count from the
 block's own mean clock arrival at its registers. The preprocessor and decoder

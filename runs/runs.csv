@@ -45,3 +45,9 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 044,2026-12-21,mdet,d2c3304,signoff/mdet_xtalk.toml --only bench size placement routing power slack constrained exceptions --record,23.8,0,9.3,0,0,34587,7382,8 checks passed in 89 min; figures recorded (commit 4ca3c46)
 045,2026-12-21,mdet,d2c3304,DRC draws of the ECO layout (--only drc --seed 2 to 5),,,,,0,,,four draws of 432 windows: 0 violations; with the sign-off draw 1048 distinct windows and 45.5% of the die judged; about 90 min a draw
 046,2026-12-21,mdet,15fd684,flat timing detail of the core interface paths on the release 1.1 ECO layout (func ss ff; ss coupling x2; ff coupling x0),11.3,0,9.7,,,,,port setup at SS 5.5 ps (chan_index and llr_ready) 7.8 (chan_valid) 12.6 (prior_valid); bound -13.3 ps setup (64 llr_data) and -17.7 ps output hold (39); llr_data register to pin 278-380 ps at SS x2 and 84-124 ps at FF x0; four sessions of 16-21 s at 4 threads
+047,2026-12-21,both,77ff33c+changes,first layout of revision 2.0 and flat timing,11.3,0,10.6,0,0,,,port setup at SS +43.6 ps (llr_ready); bound setup -1.3 ps (1 minima end) and output hold against the neighbours -0.8 ps (3 ends)
+048,2026-12-21,both,77ff33c+changes,chained input hold buffers taken out where FF hold keeps 15 ps; bound round margins 5 ps setup and 2 ps hold,11.3,0,10.6,0,0,,,port setup +53.7 ps; bound met (setup +1.8 ps; output hold +4.6 ps); a first version that also took fanout buffers dropped llr_ready to +23.9 ps
+049,2026-12-21,both,77ff33c+changes,LLR port register behind eight clock gates,11.3,0,11.0,0,0,,,port setup +67.9 ps; bound setup -15.0 ps at 150 ends (scaling register to R store 3; reduction to LLR port; feed; minima)
+050,2026-12-21,both,77ff33c+changes,scaling register in the west region; two bound rounds; spare cells,,,,0,0,,,bound round at -26.6 ps setup and -6.9 ps hold on llr_data (inverter before each output buffer 100 um from its register)
+051,2026-12-21,both,c6df482,LLR output inverters in the port region,4.9,0,10.1,0,0,,,port setup +56.9 ps; bound met at every end and port (setup +1.3 ps; hold +6.9 ps; output hold +17.8 ps; tile +0.0 / +3.4 ps); tile alone +4.5 / +16.0 ps; every own check passed
+052,2026-12-21,both,ec622c9,hold delay on the core outputs kept before the output buffers: the layout signed off,4.9,0,10.2,0,0,,,port setup at SS +55.4 ps (llr_ready) and hold at FF +39.6 ps; bound met at every end and port (setup +1.3 ps; hold +9.2 ps; outputs' hold against the neighbours +17.8 ps; tile +0.0 / +3.4 ps); all 192 llr_data pins driven by their output buffers (137 by a hold buffer in run 051)
