@@ -95,17 +95,28 @@ proc repair_slew_violators {corner share cell} {
       lappend points [[$inst getBBox] xCenter] [[$inst getBBox] yCenter]
     }
     lassign [lrange $points 0 1] driver_x driver_y
-    set load_x 0.0
-    set load_y 0.0
-    foreach {x y} [lrange $points 2 end] {
-      set load_x [expr {$load_x + $x / [llength $loads]}]
-      set load_y [expr {$load_y + $y / [llength $loads]}]
+    # Loads more than 100 um apart share no middle: one buffer between two
+    # loads 520 um apart still drove the whole wire, with 367 ps of slew at
+    # sign-off. Each such load then gets a buffer of its own.
+    set load_xs [lmap {x y} [lrange $points 2 end] {set x}]
+    set load_ys [lmap {x y} [lrange $points 2 end] {set y}]
+    set spread [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$load_xs] - [tcl::mathfunc::min {*}$load_xs]
+      + [tcl::mathfunc::max {*}$load_ys] - [tcl::mathfunc::min {*}$load_ys]}]]
+    set groups [expr {$spread > 100.0 ? [lmap pin $loads {list $pin}] : [list $loads]}]
+    foreach group $groups {
+      set load_x 0.0
+      set load_y 0.0
+      foreach pin $group {
+        set index [expr {2 * ([lsearch -exact $loads $pin] + 1)}]
+        set load_x [expr {$load_x + [lindex $points $index] / [llength $group]}]
+        set load_y [expr {$load_y + [lindex $points [expr {$index + 1}]] / [llength $group]}]
+      }
+      set x [ord::dbu_to_microns [expr {round(($driver_x + $load_x) / 2)}]]
+      set y [ord::dbu_to_microns [expr {round(($driver_y + $load_y) / 2)}]]
+      insert_buffer -buffer_cell $cell -load_pins $group -location [list $x $y] \
+        -buffer_name slew_buffer -net_name slew_buffer
+      puts "slew: $net, [llength $group] loads, buffer at ([format %.1f $x], [format %.1f $y])"
     }
-    set x [ord::dbu_to_microns [expr {round(($driver_x + $load_x) / 2)}]]
-    set y [ord::dbu_to_microns [expr {round(($driver_y + $load_y) / 2)}]]
-    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
-      -buffer_name slew_buffer -net_name slew_buffer
-    puts "slew: $net, [llength $loads] loads, buffer at ([format %.1f $x], [format %.1f $y])"
   }
   dict size $by_net
 }

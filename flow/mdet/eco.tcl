@@ -16,18 +16,20 @@ foreach corner $corners {
   read_spef -corner $corner $build/parasitics/bound.spef
 }
 
+# Spare hold buffers behind the inputs go first, judged against the SDC's
+# own reference register, as sign-off picks it among the top's registers:
+# judged from the chip's mean arrival, sign-off read 5.9 ps of hold on
+# vec_y. Hold at FF keeps 15 ps, above the 9.3 ps of release 1.1.
+remove_fillers
+global_route -start_incremental
+trim_input_hold_buffers 15.0
+
 # The port budgets count from the chip's mean clock arrival and against the
 # neighbours, as flat timing's port check times them.
 set neighbour_ff [neighbour_latency_ff]
 use_chip_reference [dict create ss $::env(TILE_INSERTION_SS) ff $::env(TILE_INSERTION_FF)]
 set_neighbour_output_hold $neighbour_ff
 report_corners eco_before
-
-# Hold at FF keeps 15 ps behind the inputs, above flat timing's 9.7 ps of
-# release 1.1.
-remove_fillers
-global_route -start_incremental
-trim_input_hold_buffers 15.0
 
 # repair
 # Hold is mended only where it misses. With the stages' margin the repair
