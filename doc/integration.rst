@@ -4,12 +4,14 @@ Integration notes
 These notes are for the chip team that places Molokai-MDET. The ports and
 their behaviour are in the interface document; this one covers what the
 block expects from its surroundings and what the hand-off holds. The
-hand-off is release 1.1: the layout that the whole sign-off run 032 built at
-commit 9c649d7, with one ECO round on the top against the crosstalk bound
-(run 039; the tile is release 1.0's). The ECO sized 120 cells and added 9
-hold buffers and left the clock tree, the pins and every other cell as they
-were, so the clock and pin figures below hold for both releases. Every
-figure is from release 1.1 unless a row names another run.
+hand-off is release 2.0, a new base layout of both levels from the RTL of
+revision 2.0 (specification, section "Changes after the freeze"). It puts a
+port register behind every core input pin and a port stage with a skid
+before the LLR pins, adds spare cells to both levels, and meets the
+crosstalk bound in the layout flow itself. The clock, timing and crosstalk
+figures below are from run 055 on this layout, the hand-off figures from
+``make handoff`` on the same layout, and the power and IR drop from its
+sign-off.
 
 Clocks
 ------
@@ -27,45 +29,49 @@ so data from the neighbour arrives later than constrained, and the
 neighbour captures our outputs later, which takes hold time away from them.
 Sign-off sees neither effect. The tree is therefore built late. Buffers
 ahead of the root would delay the whole tree, which moves no path inside
-the block, as long as the latest register stays under the target; on this
-layout the branches' 379 balancing buffers already put the latest register
-at 571 ps at the tree's build, so none were added ahead of the root. The project's flat timing times the
-core ports a second time, against a virtual clock ``neighbour_clk`` with
-the core period and a latency of 595 ps at SS. At FF the latency is 595 ps
-scaled by the ratio of the block's mean arrival at its port registers at FF
-to that at SS (368.7 ps), on the assumption that the neighbours' trees speed
-up as ours does. The port registers are the 823 flops at the end of the
-core inputs' paths and at the start of the core outputs' paths.
+the block, as long as the latest register stays under the target. On this
+layout the branches' 409 balancing buffers already put the latest register
+at 583.8 ps when the tree was built, so none were added ahead of the root.
+The project's flat timing times the core ports a second time, against a
+virtual clock ``neighbour_clk`` with the core period and a latency of
+595 ps at SS. At FF the latency is 595 ps scaled by the ratio of the block's
+mean arrival at its port registers at FF to that at SS (367.9 ps), on the
+assumption that the neighbours' trees speed up as ours does. The port
+registers are the 719 flops at the end of the core inputs' paths and at the
+start of the core outputs' paths.
 
-.. list-table::
+.. list-table:: Clock arrival and port margins, flat timing of run 055
    :header-rows: 1
 
-   * - Figure (flat timing and clock report)
+   * - Figure
      - SS
      - FF
    * - Insertion over every flop of the chip (98,377 flops on ``core_clk``)
-     - 512.3 to 561.8 ps, mean 540.8 ps
-     - 296.5 to 348.7 ps, mean 325.2 ps
-   * - Mean arrival at the 823 port registers (midway between early and late)
-     - 523.4 ps (509.4 to 535.2 ps)
-     - 324.3 ps (315.9 to 337.9 ps)
+     - 519.7 to 566.0 ps, mean 550.4 ps
+     - 297.1 to 351.6 ps, mean 333.1 ps
+   * - Mean arrival at the 719 port registers (midway between early and late)
+     - 529.9 ps (510.3 to 537.5 ps)
+     - 327.6 ps (318.2 to 334.5 ps)
    * - ``neighbour_clk`` latency
      - 595.0 ps
-     - 368.6 ps
+     - 367.9 ps
    * - Worst core port setup against the neighbours
-     - +5.5 ps (``chan_index``, ``llr_ready``)
-     - +189.5 ps
+     - +54.4 ps (``prior_llr``)
+     - +219.2 ps (``llr_ready``)
    * - Worst core port hold against the neighbours
-     - +103.6 ps
-     - +30.5 ps (``llr_data``; +19.1 ps at ``vec_ready`` in release 1.0)
+     - +114.4 ps (``llr_data``)
+     - +39.7 ps (``llr_data``)
    * - ``ring_clk`` insertion over its 67 flops
-     - 141.2 to 142.8 ps
-     -
+     - 178.6 to 181.9 ps
+     - 102.4 to 107.1 ps
 
-The clock report, which takes each tile at its own report, gives 512.3 to
-566.4 ps and 54.1 ps of skew at SS on both releases; the per-flop tables of the hand-off give
-every flop at SS and at FF. The port setup margin is small, so a neighbour
-balanced above 595 ps must be checked again.
+The spare flops are left out of these counts, since their clock pins are
+tied (section Spare cells). The clock report, which takes each tile at its
+own report, gives 519.7 to 571.9 ps and 52.2 ps of skew at SS (run 055),
+and the per-flop tables of the hand-off give every flop at SS and at FF.
+Every core port keeps at least 50 ps of setup against the neighbours at
+SS, which flat timing requires. A neighbour balanced above 595 ps takes
+setup from our inputs and hold from our outputs, picosecond for picosecond.
 
 Constraints in the hand-off
 ---------------------------
@@ -77,11 +83,11 @@ and late) lies nearest the mean of all of them, and gives that register's
 clock pin to the port delays as their reference pin. The timer then counts
 an input's budget from the pin's late arrival for setup and its early
 arrival for hold, derates included, and credits the clock reconvergence
-pessimism between the pin and the register that launches an output (13.5 ps
+pessimism between the pin and the register that launches an output (12.3 ps
 on ``ring_out_data[0]`` at SS), though not that of an input. A number added
-to the delays of an ideal clock cannot give all of this. The former hand-off
-SDCs counted from the mean arrival in that way and missed the committed
-slack by up to 40.6 ps at a port.
+to the delays of an ideal clock cannot give all of this. Release 1.0's
+first hand-off SDCs counted from the mean arrival in that way and missed
+the committed slack by up to 40.6 ps at a port.
 
 The hand-off SDCs read no other file. Each level has one pair for SS
 (``mdet.func.sdc``, ``mdet.shift.sdc``) and one for FF (``mdet.func.ff.sdc``,
@@ -90,32 +96,30 @@ the committed constraints as flat timing does, on both levels' netlists and
 parasitics, and every port delay keeps the pin that the helper chose there,
 named with ``-reference_pin``. The budgets are therefore the committed ones
 at that corner, and each exception carries its reason as a comment. Flat
-timing counts the tiles' flops, so the pin of ``core_clk`` lies inside a
-tile, and the files must be read on the netlists of both levels. Note that
-the helper leaves macros out and the sign-off run reads the tiles as macros,
-so there it chooses among the top's own registers. The same pins serve both
-modes.
+timing counts the tiles' flops, so the pin of ``core_clk`` may lie inside a
+tile, as it does at both corners, and the files must be read on the
+netlists of both levels. Note that the helper leaves macros out and the
+sign-off run reads the tiles as macros, so there it chooses among the top's
+own registers. The same pins serve both modes.
 
-.. list-table:: Reference pins on the release 1.1 layout, with their early and late arrival
+.. list-table:: Reference pins on the release 2.0 layout, with their early and late arrival
    :header-rows: 1
 
    * - Corner
      - ``core_clk``
      - ``ring_clk``
    * - SS
-     - ``gen_orient[2].gen_part[1].u_tile/u_operands.r12[64]$_DFF_P_/CLK``,
-       489.8 and 567.9 ps
-     - ``u_ring.ring_out_data[23]$_DFF_P_/CLK``, 130.2 and 148.7 ps
+     - ``gen_orient[2].gen_part[3].u_tile/u_operands.r02[135]$_DFF_P_/CLK``,
+       498.8 and 577.9 ps
+     - ``u_ring.ring_out_data[13]$_DFF_P_/CLK``, 168.0 and 190.0 ps
    * - FF
-     - ``gen_orient[1].gen_part[0].u_tile/u_minima.readout[103]$_DFF_P_/CLK``,
-       297.3 and 341.4 ps
-     - ``u_ring.ring_out_data[8]$_DFF_P_/CLK``, 84.2 and 95.9 ps
+     - ``gen_orient[1].gen_part[0].u_tile/y_word[61]$_DFF_P_/CLK``,
+       305.2 and 349.0 ps
+     - ``u_ring.ring_out_data[13]$_DFF_P_/CLK``, 98.9 and 111.7 ps
 
-The pin of ``core_clk`` moved from release 1.0's
-(``gen_orient[1].gen_part[3].u_tile/u_operands.r01[120]`` at SS,
-``gen_orient[3].gen_part[0].u_tile/u_operands.r01[61]`` at FF), although the
-ECO left the clock tree as it was: the helper takes the register nearest
-the mean, and many lie within a fraction of a picosecond of it.
+The helper takes the register nearest the mean, and many lie within a
+fraction of a picosecond of it, so the pin can move between layouts and
+corners even where the tree hardly changes.
 
 In functional mode every core port carries its budget a second time,
 against ``neighbour_clk``, in ``-add_delay`` lines at the end of the file,
@@ -131,52 +135,42 @@ paths of ``neighbour_clk`` aside, and must find every port's slacks within
 other fails, as does a port without any path or a table that is missing or
 cut short. In functional mode the core ports' slacks against
 ``neighbour_clk`` must also equal the flat timing's port check within
-0.5 ps. ``make check-faults-handoff-sdc`` shows the read-back failing on bad
-copies, among them one that holds ``scan_in[87]`` 1 ps late:
-``FAIL port scan_in[87] hold: 142.2 ps against ring_clk under the hand-off
-SDC, 141.2 ps against ring_clk under the committed constraints``.
+0.5 ps. On the layout of run 055, ``make check-faults-handoff-sdc`` shows
+the read-back failing on each of its bad copies: a port without its budget
+(``llr_ready``), a ``source`` line, a Tcl command, a neighbour 5 ps late, a
+stale layout, a table cut short, and ``scan_in[87]``'s budget 1 ps off,
+caught at 42.2 ps against 41.2 ps. The tile's read-back fails on a copy
+without ``feed_start``'s input delays.
 
-.. list-table:: Read-back of the hand-off SDCs
+.. list-table:: Read-back of the hand-off SDCs, ``make handoff`` on the layout of run 055
    :header-rows: 1
 
    * - Mode and corner
      - Ports compared
      - Slacks compared
-     - Largest difference, release 1.1 (run 043)
-     - Largest difference, release 1.0
-     - Former hand-off SDCs, release 1.0
+     - Largest difference
    * - functional, SS
      - 960
      - 1,742
-     - 0.001 ps
-     - 0.001 ps
-     - 37.3 ps (``scan_in[11]`` hold)
+     - 0.001 ps (``chan_r[141]`` setup)
    * - functional, FF
      - 960
      - 1,742
-     - 0.001 ps
-     - 0.000 ps
-     - 21.7 ps (``scan_in[12]`` hold)
+     - 0.001 ps (``chan_r[57]`` hold)
    * - shift, SS
      - 960
      - 1,918
-     - 0.001 ps
-     - 0.001 ps
-     - 40.6 ps (``prior_llr[45]`` setup)
+     - 0.001 ps (``chan_r[141]`` setup)
    * - shift, FF
      - 960
      - 1,918
-     - 0.001 ps
-     - 0.001 ps
-     - 23.5 ps (``chan_r[82]`` setup)
+     - 0.001 ps (``chan_r[55]`` setup)
 
 The three ports left out are the clocks and ``scan_en``, which case analysis
 holds. The table of committed slacks has three decimals, so a difference of
-0.001 ps is its rounding. The former files gave the core ports in functional
-mode no budget but that of ``neighbour_clk``, so their column covers the
-ring, scan and reset ports alone in that mode.
+0.001 ps is its rounding.
 
-.. list-table:: Worst core port slack by bus against ``neighbour_clk`` on the release 1.1 layout, from the flat timing of run 039, which the hand-off SDCs read back within 0.1 ps (ps)
+.. list-table:: Worst core port slack by bus against ``neighbour_clk``, flat timing of run 055, which the hand-off SDCs read back within 0.1 ps (ps)
    :header-rows: 1
 
    * - Port
@@ -185,91 +179,91 @@ ring, scan and reset ports alone in that mode.
      - FF setup
      - FF hold
    * - ``chan_valid``
-     - 7.8
-     - 190.9
-     - 226.7
-     - 108.2
+     - 67.2
+     - 301.5
+     - 290.8
+     - 131.7
    * - ``chan_r``
-     - 113.2
-     - 152.1
-     - 291.5
-     - 81.1
+     - 61.7
+     - 220.2
+     - 277.8
+     - 112.6
    * - ``chan_index``
-     - 5.5
-     - 182.0
-     - 248.4
-     - 86.9
-   * - ``vec_valid``
-     - 76.9
-     - 279.6
-     - 296.6
-     - 117.6
-   * - ``vec_y``
-     - 156.2
-     - 181.1
-     - 328.6
-     - 85.1
-   * - ``prior_valid``
-     - 12.6
-     - 262.3
-     - 214.0
-     - 111.8
-   * - ``prior_llr``
-     - 69.9
-     - 181.0
-     - 242.1
-     - 82.8
-   * - ``prior_index``
-     - 76.4
-     - 193.5
-     - 242.8
-     - 87.3
-   * - ``llr_ready``
-     - 5.5
-     - 200.5
-     - 189.5
-     - 106.2
-   * - ``chan_ready``
-     - 182.5
-     - 105.0
-     - 279.5
-     - 58.3
-   * - ``vec_ready``
-     - 174.7
-     - 107.5
-     - 292.4
-     - 44.7
-   * - ``prior_ready``
-     - 198.7
-     - 107.1
-     - 298.6
-     - 47.0
-   * - ``llr_valid``
-     - 133.1
-     - 136.1
-     - 288.0
-     - 48.9
-   * - ``llr_data``
-     - 126.7
-     - 103.6
+     - 75.7
+     - 250.4
      - 290.7
-     - 30.5
+     - 116.9
+   * - ``vec_valid``
+     - 101.3
+     - 262.1
+     - 310.2
+     - 116.7
+   * - ``vec_y``
+     - 71.6
+     - 246.2
+     - 290.0
+     - 116.8
+   * - ``prior_valid``
+     - 55.8
+     - 230.0
+     - 231.9
+     - 102.9
+   * - ``prior_llr``
+     - 54.4
+     - 216.0
+     - 223.9
+     - 99.1
+   * - ``prior_index``
+     - 59.6
+     - 216.8
+     - 226.7
+     - 97.6
+   * - ``llr_ready``
+     - 56.8
+     - 188.6
+     - 219.2
+     - 92.9
+   * - ``chan_ready``
+     - 149.8
+     - 134.7
+     - 269.8
+     - 67.8
+   * - ``vec_ready``
+     - 107.6
+     - 158.0
+     - 251.9
+     - 68.6
+   * - ``prior_ready``
+     - 107.3
+     - 142.1
+     - 260.6
+     - 64.0
+   * - ``llr_valid``
+     - 110.7
+     - 152.0
+     - 272.6
+     - 57.5
+   * - ``llr_data``
+     - 103.0
+     - 114.4
+     - 277.1
+     - 39.7
 
-Under the budgets the hand-off now carries, on the release 1.0 layout, the
-ring ports keep at least 1,144 ps of setup and 47.9 ps of hold (at FF), the scan inputs 16.8 ps of
-hold at FF (the former files showed 38 ps), the resets over 620 ps against
-their 889 ps bound, and the core ports 32.7 ps of setup at SS and 9.2 ps of
-hold at FF against the reference pin.
+Under the budgets the hand-off carries, counted from the reference pins,
+the ring ports keep at least 2,100.5 ps of setup (at SS) and 13.4 ps of
+hold (at FF), the scan inputs 12.6 ps of hold at FF, the resets at least
+687.0 ps against their 889 ps bound, and the core ports 18.7 ps of setup at
+SS and 30.2 ps of hold at FF. These are the committed slacks that
+``make handoff`` read on the layout of run 055.
 
 The tile's hand-off SDCs are its committed constraints resolved on the
 routed tile and written as plain SDC, so their port delays always kept the
-reference pin. The helper chooses another pin at FF, though
-(``u_pipeline.slice1[91]$_DFF_P_/CLK``, against
-``u_operands.r33[8]$_DFF_P_/CLK`` at SS), and the one file that served both
-corners was up to 0.7 ps off at FF. Each corner now has its own file
-(``mdet_tile.func.ff.sdc`` and ``mdet_tile.shift.ff.sdc`` for FF), and read
-back alone, each gives every one of the tile's 631 ports the slack written
-at its corner.
+reference pin. The helper chooses another pin at each corner
+(``u_operands.r12[44]$_DFF_P_/CLK`` at SS, ``u_minima.readout[678]$_DFF_P_/CLK``
+at FF), so each corner has its own file (``mdet_tile.func.ff.sdc`` and
+``mdet_tile.shift.ff.sdc`` for FF). A single file for both corners was up
+to 0.7 ps off at FF on release 1.0. Read back alone, each file gives every
+one of the tile's 631 ports the slack written at its corner.
 
 Resets
 ------
@@ -299,7 +293,7 @@ feed points at an assumed bump pitch of 50 um on M9 for each rail, with each
 SRAM at its own Liberty power on the workload (3.16 mW, which covers the
 specification's 3 mW) and each tile at its own sign-off run's power.
 
-.. list-table::
+.. list-table:: Power and IR drop from the sign-off of release 2.0 (run 056)
    :header-rows: 1
 
    * - Level
@@ -307,12 +301,12 @@ specification's 3 mW) and each tile at its own sign-off run's power.
      - IR drop, VDD / VSS
      - Limit
    * - ``mdet_tile``, each of 16
-     - 8.71 mW
-     - 0.40%
+     - 8.97 mW
+     - 0.35% / 0.40%
      - 1%
-   * - ``mdet``, tiles and SRAMs included (release 1.1, run 042)
-     - 174.1 mW
-     - 1.68% / 1.47%
+   * - ``mdet``, tiles and SRAMs included
+     - 179.2 mW
+     - 1.73% / 1.51%
      - 2%
 
 A package with a coarser bump pitch must be checked again.
@@ -325,16 +319,50 @@ have their own ``scan_in`` and ``scan_out`` ports. Chains 0 to 79 run through
 the tiles, five each of 1,153 to 1,157 flops; chains 80 to 86 run through the
 top's core logic (835 to 841 flops) and chain 87 through the ring node
 (67 flops, on ``ring_clk``). The longest chain takes 1,157 shift cycles,
-11.6 us at 100 MHz.
+11.6 us at 100 MHz. The spare flops, 12 in each tile and 72 at the top, are
+on no chain (section Spare cells). The scan shift simulations of run 055
+shift every chain of both levels at these lengths.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for a metal-only change: six groups
+in each tile and 36 in the top's rows (spine, west end and east end), so that
+every point of a level's rows lies within 40 um of a group (25.8 um in the
+tile and 34.4 um at the top, by the spare check). The
+specification's section Sizes and margins gives the grid and the content.
+A group holds two NAND2, two NOR2, four
+inverters, a buffer, an AOI22, an OAI22 and two scan flops, with a TIELO and
+a TIEHI that tie every input. Outputs are open. The cells were placed and
+fixed before the design's cells, and the repair leaves them alone.
+
+Every name starts with ``spare_``, followed by the group's grid column and
+row: cells are ``spare_CC_RR_KIND_I`` (``spare_01_00_nand2_1``), the ties
+``spare_CC_RR_tielo`` and ``spare_CC_RR_tiehi``, and their nets
+``spare_CC_RR_low`` and ``spare_CC_RR_high``. The hand-off holds a map of each
+level (``mdet_tile_spares.tsv``, ``mdet_spares.tsv``) with every spare cell's
+group, cell and lower left corner in um, written from the routed DEF by the
+spare check. The tile's map is in the tile's own coordinates, and each copy's
+place and orientation at the top give its spares' places on the chip. A
+change that uses a spare takes its inputs off the tie net and wires its
+output; the rest of the group stays tied.
+
+The spare flops are on no scan chain. Their clock pins are tied low, since
+no clock net reaches them until a change wires one, and a flop without a
+clock cannot shift, so on a chain it would break the chain. Their SE and SI
+pins are tied low too. A change that makes a spare flop functional gives it
+a clock, and can also put it on a chain with a further metal change; left
+off, it is untested by scan.
 
 Hand-off views
 --------------
 
-``make handoff`` writes both levels' views of release 1.1 into
-``build/handoff``, with ``LISTING.tsv`` naming each file's level, corner,
-release, source commit and checksum. The tile's files are release 1.0's,
-since the ECO did not touch the tile. ``make handoff-1.0`` writes release
-1.0's views into ``build/handoff-1.0``.
+``make handoff`` writes both levels' views of release 2.0 into
+``build/handoff``, 17 files for each level and 34 in all, with
+``LISTING.tsv`` naming each file's level, corner, release, source commit
+and checksum. Releases 1.1 and 1.0 are rebuilt from their release commit
+4ca3c46, where ``make handoff`` writes release 1.1's views and
+``make handoff-1.0`` release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +380,8 @@ since the ECO did not touch the tile. ``make handoff-1.0`` writes release
      - SS, FF
    * - Clock insertion at every flop
      - SS and FF
+   * - Spare cell map (``mdet_tile_spares.tsv``, ``mdet_spares.tsv``)
+     -
 
 The SRAM views are typical-only, so timing, power and IR drop that rest on
 them are estimates.
@@ -360,15 +390,31 @@ What to check again at the chip
 -------------------------------
 
 - A neighbour balanced above 595 ps at SS, or one whose tree does not scale
-  with ours at FF: the core port setup margin is 5.5 ps.
+  with ours at FF. The core port setup margin is 54.4 ps at SS
+  (``prior_llr``), and the hold margin 39.7 ps at FF (``llr_data``).
 - A bump pitch coarser than 50 um on M9, or feed points elsewhere.
 - Crosstalk. The project bounds it with the extracted coupling capacitance
   (setup at SS with every coupling capacitance doubled, hold at FF with
-  none). Release 1.1 meets the bound everywhere but at the core outputs:
-  39 ``llr_data`` outputs miss hold by up to 17.7 ps against a neighbour
-  held at its nominal latency while our tree runs without coupling, and
-  64 miss setup under the bound against the SDC's budget by up to
-  13.3 ps (against the neighbours' 595 ps they keep 44.5 ps). A chip's own
-  noise analysis, with the neighbours' wires and the decoder's real clock
-  arrival, should judge these.
+  none). Release 2.0 meets the bound at every endpoint of both levels and
+  at every core port (run 055). The top keeps 1.3 ps of setup and 10.2 ps of
+  hold under it, and the core ports 30.7 ps of setup and 17.8 ps of hold
+  against the neighbours. The tile meets its setup bound with 0.0 ps to
+  spare and keeps 3.4 ps of hold. A chip's own noise analysis, with the
+  neighbours' wires, should judge these small margins.
+- The port stage of revision 2.0 (interface, section Streams).
+  ``chan_ready`` is high at most every other cycle, also while the QR
+  update is free, so a channel source must not expect it to stay high.
+  ``llr_ready`` drives only the port stage beside the east pins (the LLR
+  port register's clock gates, the port's and the skid's valid flops and
+  the credit flop). Its worst path at SS ends at the enable of one of those
+  clock gates (56.8 ps), which the clock reaches ahead of the registers it
+  gates, and its worst path to the skid's valid flop keeps 59.5 ps. Each
+  LLR output comes from its port register through an inverter, three to six
+  hold buffers and its output buffer (``BUFx2`` or ``BUFx4``), which drives
+  the pin. This takes 359 ps from clock pin to pin at SS on the worst setup
+  path (``llr_data[100]``) and 117 ps at FF on the worst hold path
+  (``llr_data[171]``).
+- Spare cells. A metal-only change at the chip uses the spares of the
+  level it changes, at the places that the level's spare cell map gives.
+  The tile's map is in the tile's own coordinates.
 - The SRAMs' timing and power with characterized views.

@@ -412,7 +412,7 @@ Scan
 
 In functional mode ``scan_en`` is 0. With ``scan_en`` at 1 (mode ``shift``)
 both clocks run at 100 MHz and every flop shifts from ``scan_in[i]`` to
-``scan_out[i]`` on its chain. The spare flops alone are on no chain, since
+``scan_out[i]`` on its chain. Spare flops are on no chain, since
 their clock pins are tied (integration notes, section Spare cells). Chains 0 to 79 are the tiles' (tile ``t`` brings
 chains ``5t`` to ``5t+4``), chains 80 to 86 are the core's, and chain 87 holds
 the ring node's flops. No chain is longer than 1,500 flops.

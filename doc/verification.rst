@@ -35,8 +35,11 @@ Testbenches
 -----------
 
 The top's bench (``tb/mdet_tb.sv``) drives the cases that
-``model/gen_cases.py`` writes and checks every LLR word in pair order. Its
-twelve runs are listed in ``design.json``:
+``model/gen_cases.py`` writes and checks every LLR word in pair order. The
+sign-off command's bench check takes at most twelve runs, which
+``design.json`` lists. Five more runs of the same bench stand under
+``[[extra_bench]]`` in ``signoff/mdet.toml``, where they count for coverage
+and mutants, and ``make bench-four-state`` runs all seventeen:
 
 .. list-table::
    :header-rows: 1
@@ -109,19 +112,73 @@ twelve runs are listed in ``design.json``:
        a pair behind a reloaded channel
      - 140
      - DR-12
+   * - ``llr_toggle`` (extra)
+     - ``llr_ready`` high and low in alternate cycles, with vectors ahead,
+       priors ahead, interleaved and offered together
+     - 52
+     - DR-20
+   * - ``llr_stalls`` (extra)
+     - the same traffic with ``llr_ready`` low in spells of 1 to 40 cycles
+     - 52
+     - DR-20
+   * - ``inputs`` (extra)
+     - ``llr_ready`` held high; every input ``valid`` low for one cycle
+       between words, then each word offered 0 to 3 cycles after the last
+       one moved; must see on every stream a word taken in the last cycle
+       before its ``ready`` fell and one offered in the first cycle it was
+       low
+     - 66
+     -
+   * - ``store_depth`` (extra)
+     - 258 vectors with no prior, then 258 priors with no vector: at least
+       256 must be taken, the next must stay held for 60 cycles, and it may
+       move only after the other stream has moved
+     - 520
+     - DR-1
+   * - ``reset_edges`` (extra)
+     - two core resets and a ring reset, each asserted right after an edge
+       at which a channel, a vector and a prior move and an LLR word is
+       held; a transfer in the first cycle each ``ready`` is high after the
+       core resets, vectors and priors taken while the ring node is in
+       reset and a word in the first core cycle after it leaves reset
+     - 74
+     - DR-6, DR-7
 
 In every run the bench also checks that ready and valid outputs come from
 registers, that no transfer completes while the core is in reset (DR-7),
-that a held LLR word does not change, that no more pairs are accepted than
-the output buffer holds, and that each ring word, write acknowledges
-included, leaves one ring cycle after it enters. It holds every pair to the
+that ``llr_valid`` does not fall and ``llr_data`` does not change while a
+word is held, that no more pairs are accepted than the output buffer holds,
+and that each ring word, write acknowledges included, leaves one ring cycle
+after it enters. No run relies on a ``ready`` staying high: every word is
+offered and held until it moves.
+
+A strike in ``reset_edges`` is planned from earlier transfers only, never
+from ``ready`` in the same cycle. The bench meters its streams so that
+vectors stay a few ahead of the priors, and the decoder takes one LLR word
+every 41 cycles. The output buffer then stays full, so each prior moves a
+fixed time after a credit returns, 41 cycles after the last one, and an LLR
+word is held on the port. While the QR update is free ``chan_ready`` is
+high only in every other cycle, and the odd spacing brings every other
+prior into one of those cycles. Once three priors have moved at equal
+spacing, the bench offers a channel and a vector for the edge of the next
+prior if ``chan_ready`` was high two and four edges before it. A strike
+that misses is tried again, and the run fails when the strike's traffic
+(ten channels, 40 pairs) runs out. Each of the three strikes hits at its
+first try on the revision 2.0 RTL. Priors metered 40 cycles apart never
+hit there: the prior that completes a pair finds its
+``ready`` high only in the cycles of one parity, set by the issue slot, and
+in this run those were the cycles in which ``chan_ready`` is low.
+
+In ``store_depth`` the design takes 257 words ahead, one more
+than the specification promises, and holds the 258th until the other
+stream moves. It holds every pair to the
 latency bound of 64 cycles as the interface states it. The count runs from
 the transfer that completes the pair to the first edge at which its word is
 seen valid, leaves out the cycles in which an earlier word was held on the
 port, and starts 150 cycles after the channel's acceptance for a pair sent
 closer behind its channel. The worst latency is 58 cycles in every run. Counted with the held
-cycles it reaches 658 and 779 cycles in the two ``stalls`` runs and 112 in
-``together``. The tile's bench (``tb/mdet_tile_tb.sv``) checks every slice
+cycles it reaches 451 and 629 cycles in the two ``stalls`` runs and 112 in
+``together`` on the revision 2.0 RTL. The tile's bench (``tb/mdet_tile_tb.sv``) checks every slice
 and the exact readout timing, back to back and with gaps, with resets in
 mid-vector. It has three runs: ``basic``, ``qam16`` and ``ties``. The
 ``ties`` cases come from ``model/gen_tie_cases.py`` and hold 821 exact ties
@@ -137,7 +194,8 @@ Two benches of our own run outside the sign-off configuration:
 
 - ``make bench-tiles3`` runs the top's ``workload`` and ``qam16`` cases on
   a copy of the package with three tiles per orientation. The specification
-  accepts three. The workload gives 22 cycles per vector, and both runs
+  accepts three. The workload run must print both ``FIGURE`` lines, as it
+  does at four tiles. It gives 22 cycles per vector, and both runs
   give a worst latency of 64 cycles, within the 70 allowed at three (4.2 s).
   Its bad inputs are the package left at four, a latency bound of 60, a
   package whose line appears twice, and a slot one cycle short. All four
@@ -195,142 +253,214 @@ Coverage and mutants
 
 By the sign-off command's coverage check, both levels' benches cover 100% of
 lines and branches (top 728 lines and 296 branches with the twelve runs
-above; tile 181 and 65 with its three runs, run 032). The mutant check
-passes at both levels in run 032 (mutant 25 survives at the top, mutant 11
-at the tile):
+above; tile 181 and 65 with its three runs, run 032), and the top's still
+does on the revision 2.0 RTL with its seventeen runs (the coverage check of
+the whole sign-off run of run record 012, and a run limited to bench and
+coverage on commit f566151's RTL).
+
+The mutant check was run on the revision 2.0 RTL and benches (commit
+f566151, ``signoff run CONFIG -j 2 --only mutants``), both draws at both
+levels. At the top the five extra runs of ``signoff/mdet.toml`` count
+beside the twelve of ``design.json``. It passes in all four:
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Level and draw
      - All modules
      - Control logic
      - Survivors
-   * - ``mdet``
+     - Time
+   * - ``mdet``, default
      - 29 of 30
      - 20 of 20
-     - ``mdet.sv:420`` (one tile's reset stuck at 1); before the reset runs
-       held the ring node in reset, also ``mdet_config_sync.sv:70``
-   * - ``mdet_tile``
+     - 25
+     - 1,306 s
+   * - ``mdet``, ``--seed 2``
+     - 28 of 30
+     - 16 of 20
+     - 12, 13 (all); 91, 92, 101, 104 (control)
+     - 1,802 s
+   * - ``mdet_tile``, default
      - 29 of 30
      - 20 of 20
-     - ``mdet_tile_penalty.sv:16``: the 0 of ``prior > 0`` is read as a
-       one-bit signed constant, so the mutant is ``prior > -1``, which
-       differs only at a prior of 0, where the cost is 0 either way; the
-       equivalence checker proves the mutated module equal to the original
+     - 11
+     - 140 s
+   * - ``mdet_tile``, ``--seed 2``
+     - 29 of 30
+     - 20 of 20
+     - 29
+     - 155 s
 
-The reset runs now hold the ring node in reset across the core's release,
-which catches the first top survivor. The tile's records now put priors of
-exactly +1 and -1 on every bit, and a scratch copy with ``prior > 1`` or
-``prior < -1`` in any of the tile's 24 priors fails them. The listed
-survivor is ``prior > -1``, which changes no output: the sign-off command's
-own proof of it on the whole tile ends undecided, so it stays listed, while
-the equivalence checker proves the mutated penalty module equal to the
-original on its own.
+The bars are 26 of 30 and 14 of 20. By ``design.json``'s bench alone, which
+is what counts at a release, the top's second draw reaches 28 of 30 and only
+14 of 20 in control logic, exactly the bar; the default draw reaches 29 of
+30 and 20 of 20. Besides the survivors, the check proved mutants 94 (top,
+default draw), 109 (top, second draw), and 97 and 110 (tile, default draw)
+equal to the design, and set aside by its rule, without proof, mutants 13
+and 102 (top, default draw; ``mdet_tile_penalty.sv:15`` and
+``mdet_tile.sv:152``) and 92 and 105 (tile, default draw;
+``mdet_tile.sv:152`` and ``mdet_tile.sv:92``).
 
-The stuck tile reset also stays a survivor of the mutant check, which
-simulates in two states from all ones; ``make bench-four-state`` is the test
-that catches it (below). A core reset in operation cannot show it at the
-ports. The tile's last start comes at most one edge after the synchronized reset
-asserts, and the first start after the release at least 17 edges later,
-since the issue raises the feed start 15 cycles after it starts a pair; a
-tile takes 16 cycles of candidates. The old vector's last candidate thus
-enters before the new vector's first and restarts the minima as the reset
-would, and its readout, valid in one tile of four, is dropped by the
-cluster's AND of valids. The design and the mutated copy run side by side
-on the same inputs (scratch, four runs of 400,000 cycles with about 1,400
-core resets of 1 to 60 cycles each, all-ones and random starts) gave no
-output difference, with tile starts at least 27 cycles apart across a
-reset; the same tile's reset stuck at 0 differed from the first pair on.
-At power-on the un-reset tile keeps its state until the end of its first
-vector. In four states the bench sees this: with the mutated copy every one
-of the twelve runs fails on the unknown LLRs of pair 1, and the design
-passes them all. In two states the tile's own reset stage starts low from
-zeros, and its counters run out from all ones; from random starts 3 of 200
-began the first vector with some minima flags cleared, and none of 460 gave
-a wrong LLR. The bench checks no tile reset pin: the sign-off command's
-bench may not reach inside ``dut``, and its mutant and gate-level runs build
-the bench on flat netlists, in which such a reference does not compile.
-
-With a second draw (``--seed 2``) the top's bench caught 26 of 30 mutants
-and 17 of 20 in control logic. Three survivors were tile faults that show
-only when one tile alone holds a bit's smallest metric, which random
-channels hardly give, since the four orientations find most candidates
-more than once. The ``limits`` run therefore ends with 768 pairs on four
-diagonal channels (904 pairs in all), whose LLRs the bench forms itself:
-with R diagonal, its entries at most 64 and a noise scale of 1.0, every
-rotation only swaps rows, so each orientation sees each layer alone. In
-each pair the priors of one layer call for a level at the far edge from
-its received value, so only one tile of that layer's orientation reaches
-the smallest metric. The other layers are received one LSB beyond an outer
-level, and a third sweep gives near-equal metrics within a tile. The
-twelve runs then take 7.6 s of simulation in the sign-off command's bench
-check, against 6.3 s for the same build without the diagonal channels. The
-same draw now catches 28 of 30 and 17 of 20 (1,077 s), and the default
-draw still catches 29 of 30 and 20 of 20 (822 s), as in run 032.
-The survivors of the second draw:
+A mutant is caught when a run fails or hangs. Those that change only a
+RAM's idle pins, reads nobody uses or scan mode are set aside by the check's
+own rule and redrawn. The survivors and what covers each:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Now
-   * - 0
-     - ``mdet_tile_minima.sv:37``, tile 0 of orientation 0: bit 2 of the
-       metric inverted where the minimum of bit 8 is compared
-     - caught by ``limits`` (near-equal metrics: B8 -5 where -7 is
-       expected)
-   * - 6
-     - ``mdet_tile_cost.sv:14``, tile 3 of orientation 3, lower level of
-       position 2, real part: ``residual < 0`` becomes ``residual < -1``,
-       so a residual of exactly -1 costs 65,532 instead of 0
-     - caught by ``limits`` (a layer one LSB below -7: B16 -11 where -22
-       is expected)
-   * - 98
-     - ``mdet_tile_minima.sv:36``, tile 2 of orientation 1: bit 1 reads the
-       stale flag of bit 9
-     - caught by ``limits`` (B1 31 where 40 is expected)
-   * - 104
-     - ``mdet_tile.sv:44``, tile 3 of orientation 3: the tile's reset stage
+     - Covered by
+   * - ``mdet`` 25 (default)
+     - ``mdet.sv:420``, the top's reset stage of tile 0 of orientation 3
        stuck at 1
-     - the four-state bench: on a copy with the same tile's reset tied
-       high at the top (``tests/faults/tile_reset_stuck.py --orient 3
-       --part 3``) all twelve runs fail on the unknown LLRs of pair 1, as
-       for mutant 25 above
-   * - 12
-     - ``mdet_vector_scale.sv:141``, lane 1: bit 3 of the rounded value
-       inverted in the lower saturation test
-     - listed, proved equivalent: -32768 is a multiple of 16, so that bit
-       never moves a value across it
-   * - 13
-     - ``mdet_tile_penalty.sv:15``, tile 3 of orientation 3: bit 2 of a
-       prior stuck at 0 in ``prior < 0``
-     - listed, proved equivalent: only the sign bit decides
-   * - 92
-     - ``mdet_issue.sv:92``: the issue starts a pair without an output
-       credit
-     - listed, by argument below
-   * - 101
+     - the four-state bench, all 17 runs fail (below)
+   * - ``mdet`` 104 (seed 2)
+     - ``mdet_tile.sv:44``, the tile's own reset stage of tile 3 of
+       orientation 3 stuck at 1
+     - the four-state bench, all 17 runs fail (below)
+   * - ``mdet`` 91 (seed 2)
+     - ``mdet_tile_minima.sv:143``, tile 1 of orientation 0: ``min_valid``
+       not reset
+     - changes no output, by argument (below); the four-state bench passes
+       with it
+   * - ``mdet`` 92 (seed 2)
+     - ``mdet_issue.sv:92``: a pair starts without an output credit
+     - changes no output, by argument (below); the tool proof is undecided
+   * - ``mdet`` 101 (seed 2)
      - ``mdet_tile.sv:151``, tile 3 of orientation 0: a candidate in every
        active cycle
-     - listed, by argument below
+     - changes no output, by argument (below); caught at the tile level
+   * - ``mdet`` 12 (seed 2)
+     - ``mdet_vector_scale.sv:141``: bit 3 of the rounded value inverted in
+       the lower saturation test
+     - proved equal by the equivalence checker in release 1.1: -32768 is a
+       multiple of 16, so that bit never moves a value across it
+   * - ``mdet`` 13 (seed 2)
+     - ``mdet_tile_penalty.sv:15``, tile 3 of orientation 3: bit 2 of a
+       prior stuck at 0 in ``prior < 0``
+     - proved equal by the equivalence checker in release 1.1: only the
+       sign bit decides
+   * - ``mdet_tile`` 11 (default)
+     - ``mdet_tile_penalty.sv:16``: the 0 of ``prior > 0`` is read as a
+       one-bit signed constant, so the mutant is ``prior > -1``
+     - proved equal by the equivalence checker in release 1.1: it differs
+       only at a prior of 0, where the cost is 0 either way
+   * - ``mdet_tile`` 29 (seed 2)
+     - ``mdet_tile_minima.sv:136``: ``!rst_n`` inverted in the enable of
+       the tile's output register
+     - not covered: ``min_data`` keeps its last value while the tile is in
+       reset, where the design clears it (below)
 
-The equivalence checker, through ``tools/equiv.sh``, proves a copy of the
-penalty module and of the vector scaling with the change equal to the
-frozen module. A copy with the sign bit of the prior stuck, and one with
-bit 15 of the rounded value inverted, are found not equal. The other two
-have no tool proof. For mutant 92 the runner, whose job applies no reset,
-reports a difference but finds no trace from the ports that shows it, and a
-run of the checker with both resets applied first was still undecided
-after 25 minutes. The argument: the word that completes a pair is accepted
-only while a credit is free and no other complete pair waits, and only a
-start spends a credit, so every start finds one. For mutant 101 the tile's
-own readout changes, so no module proof exists. In 64-QAM the condition
-it drops is always true. In 16-QAM the tile evaluates its 12 idle slot
-cycles as copies of candidates 0 to 11, which tiles 0 to 2 of the same
-orientation evaluate on the same operand word, and the cluster minimum is
-the same with or without the copies.
+Tile resets
+~~~~~~~~~~~
+
+The check simulates in two states from all ones, where a flop that no reset
+reaches still starts known, so a tile whose reset never acts survives it.
+In four states the bench sees it. A copy of the top with the mutant placed
+in the one tile it names, passed to ``make bench-four-state`` through
+``BENCH4_SWAP``, fails all 17 runs on the unknown LLRs of pair 1, for
+mutant 25 (the top's stage ``tile_rst_n`` of tile 0 of orientation 3 tied
+high) and for mutant 104 (the tile's own stage ``reset_n`` of tile 3 of
+orientation 3 held at 1). The design passes all 17. ``make
+check-faults-bench`` keeps the first of these as its planted fault.
+
+A core reset in operation cannot show a stuck tile reset at the ports. The
+tile's last start comes at most one edge after the synchronized reset
+asserts, and the first start after the release at least 17 edges later,
+since the issue raises the feed start 15 cycles after it starts a pair. The
+old vector's last candidate thus enters before the new vector's first and
+restarts the minima as the reset would, and its readout, valid in one tile
+of four, is dropped by the cluster's AND of valids. Side-by-side runs of
+the design and the mutated copy in release 1.1 (four runs of 400,000
+cycles with about 1,400 core resets of 1 to 60 cycles) gave no output
+difference.
+
+Mutant 91 takes only the reset of the tile's ``min_valid`` flop
+(``mdet_tile_minima.sv:143``). The four-state bench passes all 17 runs with
+it, since the readout flag ``reading`` is reset and ``min_valid`` follows it
+one edge later, long before the core reset releases. It changes no output.
+It differs from the design only at the tile's first reset edge after a
+readout was under way, where the design clears ``min_valid`` and the
+mutant keeps it high for one more cycle. The three other tiles of the
+orientation take their reset on the same edge, from their own stages on the
+same synchronized reset, so their ``min_valid`` is low in that cycle and
+the cluster's AND of valids is low as in the design. The mutant also loads
+zero into the tile's ``min_data`` in that cycle. Every cycle in which
+``min_valid`` is high follows an edge at which ``reading`` was high and the
+output register was loaded with the slice, so the cluster, which takes
+``min_data`` only when all four valids are high, reads the same slices.
+
+Issue without a credit
+~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 92 (``mdet_issue.sv:92``) drops ``credit_free`` from the
+start condition. It can change nothing if a pair at the queue heads in an
+idle slot always finds a credit. The input stage accepts the transfer that
+completes a pair only after it has set the stream's ``ready`` under
+``admit``, which asks for ``admit_open`` (a free credit and a slot that is
+idle or in its last two cycles), no complete pair held (``pair_waiting``)
+and no completing ``ready`` in the cycle before (``completing_q``). So at
+most one complete pair is held or on its way, and it was admitted while a
+credit was free. Only a start spends a credit, and no other pair can start
+before it, so its credit is still there when it reaches the heads. A pair
+that waits on a pending channel spends nothing meanwhile. When
+``admit_open`` rises in the last two cycles of a slot, the slot's own pair
+has already spent its credit.
+
+No tool has proved this. A scratch model, not kept in the project, stated
+it as an assertion in the issue unit and gave the top to the property
+checker's PDR engine, with the ring domain, the SRAMs, the QR update and the
+rotator as boxes whose outputs are free, every input free and the core
+reset held for the first 31 cycles. It was still undecided when its budget
+of 1,500 s ran out. A smaller model that takes the output buffer as a box as
+well, and assumes that no credit returns while all four are free, was also
+undecided after 600 s. The mutant stays listed, with the argument above.
+
+Extra candidates in 16-QAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 101 (``mdet_tile.sv:151``) drops the mode condition from
+``candidate_valid``, so the tile takes a candidate in every active cycle.
+In 64-QAM that condition is always true. In 16-QAM the tile of part ``p``
+then evaluates the numbers ``4p`` to ``4p + 15``, but its level indices
+come from the number's low four bits alone, so the twelve extra cycles are
+exactly the other three tiles' candidates 0 to 15, each once, with the
+levels of 16-QAM. Every stage carries the mode with its candidate and
+loads its operands as in 64-QAM, so each copy has the metric that the
+other tile gives it. The tile's own minima change, but the cluster's
+minimum over the four tiles is taken over the same candidates with or
+without the copies, and no LLR can change. A 16-QAM pair received far
+outside the constellation cannot show it either: a scratch ``qam16`` case
+with 60 more pairs on levels of plus or minus 5 and 7 passed on a copy of
+the top with the mutant in tile 3 of orientation 0, as on the design. The
+tile's own bench does see it, since it compares every readout slice: on a
+copy of the tile with the same change its ``qam16`` run fails on the first
+record's readout, and the design passes.
+
+Proved equal
+~~~~~~~~~~~~
+
+The modules of mutants 12, 13 and 11 are unchanged since release 1.1,
+where the equivalence checker, through ``tools/equiv.sh``, proved a copy of
+each with the change equal to the frozen module, and found a copy with the
+sign bit of the prior stuck, and one with bit 15 of the rounded value
+inverted, not equal. They were not proved again.
+
+Tile output in reset
+~~~~~~~~~~~~~~~~~~~~
+
+Tile mutant 29 opens the output register's clock gate in every cycle out
+of reset and closes it in reset, where the design opens it. Out of reset
+the register then loads zero between readouts, as the design's does at the
+end of each readout. In reset it keeps its last value, so ``min_data`` need
+not be zero while ``min_valid`` is low. The specification does not say what
+``min_data`` carries outside a readout, and the top takes it only when all
+four tiles' ``min_valid`` are high, so no LLR changes. The tile's bench
+does not check ``min_data`` outside a readout. A check that it is zero
+whenever ``min_valid`` is low, from the second reset edge on, would catch
+the mutant, but has not been written.
 
 Other checks
 ------------
@@ -344,7 +474,41 @@ Other checks
   commit b98ff2e (9.6 s). ``make check-faults-bench`` runs it on a
   copy with tile 0 of orientation 3 never reset (mutant 25 of run 032): both of its
   runs (``qam16``, ``back_to_back``) fail on unknown LLRs of pair 1, and the
-  design passes them.
+  design passes them. The five extra runs joined it later: all seventeen
+  pass on the revision 2.0 RTL (7.5 s), and each run prints the ``FIGURE``
+  lines it makes beside its result (the workload's 16 cycles per vector
+  and 58 cycles of latency).
+- Port faults (``make check-faults-ports``, in CI): copies of the core's
+  port logic that ``tests/faults/port_faults.py`` writes, each of which
+  must fail its extra run with its own message while the design passes the
+  same runs:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Bad copy
+       - Run
+       - Message
+     * - ``llr_ready`` registered before the output port (DR-20)
+       - ``llr_toggle``
+       - LLR word changed or withdrawn before it was taken
+     * - ``llr_valid`` low in the ninth cycle a word is held
+       - ``llr_stalls``
+       - LLR word changed or withdrawn before it was taken
+     * - the queues' room check two words short
+       - ``store_depth``
+       - 255 vectors ahead, and none taken for 60 cycles
+     * - a vector taken in the last cycle before ``vec_ready`` falls is
+         dropped
+       - ``inputs``
+       - 5 pairs completed and not yet sent, above the output buffer
+     * - the core's ready outputs low while the ring node is in reset
+       - ``reset_edges``
+       - no vector or no prior taken while the ring node was in reset
+
+  Scratch cases showed the other new checks failing: a case with one
+  channel fails the ``inputs`` rule on its ready edges, and a bench whose
+  strike can never hit fails when the strike's traffic runs out.
 - Equivalence: the tile's netlists after global placement, after
   placement and after the ECO round (``make equiv-tile-routed``, 13 s in
   run 032) are proved equal to the RTL with scan held off. The proof lets
@@ -357,6 +521,34 @@ Other checks
 - The floorplan and scan checks (``scripts/``) pass on the placed tile and
   on the top's floorplan, and each fails on the bad copies that
   ``tests/faults/`` makes.
+- Spare cells (``make check-spares-tile check-spares-top``,
+  ``scripts/check_spares.py``): every group holds the same content, every
+  spare cell is fixed, every input hangs on its group's tie and every output
+  is open, and every point of the rows, taken every 0.5 um along both edges
+  of each row, lies within 40 um of a group's middle. After global placement
+  the farthest point is 31.3 um from a group in the tile and 34.4 um at the
+  top. The check also writes each level's spare map. Fed the map without its
+  first group (``make check-faults-spares-tile check-faults-spares-top``), it
+  fails with 65.4 um in the tile and 69.0 um at the top. The target check
+  counts the spares apart from the design's cells, holds the tile's spares
+  below 0.5% of its cell area (0.15%) and its utilization with them to 58%
+  when rounded (58.3%), and fails on a tile whose flops are named as spares
+  and on one with every twentieth row left out.
+- The scan check leaves the spare flops out of the count of flops on a
+  chain and reports them apart: each must be on no chain, with CLK, SE and
+  SI on a tie cell (8 in the tile, 72 at the top). The scan shift bench
+  needs no change, since the stitch reports that it reads list no spare.
+- Equivalence with spares: ``scripts/strip_spares.py`` copies the layout
+  netlist without the unused spare cells, and the proof reads the copy. A
+  spare that a metal change wires into the logic stays in the copy, with the
+  spares that share its tie net, and is proved with the rest. The tile's
+  netlist after global placement with its 60 spares left out is proved equal
+  to the RTL in 8 s, and so is its routed netlist. The sign-off command's
+  own equivalence, RTL and structure checks pass on the routed tile with
+  its spares in place (5,781 of 5,781 registers, no constant output
+  listed), so its configurations need no entry for them. Its early checks
+  of both levels pass on the DEFs after global placement, spare flops with
+  tied clocks included.
 
 The whole sign-off run
 ----------------------
@@ -523,31 +715,110 @@ a run limited to the recorded figures wrote (run 044). A clean clone
 rebuilt release 1.0 and the ECO byte for byte and built release 1.1's
 hand-off (run 043).
 
+Revision 2.0
+------------
+
+Revision 2.0 is a new base layout of both levels from the revised RTL
+(port registers at the core pins, the LLR skid, spare cells, the crosstalk
+bound in the main flow; run records 010 and 011). The own checks ran on
+its layout in run 055 and again inside the whole sign-off run 056:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1 (run 039)
+     - Revision 2.0 (run 055)
+   * - Flat timing, setup at SS / hold at FF
+     - +11.3 / +9.7 ps
+     - +4.9 / +10.2 ps (setup is an open item)
+   * - Core ports against the neighbours, setup at SS / hold at FF
+     - +5.5 / +30.5 ps
+     - +54.4 / +39.7 ps (at least 50 ps of setup asked)
+   * - Tile alone, setup / hold
+     - +11.8 / +15.0 ps
+     - +4.5 / +16.0 ps
+   * - Bound, setup at SS with coupling doubled
+     - -13.3 ps, 64 ends (``llr_data``)
+     - +1.3 ps
+   * - Bound, hold at FF without coupling, both modes
+     - +1.2 ps
+     - +10.2 ps
+   * - Bound, core outputs' hold against the neighbours
+     - -17.7 ps, 39 outputs
+     - +17.8 ps
+   * - Bound, tile alone, setup / hold
+     - +9.5 / +0.6 ps
+     - +0.0 / +3.4 ps
+   * - Clock report over every flop of the chip
+     - 512.3 to 566.4 ps, skew 54.1 ps
+     - 519.7 to 571.9 ps, skew 52.2 ps
+   * - Scan shift
+     - 88 chains, longest 1,157 flops
+     - the same; the 264 spare flops are on no chain and their clock, SE
+       and SI pins are tied (scan check)
+   * - Equivalence with the RTL, top (tile as a box) and tile
+     - equivalent
+     - equivalent, on copies of the netlists without the unused spares
+       (``scripts/strip_spares.py``)
+   * - SLVT share of all cells, tile utilization
+     - 11.2%, 58.2%
+     - 13.2%, 58.4% with the spares
+   * - Spare cells: a group within 40 um of every point of the rows
+     - none
+     - tile 25.8 um (6 groups), top 34.4 um (36 groups)
+   * - Hand-off SDC read-back, largest difference to the committed
+       constraints
+     - 0.001 ps
+     - 0.001 ps over 960 ports in each mode and corner; every bad copy of
+       ``make check-faults-handoff-sdc`` fails
+
+The whole sign-off from a clean checkout of commit d7d5dde with an empty
+build folder (run 056, run record 012) gave SIGNOFF PASS at both levels with
+every own check passing: the tile with 27 checks (setup +21.7 ps at SS,
+hold +15.3 ps at FF, IR drop 0.35% / 0.40%, 8.97 mW), the top with 29
+checks (setup +31.8 ps, hold +10.1 ps, IR drop 1.73% / 1.51%, 179.2 mW).
+Its layout is byte for byte the working build's, on which the release bars
+gave SIGNOFF PASS at both levels (run 057: tile 28 checks, top 30).
+
+Flat timing now fails a crosstalk bound session that misses, and the port
+check asks for 50 ps of setup at SS with the nominal parasitics. Its bad
+inputs: a neighbour 45 ps late (port setup 11.9 ps) and a tile timed with
+its coupling counted four times (-156.5 ps). The spare check fails on a map
+without one group (tile 51.7 um, top 69.0 um), and the target checks on a
+tile whose flops are renamed as spares and on one with rows cut out.
+
 Known weaknesses
 ----------------
 
-- The crosstalk bound is not met at the top of release 1.1 (run 039) in
-  one class, the core outputs. 39 ``llr_data`` outputs miss hold at FF
-  without coupling against a neighbour at its nominal latency by up to
-  17.7 ps, and 64 miss setup at SS with the coupling doubled against the
-  SDC's budget by up to 13.3 ps. The second came with the flat session's
-  choice of reference register, which moved the outputs' required time by
-  22.5 ps, and with the ECO's hold delays on 19 outputs. The two conflict:
-  the delay that mends the hold takes more setup than the outputs have.
-  Both are in ``signoff/pending`` with the attempts of run record 009. The
-  bound is pessimistic (every neighbour switching against the victim at
-  once, and our tree at its fastest against the neighbours' nominal one),
-  but nothing sharper has been run.
+- The flat timing's setup margin is +4.9 ps (run 055) against release
+  1.1's +11.3 ps, on the tile's cancellation path from ``u_operands.r11``
+  to ``u_pipeline.slice1`` and on ``min_valid``'s output path, whose
+  register is clocked 40 ps after the tile's reference register with the
+  derates. The spare groups moved the tile's placement; neither a setup
+  margin in the tile's repair nor a tighter bound on its clock skew changed
+  these paths (run record 011). The tile's own sign-off setup is +21.7 ps.
+  The item stands in ``signoff/pending``.
+- The crosstalk bound is met with little to spare in places: +1.3 ps of
+  setup at the top and +0.0 ps in the tile alone. It is a bound, not a
+  crosstalk sign-off, and pessimistic (every neighbour switching against the
+  victim at once), but nothing sharper has been run.
 - The flat timing counts port budgets from the register that
-  ``at_mean_arrival`` picks over the whole chip, which lies in a tile and
-  can change with a small edit. The common clock path that it shares with
-  the launching registers then changes too, by 23 ps on the outputs between
-  release 1.0 and 1.1. Port figures of the flat timing carry that
-  uncertainty.
-- The margin of the port check against the neighbours is small (5.5 ps of
-  setup at SS, run 032) and moves with the clock tree. A neighbour balanced
-  above 595 ps must be checked again. The insertion cap has 28.6 ps to
-  spare.
+  ``at_mean_arrival`` picks over the whole chip, which lies in a tile. The
+  top's flow now applies its port budgets from the top register nearest the
+  chip's mean clock arrival, computed in the session from the top's tree
+  and each tile's insertion listing; the two references agree to within the
+  spread of the tile's insertion and the derates, a few picoseconds.
+- The top's second mutant draw reaches exactly the bar in control logic
+  (14 of 20) by ``design.json``'s bench alone, which is what a release
+  counts; its survivors 91, 92 and 101, and the tile's 29, rest on written
+  arguments, and a property checker left 92 undecided after 1,500 s. The
+  five runs of the port stage and the resets stand in the sign-off
+  configuration's extra bench, since the bench check takes twelve runs, so
+  they count for coverage and mutants but not at a release.
+- ``chan_ready`` is high at most every other cycle while the QR update is
+  free, so a channel may wait one cycle longer than in release 1.1. The
+  specification and the interface state it.
 - The core reset's copies were released apart in simulation, but a copy
   that asserts a cycle later than the others was only tried outside the
   committed bench. There the top bench's exact in-reset window failed
@@ -573,3 +844,14 @@ Known weaknesses
   four more draws found nothing either, and the five together judged 1,048
   distinct windows, 45.5% of the die (run record 009); the rest of the die
   has not been checked.
+- The spare flops are on no scan chain, so a fault in one is not found by
+  scan, and a spare flop that a metal change puts to use stays untested
+  unless that change also stitches it. The spare gates are untested too.
+- The spare check measures reach from each group's middle, not from a cell
+  of the kind that a change needs; the cells of a group lie within about
+  2 um of it. The placement repair warns that each spare tie holds many
+  pins and leaves them as they are, since the spares are kept from it.
+- The tile's spare grid was chosen from two grids (50 and 45 um), on the
+  sign-off setup slack of the routed tile (+12.5 and +21.7 ps); a 40 um grid
+  gave +5.2 ps on an earlier build. The spread comes from the placement,
+  not from the spares' own load.

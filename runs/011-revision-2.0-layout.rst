@@ -1,5 +1,5 @@
 Run record 011: the first placed and routed layout of revision 2.0
-=================================================================
+==================================================================
 
 Runs 047 to 052 in ``runs.csv``. Revision 2.0 puts a port register behind
 every core input pin and a port stage with a skid before the LLR pins
@@ -53,7 +53,8 @@ Runs and what each changed
        to the core output pins untouched.
      - Port setup +55.4 ps, hold +39.6 ps at FF; bound met (setup +1.3 ps,
        hold +9.2 ps, outputs' hold against the neighbours +17.8 ps); flat
-       setup +4.9 ps, hold +10.2 ps. This layout was signed off.
+       setup +4.9 ps, hold +10.2 ps. Its sign-off (run record 012) led to
+       two more fixes, in run 055.
 
 Where the time went
 -------------------

@@ -51,3 +51,8 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 050,2026-12-21,both,77ff33c+changes,scaling register in the west region; two bound rounds; spare cells,,,,0,0,,,bound round at -26.6 ps setup and -6.9 ps hold on llr_data (inverter before each output buffer 100 um from its register)
 051,2026-12-21,both,c6df482,LLR output inverters in the port region,4.9,0,10.1,0,0,,,port setup +56.9 ps; bound met at every end and port (setup +1.3 ps; hold +6.9 ps; output hold +17.8 ps; tile +0.0 / +3.4 ps); tile alone +4.5 / +16.0 ps; every own check passed
 052,2026-12-21,both,ec622c9,hold delay on the core outputs kept before the output buffers: the layout signed off,4.9,0,10.2,0,0,,,port setup at SS +55.4 ps (llr_ready) and hold at FF +39.6 ps; bound met at every end and port (setup +1.3 ps; hold +9.2 ps; outputs' hold against the neighbours +17.8 ps; tile +0.0 / +3.4 ps); all 192 llr_data pins driven by their output buffers (137 by a hold buffer in run 051)
+053,2026-12-21,mdet,ec622c9,sign-off command on the layout of run 052 (--only bench size placement routing power slack constrained exceptions --record),39.0,0,5.9,0,0,34858,7954,8 checks passed in 59 min; hold +5.9 ps at FF on vec_y[37] against release 1.1's +9.3 ps; 179.1 mW; figures recorded; the tile's whole run with --record: SIGNOFF PASS 27 checks (+21.7 / +15.3 ps; 8.97 mW); the tile's release bars: SIGNOFF PASS 28 checks in 20 min
+054,2026-12-21,both,ec622c9,make signoff SIGNOFF_FLAGS=--record from a clean checkout (stopped),,,,,,,,tile SIGNOFF PASS and every own check passed; the top's electrical check failed on one scan enable pin (rebuffer4/A 0.367 ns against 0.32 ns) and the run was stopped
+055,2026-12-21,mdet,d7d5dde,slew buffers per far load; spare input hold buffers judged against the SDC's own reference,4.9,0,10.2,0,0,,,929 of 3329 input hold buffers taken out (2092 in run 052); slew rounds end with no net near the limit; port setup +54.4 ps (prior_llr); port hold +39.7 ps; bound met (setup +1.3 ps; hold +10.2 ps; outputs' hold +17.8 ps)
+056,2026-12-21,both,d7d5dde,make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder,31.8,0,10.1,0,0,34858,8058,SIGNOFF PASS at both levels (tile 27 checks: +21.7 / +15.3 ps; IR 0.35% / 0.40%; 8.97 mW; top: IR 1.73% / 1.51%; 179.2 mW); every own check passed; layout byte for byte the working build's; figures recorded
+057,2026-12-21,both,d7d5dde,release bars (signoff run --release) on the layout of run 055,31.8,0,10.1,0,0,34858,8058,SIGNOFF PASS at both levels: tile 28 checks in 20 min; top 30 checks in 128 min; record of figures passed; DRC draw without violation

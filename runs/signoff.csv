@@ -1,28 +1,28 @@
 name,figure,value
 mdet,bench_cycles_per_vector,16
 mdet,bench_latency_cycles,58
-mdet,cell_area_um2,7378.91
+mdet,cell_area_um2,8058.44
 mdet,core_area_um2,213511
 mdet,die_area_um2,214173
 mdet,excepted_endpoints,304
 mdet,exceptions,16
-mdet,hold_slack_ns,0.00929
+mdet,hold_slack_ns,0.0101
 mdet,max_delays_ns,0.889
 mdet,period_ns,0.889
-mdet,power_mw,174.088
-mdet,setup_slack_ns,0.023757
-mdet,synth_cells,34587
-mdet,timed_endpoints,43980
-mdet,wire_length_um,1.60901e+06
-mdet_tile,cell_area_um2,4872.23
+mdet,power_mw,179.209
+mdet,setup_slack_ns,0.031838
+mdet,synth_cells,34858
+mdet,timed_endpoints,43994
+mdet,wire_length_um,1.56096e+06
+mdet_tile,cell_area_um2,4925.88
 mdet_tile,core_area_um2,7718.77
 mdet_tile,die_area_um2,8062.16
 mdet_tile,excepted_endpoints,0
 mdet_tile,exceptions,4
-mdet_tile,hold_slack_ns,0.014571
+mdet_tile,hold_slack_ns,0.015285
 mdet_tile,period_ns,0.889
-mdet_tile,power_mw,8.71252
-mdet_tile,setup_slack_ns,0.020565
+mdet_tile,power_mw,8.96993
+mdet_tile,setup_slack_ns,0.021727
 mdet_tile,synth_cells,26437
 mdet_tile,timed_endpoints,23478
-mdet_tile,wire_length_um,139995
+mdet_tile,wire_length_um,139746
