@@ -56,3 +56,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 055,2026-12-21,mdet,d7d5dde,slew buffers per far load; spare input hold buffers judged against the SDC's own reference,4.9,0,10.2,0,0,,,929 of 3329 input hold buffers taken out (2092 in run 052); slew rounds end with no net near the limit; port setup +54.4 ps (prior_llr); port hold +39.7 ps; bound met (setup +1.3 ps; hold +10.2 ps; outputs' hold +17.8 ps)
 056,2026-12-21,both,d7d5dde,make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder,31.8,0,10.1,0,0,34858,8058,SIGNOFF PASS at both levels (tile 27 checks: +21.7 / +15.3 ps; IR 0.35% / 0.40%; 8.97 mW; top: IR 1.73% / 1.51%; 179.2 mW); every own check passed; layout byte for byte the working build's; figures recorded
 057,2026-12-21,both,d7d5dde,release bars (signoff run --release) on the layout of run 055,31.8,0,10.1,0,0,34858,8058,SIGNOFF PASS at both levels: tile 28 checks in 20 min; top 30 checks in 128 min; record of figures passed; DRC draw without violation
+058,2026-12-21,both,be42983,make handoff at the release commit,,,,,,,,34 hand-off files of release 2.0 with both levels' spare cell maps in 3.3 min; hand-off SDC read-back within 0.001 ps over 960 ports in each mode and corner
