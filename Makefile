@@ -225,6 +225,7 @@ clean-tile:
 # benches beyond the sign-off configurations
 -include scripts/tiles3.mk
 -include scripts/reset_copies.mk
+-include scripts/reset_order.mk
 -include scripts/tile_ties.mk
 
 # hand-off

@@ -57,3 +57,5 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 056,2026-12-21,both,d7d5dde,make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder,31.8,0,10.1,0,0,34858,8058,SIGNOFF PASS at both levels (tile 27 checks: +21.7 / +15.3 ps; IR 0.35% / 0.40%; 8.97 mW; top: IR 1.73% / 1.51%; 179.2 mW); every own check passed; layout byte for byte the working build's; figures recorded
 057,2026-12-21,both,d7d5dde,release bars (signoff run --release) on the layout of run 055,31.8,0,10.1,0,0,34858,8058,SIGNOFF PASS at both levels: tile 28 checks in 20 min; top 30 checks in 128 min; record of figures passed; DRC draw without violation
 058,2026-12-21,both,be42983,make handoff at the release commit,,,,,,,,34 hand-off files of release 2.0 with both levels' spare cell maps in 3.3 min; hand-off SDC read-back within 0.001 ps over 960 ports in each mode and corner
+059,2026-12-21,mdet,4d18386,bench on release 2.0's RTL: make bench-reset-order,,,,,,,,3 of 39 runs pass; every run with a port's copy asserting a cycle late has a ready or llr_valid high while the core is in reset; run record 013
+060,2026-12-21,mdet,4d18386,bench on release 2.0's gates: make bench-reset-order-gates (synthesized and routed netlists),,,,,,,,3 of 39 runs pass on each netlist with the RTL's first findings; 1.9 and 4.1 min
