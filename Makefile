@@ -225,11 +225,15 @@ clean-tile:
 # benches beyond the sign-off configurations
 -include scripts/tiles3.mk
 -include scripts/reset_copies.mk
--include scripts/reset_order.mk
 -include scripts/tile_ties.mk
 
 # hand-off
 -include scripts/handoff.mk
+
+# release 2.1: the metal-only ECO on release 2.0's routed top, and the bench
+# of its reset copies, which runs on both releases
+-include eco/reset/reset.mk
+-include scripts/reset_order.mk
 
 
 clean: clean-tile

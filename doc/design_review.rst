@@ -9,7 +9,8 @@ names the test or run that shows the fix. Bench runs are the ``+test=`` runs
 of the top testbench; model tests are in the model's test script. The plan
 of revision 2.0 was reviewed once more the same way, by one reader with the
 requirements, the whole plan and the built design's documents (DR-20 to
-DR-22).
+DR-22). DR-23 is a weakness that release 2.0's own verification document
+listed and that a bench run then showed failing; release 2.1 fixes it.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +315,22 @@ it, and a run now checks it.
        register is counted in the port budgets. The east pins stay.
      - The port check at every core input against the neighbours (at
        least 50 ps of setup at SS) and the floorplan check of pin sides.
+   * - DR-23
+     - Release 2.0: the core reset's three copies each have a two-flop
+       synchronizer. When the pin's edge falls inside the spread of its
+       arrivals at the three first stages (1.6 ps at SS, 1.1 ps at FF on
+       the routed top), or a first stage goes metastable, one copy asserts
+       an edge after the others. With the west or east copy late,
+       ``vec_ready``, ``prior_ready``, ``chan_ready`` or ``llr_valid`` is
+       high for one cycle while the core is in reset: a vector or prior is
+       taken and lost, or an LLR word leaves twice.
+     - serious
+     - One synchronizer, whose second stage feeds the three copy
+       registers, so every copy changes at the third edge after the pin.
+       Release 2.1 makes it as a metal-only change on release 2.0's routed
+       top (four pins reconnected, one spare tie used).
+     - ``make bench-reset-order`` (each first stage and each pair of them
+       an edge late at the assertion and at the release, with traffic on
+       every port and words held), on release 2.1's RTL and on its
+       synthesized and routed netlists; release 2.0 fails it (runs 059 and
+       060, run record 013); ``make check-faults-reset-order``.

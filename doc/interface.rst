@@ -331,9 +331,39 @@ Resets
 ------
 
 Each reset is asynchronous at its port and synchronized inside, on both
-edges, by two flops. A domain's logic is therefore in reset from the second
-rising edge of its clock after the port asserts until the second rising edge
-after the port releases. The clock must run during reset.
+edges, by two flops. The core reset's synchronizer feeds three copy
+registers, one for the core and one beside each port group, which all
+change at the same edge. The clock must run during reset. Counted in rising
+edges of the domain's clock after the port changes, the logic enters and
+leaves reset as follows (release 2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Reset
+     - Enters at edge
+     - Leaves at edge
+   * - Core, the west ports' gates (``vec_ready``, ``prior_ready``,
+       ``chan_ready``) and the east port's gate (``llr_valid``)
+     - ``core_rst_n``
+     - 3
+     - 3
+   * - Tiles, through a register of the top and one of their own
+     - ``core_rst_n``
+     - 5
+     - 5
+   * - Ring node
+     - ``ring_rst_n``
+     - 2 (``ring_clk``)
+     - 2 (``ring_clk``)
+
+An edge of the pin that falls too close to a clock edge is taken one edge
+later, and then by every copy alike. In release 2.0 each copy had a
+synchronizer of its own, the logic changed at the second edge, and the
+copies could change one edge apart. A west or east copy that entered reset
+an edge after the core's then left its port open for one cycle while the
+core was in reset.
 
 Core reset (``core_rst_n``). Stored vectors and priors, words in the port
 registers, pairs in flight, the output buffer with its port and skid
@@ -357,6 +387,40 @@ left. For example, with vectors 100 to 104 stored and prior 100 held with
 resend from vector 100 and prior 100. A decoder that kept offering prior 100
 while the preprocessor went on with vector 105 would shift every later pair
 by one.
+
+Events sampled in more than one place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each asynchronous event is taken by one synchronizer in each domain that
+reads it, so no two registers of one domain can see it change a cycle
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Taken by
+     - When the samples change apart
+   * - ``core_rst_n``
+     - One synchronizer in the core domain, whose second stage feeds the
+       three copy registers (release 2.1)
+     - Cannot happen. The sixteen tile reset registers and the tiles' own
+       stages are loaded from the core's copy, so they change together.
+   * - ``ring_rst_n``
+     - One synchronizer in each domain: the ring node's, and the core's,
+       which holds configuration captures while the ring is in reset
+     - The core's copy changes within three ``core_clk`` edges (2.7 ns) of
+       the pin, before the ring node's can at its second ``ring_clk`` edge
+       (5 ns at the earliest). On assertion the core stops capturing before
+       the apply toggle returns to its reset value, and on release it
+       captures only after the node's first apply, as above.
+   * - Ring apply toggle
+     - One synchronizer in the core domain
+     - Cannot happen. The shadow registers it announces hold still from
+       the toggle on, and the core captures all of them at one edge.
+   * - Core request (``core_need``)
+     - One synchronizer in the ring domain
+     - Cannot happen. It only starts the node's repeat timer.
 
 Ring reset (``ring_rst_n``). The ring registers return to their reset
 values and ``ring_out_valid`` is low while the ring node is in reset. A word

@@ -538,3 +538,15 @@ Changes after the freeze
        of 192 port-register bits. Run record 009 (crosstalk ECO) showed the
        LLR outputs missing the crosstalk bound after four repair attempts,
        with port registers spread over the east region.
+   * - 2.1
+     - The core reset has one two-flop synchronizer, and its three copies
+       (core, west ports, east port) are registered from the second stage,
+       so every copy changes at the same edge, the third after the pin.
+       Made as a metal-only change of release 2.0's routed top, which
+       reuses the copies' first stages in place. The tile is unchanged.
+     - The bench run in which one first stage takes the pin's assertion an
+       edge after the others (run 059, run record 013) failed on release
+       2.0: with a port's copy late, ``vec_ready``, ``prior_ready``,
+       ``chan_ready`` or ``llr_valid`` was high for one cycle while the core
+       was in reset, which lost a vector or a prior, or delivered an LLR
+       word twice.

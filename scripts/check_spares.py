@@ -56,22 +56,45 @@ def read_map(path):
                 if header != ["instance", "group", "cell", "x_um", "y_um"]:
                     raise ParseError(f"{path}:{number}: header {fields} is not instance, group, cell, x_um, y_um")
                 continue
-            if len(fields) != 5:
-                raise ParseError(f"{path}:{number}: {len(fields)} fields, not 5")
+            if len(fields) not in (5, 6):
+                raise ParseError(f"{path}:{number}: {len(fields)} fields, not 5 or 6")
             found[fields[0]] = (fields[1], fields[2], float(fields[3]), float(fields[4]))
     if header is None:
         raise ParseError(f"{path}: no header")
     return found
 
 
-def write_map(path, level, def_path, spares):
+def write_map(path, level, def_path, spares, used):
     with open(path, "w") as handle:
         handle.write(f"# Spare cells of {level}, from {def_path}, written by scripts/check_spares.py.\n")
         handle.write("# x_um and y_um give each cell's lower left corner.\n")
-        handle.write("instance\tgroup\tcell\tx_um\ty_um\n")
+        if used:
+            handle.write("# used names what an ECO connected the cell to, and - marks a cell still free.\n")
+            handle.write("instance\tgroup\tcell\tx_um\ty_um\tused\n")
+        else:
+            handle.write("instance\tgroup\tcell\tx_um\ty_um\n")
         for name in sorted(spares):
             group, master, x, y = spares[name][:4]
-            handle.write(f"{name}\t{group}\t{master}\t{x:.3f}\t{y:.3f}\n")
+            line = f"{name}\t{group}\t{master}\t{x:.3f}\t{y:.3f}"
+            if used:
+                line += "\t" + (used[name] if name in used else "-")
+            handle.write(line + "\n")
+
+
+def read_used(path):
+    """An ECO's list of used spare cells as {instance: text}, from its instance, net, load and purpose columns."""
+    found = {}
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != ["instance", "net", "load", "purpose"]:
+        raise ParseError(f"{path}: no header instance, net, load, purpose")
+    for number, fields in enumerate(rows[1:], 2):
+        if len(fields) != 4:
+            raise ParseError(f"{path}:{number}: {len(fields)} fields, not 4")
+        found.setdefault(fields[0], []).append((fields[1], fields[2], fields[3]))
+    if not found:
+        raise ParseError(f"{path}: no used cell")
+    return found
 
 
 def middles(spares, macros):
@@ -112,20 +135,42 @@ def farthest(design, centres):
     return worst
 
 
-def check_wiring(report, design, spares, macros):
+def check_used(report, design, spares, used):
+    """Each used cell is a spare whose net reaches the listed load; it then leaves the wiring rule."""
+    wrong = []
+    for name, uses in sorted(used.items()):
+        if name not in spares:
+            wrong.append(f"{name} is not a spare cell")
+            continue
+        for net, load, _purpose in uses:
+            instance, _, pin = load.rpartition("/")
+            connections = design.nets.get(net, [])
+            if not any(member == name for member, _ in connections):
+                wrong.append(f"{name} is not on net {net}")
+            elif (instance, pin) not in connections:
+                wrong.append(f"net {net} does not reach {load}")
+    report.item(not wrong, "spares used", f"{len(used)} of {len(spares)} cells: " + ", ".join(sorted(used))
+                + (f", first fault: {wrong[0]}" if wrong else ""), "each listed cell a spare whose net reaches its load")
+
+
+def check_wiring(report, design, spares, macros, used):
     """Spare inputs on their group's ties, outputs open, ties loading their own group alone."""
     pins_of = defaultdict(list)
     for net, connections in design.nets.items():
         for instance, pin in connections:
             pins_of[instance].append((pin, net))
     wrong = []
+    listed = {load for uses in used.values() for _net, load, _purpose in uses}
     for name, (group, master, *_rest) in sorted(spares.items()):
+        if name in used:
+            continue
         directions = {pin: entry["direction"] for pin, entry in macros[master].pins.items()
                       if entry["use"] not in ("POWER", "GROUND")}
         connected = dict(pins_of.get(name, []))
         for pin, direction in directions.items():
             net = connected.get(pin)
-            others = [(instance, other) for instance, other in design.nets.get(net, []) if (instance, other) != (name, pin)]
+            others = [(instance, other) for instance, other in design.nets.get(net, [])
+                      if (instance, other) != (name, pin) and f"{instance}/{other}" not in listed]
             if TIE.match(master) or direction != "INPUT":
                 strangers = [instance for instance, _ in others if spares.get(instance, ("",))[0] != group]
                 if strangers:
@@ -139,7 +184,7 @@ def check_wiring(report, design, spares, macros):
                         [1 for instance, _ in others if spares.get(instance, ("",))[0] == group]):
                     wrong.append(f"{name}/{pin} is not tied in its group")
     report.item(not wrong, "spare inputs tied, outputs open",
-                f"{len(spares) - len({item.split('/')[0] for item in wrong})} of {len(spares)} cells"
+                f"{len(spares) - len(used) - len({item.split('/')[0] for item in wrong})} of {len(spares) - len(used)} cells"
                 + (f", first fault: {wrong[0]}" if wrong else ""),
                 "every input on its group's tie, every output open")
 
@@ -151,6 +196,7 @@ def main():
     parser.add_argument("lefs", nargs="+", metavar="LEF")
     parser.add_argument("--map", help="take the groups from this spare map, and compare it with the DEF")
     parser.add_argument("--write-map", help="write the DEF's spare map here")
+    parser.add_argument("--used", help="an ECO's list of the spare cells that it used, which the map then marks")
     args = parser.parse_args()
 
     report = Report()
@@ -185,7 +231,10 @@ def main():
         loose = sorted(name for name, entry in spares.items() if entry[4] != "FIXED")
         report.item(not loose, "spares fixed", f"{len(spares) - len(loose)} of {len(spares)}"
                     + (f", first not: {loose[0]}" if loose else ""), "every spare cell FIXED")
-        check_wiring(report, design, spares, macros)
+        used = read_used(args.used) if args.used else {}
+        if used:
+            check_used(report, design, spares, used)
+        check_wiring(report, design, spares, macros, used)
 
         placed = {name: entry[:4] for name, entry in spares.items()}
         source = placed
@@ -207,7 +256,8 @@ def main():
                     f"({len(centres)} groups{', from ' + args.map if args.map else ''})",
                     f"at most {REACH_UM:.0f} um")
         if args.write_map:
-            write_map(args.write_map, args.level, args.def_path, placed)
+            write_map(args.write_map, args.level, args.def_path, placed,
+                      {name: "; ".join(f"{net} to {load}" for net, load, _ in uses) for name, uses in used.items()})
     except (OSError, ParseError, ValueError, KeyError, IndexError) as error:
         report.item(False, "input", str(error), "a readable DEF with rows, nets and spare cells, and the LEFs")
     print("SPARES FAIL" if report.failed else "SPARES PASS")

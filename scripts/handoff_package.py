@@ -43,7 +43,7 @@ VIEWS = [
     ("mdet", "mdet.shift.ff.sdc", "FF", "{sdc}/mdet.shift.ff.sdc", "shift mode constraints"),
     ("mdet", "mdet_insertion_ss.tsv", "SS", "{top}/handoff/mdet_insertion_ss.tsv", "clock insertion at every flop of the chip"),
     ("mdet", "mdet_insertion_ff.tsv", "FF", "{flat}/insertion_ff.tsv", "clock insertion at every flop of the chip"),
-    ("mdet", "mdet_spares.tsv", "-", "{top}/spares.tsv", "spare cells: instance, group, cell, place in um"),
+    ("mdet", "mdet_spares.tsv", "-", "{top}/spares.tsv", "spare cells: instance, group, cell, place in um, use by an ECO"),
 ]
 
 
