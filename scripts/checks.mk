@@ -253,7 +253,7 @@ ci-equiv-tile: gpl-tile
 ci-early-tile: gpl-tile
 	signoff run signoff/mdet_tile.toml -j $(CHECK_JOBS) --early $(TILE_BUILD)/gpl.def --out build/signoff/ci_mdet_tile_early
 
-ci-early-top: synth-reset
+ci-early-top: synth-reset reset-rtl
 	signoff run signoff/mdet_reset.toml -j $(CHECK_JOBS) --early $(RESET_BUILD)/synth/$(TOP).v --out build/signoff/ci_mdet_early
 
 # Cheap pieces come first, so that a broken model or bench shows within minutes.
