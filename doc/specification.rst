@@ -314,7 +314,13 @@ slicing and the prior-weighted choice for positions 2, 1 and 0, then the
 metric sum. The minima update (24 compare-selects, one cycle) comes last.
 ``min_valid`` is first sampled high by the top 28 edges after the edge that
 samples ``feed_start`` (34 with three tiles per orientation), that is the
-slot length plus 12, and stays high for 8 cycles.
+slot length plus 12, and stays high for 8 cycles. Outside a readout
+``min_data`` is zero. It clears at the edge at which ``min_valid`` falls,
+and a reset of two cycles or more clears it too, so from the second edge
+after the first one that samples ``rst_n`` low, ``min_data`` is zero in
+every cycle in which ``min_valid`` is low. A readout that a reset cuts
+short can leave its slice on ``min_data`` for one cycle after ``min_valid``
+has fallen.
 
 Latency
 ~~~~~~~

@@ -254,7 +254,7 @@ check-faults-backend:
 # checks stand in for the release 2.0 top's.
 SIGNOFF_OWN_CHECKS = equiv-tile-routed scan-shift-tile check-floorplan-tile check-floorplan-top check-faults-backend \
   check-faults-spares-tile check-faults-spares-top $(RESET_OWN_CHECKS) check-faults-reset-spares reset-handoff-sdc \
-  bench-reset-order check-faults-reset-order bench-reset-order-gates-2.1
+  bench-reset-order check-faults-reset-order bench-reset-order-gates-2.1 check-formal
 
 .PHONY: signoff equiv-tile-routed
 signoff:

@@ -236,6 +236,46 @@ check-faults-ports:
 	  if [ $$missed = 0 ]; then echo "PORT FAULTS PASS"; else echo "PORT FAULTS FAIL"; exit 1; fi; \
 	} | tee -a $(PORT_FAULTS)/summary.txt
 
+# proofs of the mutant survivors
+# Each proof runs beside a bad copy that the same property must fail on: a
+# start that ignores the credit, and tile 1 on a reset of its own.
+FORMAL_RTL_MINIMA = rtl/mdet_pkg.sv rtl/mdet_clock_gate.sv rtl/mdet_slice_register.sv rtl/mdet_cluster_min.sv \
+  rtl/mdet_tile_minima.sv
+FORMAL_RTL_ISSUE = rtl/mdet_pkg.sv rtl/mdet_clock_gate.sv rtl/mdet_feed_register.sv rtl/mdet_port_register.sv \
+  rtl/mdet_word_queue.sv rtl/mdet_input_stage.sv rtl/mdet_vector_scale.sv rtl/mdet_issue.sv
+FORMAL_COPIES = build/formal/copies
+
+.PHONY: check-formal
+check-formal:
+	@rm -rf $(FORMAL_COPIES)
+	@mkdir -p $(FORMAL_COPIES)
+	@sed -e 's/^module mdet_tile_minima$$/module mdet_tile_minima_mutant/' -e "143s/min_valid <= 1'b0;/min_valid <= reading;/" \
+	  rtl/mdet_tile_minima.sv > $(FORMAL_COPIES)/mdet_tile_minima_mutant.sv
+	@grep -q 'min_valid <= reading;$$' $(FORMAL_COPIES)/mdet_tile_minima_mutant.sv
+	@sed 's/assign admit = admit_open && /assign admit = /' rtl/mdet_input_stage.sv > $(FORMAL_COPIES)/mdet_input_stage.sv
+	@! cmp -s rtl/mdet_input_stage.sv $(FORMAL_COPIES)/mdet_input_stage.sv
+	@set -o pipefail; { \
+	  tests/formal/prove.sh issue_credit issue_credit prove pass $(FORMAL_RTL_ISSUE) tests/formal/issue_credit.sv && \
+	  SLANG_OPTIONS="-G HELPERS=0" tests/formal/prove.sh issue_credit_fault issue_credit fault fail \
+	    $(subst rtl/mdet_input_stage.sv,$(FORMAL_COPIES)/mdet_input_stage.sv,$(FORMAL_RTL_ISSUE)) tests/formal/issue_credit.sv && \
+	  tests/formal/prove.sh cluster_valid cluster_valid prove pass \
+	    $(FORMAL_RTL_MINIMA) $(FORMAL_COPIES)/mdet_tile_minima_mutant.sv tests/formal/cluster_valid.sv && \
+	  SLANG_OPTIONS="-G OWN_RESET=1 -G HELPERS=0" tests/formal/prove.sh cluster_valid_fault cluster_valid fault fail \
+	    $(FORMAL_RTL_MINIMA) $(FORMAL_COPIES)/mdet_tile_minima_mutant.sv tests/formal/cluster_valid.sv; \
+	} | tee build/formal/summary.txt
+
+# The extra 16-QAM candidates of tile 3 against the cluster minimum. The
+# property checker has not finished this proof, which therefore stays apart
+# from check-formal and fails until it does.
+.PHONY: check-formal-union
+check-formal-union:
+	@mkdir -p build/formal
+	@set -o pipefail; { \
+	  SLANG_OPTIONS="-G FOREIGN=1 -G HELPERS=0" tests/formal/prove.sh candidate_union_fault candidate_union fault fail \
+	    $(FORMAL_RTL_MINIMA) tests/formal/candidate_union.sv && \
+	  tests/formal/prove.sh candidate_union candidate_union prove pass $(FORMAL_RTL_MINIMA) tests/formal/candidate_union.sv; \
+	} | tee build/formal/union_summary.txt
+
 # CI
 ci-model:
 	python3 model/test_model.py

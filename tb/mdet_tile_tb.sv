@@ -137,6 +137,8 @@ module mdet_tile_tb;
           unchecked.delete(cycle);
         end else if (s_min_valid !== 1'b0) begin
           fail($sformatf("min_valid is %b outside a readout", s_min_valid));
+        end else if (s_min_data !== '0) begin
+          fail($sformatf("min_data is %h outside a readout", s_min_data));
         end
       end
     end
