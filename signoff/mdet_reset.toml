@@ -22,8 +22,12 @@ files = ["build/mdet_reset/tb/mdet_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=llr_toggle", "+test=llr_stalls", "+test=inputs", "+test=store_depth", "+test=reset_edges"]
 
+# The synthesized netlist is release 2.0's with the reset unit from release
+# 2.1's synthesis (eco/reset/splice_unit.py), the cells that the ECO's netlist
+# holds; make reset-equiv-synth proves it and the whole resynthesis equal to
+# release 2.1's RTL.
 [files]
-synth = "build/mdet_reset/synth/mdet.v"
+synth = "build/mdet_reset/synth_spliced/mdet.v"
 def = "build/mdet_reset/eco.def"
 gds = "build/mdet_reset/final/mdet.gds"
 

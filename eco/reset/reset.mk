@@ -66,6 +66,18 @@ $(RESET_BUILD)/synth/$(TOP).v: $(RESET_BUILD)/synth.inputs
 	  > $(RESET_BUILD)/logs/synth.log 2>&1 || { tail -40 $(RESET_BUILD)/logs/synth.log; exit 1; }
 	cat $(RESET_BUILD)/synth/synth_cells.txt
 
+# The netlist that the sign-off command's equivalence check compares with
+# the ECO's: release 2.0's synthesized netlist with the reset unit's cells
+# from release 2.1's synthesis. The whole resynthesis restructures units
+# whose RTL did not change (the rotator 9,058 -> 8,910 cells), and the check
+# left 130 registers of the vectoring unit undecided against it.
+RESET_SPLICED := $(RESET_BUILD)/synth_spliced/$(TOP).v
+
+$(RESET_SPLICED): $(TOP_BUILD)/synth/$(TOP).v $(RESET_BUILD)/synth/$(TOP).v eco/reset/splice_unit.py
+	mkdir -p $(@D)
+	python3 eco/reset/splice_unit.py --base $(TOP_BUILD)/synth/$(TOP).v --new $(RESET_BUILD)/synth/$(TOP).v \
+	  --unit u_core_reset --out $@
+
 # SRAM views by corner, as the top's stages read them
 $(RESET_BUILD)/views/%.lib: $(TOP_BUILD)/views/%.lib
 	mkdir -p $(@D)
@@ -123,6 +135,23 @@ $(RESET_BUILD)/equiv/equivalent: $(RESET_BUILD)/equiv.inputs
 	  || { tail -20 $(RESET_BUILD)/logs/equiv.log; exit 1; }
 	tail -1 $(RESET_BUILD)/logs/equiv.log
 	touch $@
+
+# Both synthesized netlists of release 2.1, the whole resynthesis and the
+# spliced one, against release 2.1's RTL, each guided by the synthesis that
+# its cells come from.
+.PHONY: reset-equiv-synth
+reset-equiv-synth: $(RESET_BUILD)/synth/$(TOP).v $(RESET_SPLICED)
+	@mkdir -p $(RESET_BUILD)/logs
+	EQUIV_BLACKBOXES="$(TOP_BLACKBOXES)" EQUIV_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  $(EQUIV_RUN) $(TOP) $(RESET_BUILD)/synth/$(TOP).v $(RESET_BUILD)/equiv_synth $(RESET_BUILD)/synth/stages \
+	  $(TOOL_THREADS) core_clk,ring_clk $(RESET_TOP_RTL) > $(RESET_BUILD)/logs/equiv_synth.log 2>&1 \
+	  || { tail -20 $(RESET_BUILD)/logs/equiv_synth.log; exit 1; }
+	tail -1 $(RESET_BUILD)/logs/equiv_synth.log
+	EQUIV_BLACKBOXES="$(TOP_BLACKBOXES)" EQUIV_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  $(EQUIV_RUN) $(TOP) $(RESET_SPLICED) $(RESET_BUILD)/equiv_spliced $(TOP_BUILD)/synth/stages \
+	  $(TOOL_THREADS) core_clk,ring_clk $(RESET_TOP_RTL) > $(RESET_BUILD)/logs/equiv_spliced.log 2>&1 \
+	  || { tail -20 $(RESET_BUILD)/logs/equiv_spliced.log; exit 1; }
+	tail -1 $(RESET_BUILD)/logs/equiv_spliced.log
 
 # the project's own checks on the ECO layout
 # Flat timing with every tile, the clock report over every flop, the scan
@@ -182,7 +211,7 @@ reset-xcheck: $(RESET_RTL_DIR)/applied
 reset-bench-four-state: $(RESET_RTL_DIR)/applied
 	$(MAKE) --no-print-directory bench-four-state BENCH4_SWAP="$(RESET_BENCH4_SWAP)" BENCH4_BUILD=$(RESET_CHECKS)/bench_four_state
 
-RESET_OWN_CHECKS := reset-equiv reset-paths reset-scan-shift reset-clock-report reset-targets reset-spares reset-flat-timing \
+RESET_OWN_CHECKS := reset-equiv reset-equiv-synth reset-paths reset-scan-shift reset-clock-report reset-targets reset-spares reset-flat-timing \
   reset-xcheck reset-bench-four-state
 
 reset-checks:
@@ -244,7 +273,7 @@ handoff-2.1:
 signoff-reset: build/signoff/mdet_reset/report.json
 
 build/signoff/mdet_reset/report.json: $(RESET_BUILD)/final/$(TOP).gds $(RESET_HANDOFF) $(RESET_BUILD)/design.json \
-  $(RESET_BUILD)/synth/$(TOP).v FORCE
+  $(RESET_SPLICED) FORCE
 	test -f build/signoff/$(TILE)/report.json || $(MAKE) --no-print-directory signoff-tile
 	signoff run signoff/mdet_reset.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mdet_reset
 
