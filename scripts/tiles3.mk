@@ -6,6 +6,8 @@
 # bench reads its cases from tests/cases under the folder it runs in.
 TILES3_BUILD ?= build/tiles3
 TILES3_PACKAGE = rtl/mdet_pkg.sv
+# release 2.1 runs it with its own design file (make reset-tiles3)
+TILES3_DESIGN = design.json
 TILES3_PER_ORIENTATION = 3
 TILES3_CYCLES_PER_VECTOR = 22
 TILES3_LATENCY_BOUND = 70
@@ -21,8 +23,8 @@ define TILES3_BENCH
 import argparse, filecmp, functools, json, os, re, shlex, signal, subprocess, sys, time
 
 parser = argparse.ArgumentParser()
-for option in ("--build", "--package", "--tiles", "--cycles", "--latency", "--rate-run", "--runs", "--simulator",
-               "--models"):
+for option in ("--design", "--build", "--package", "--tiles", "--cycles", "--latency", "--rate-run", "--runs",
+               "--simulator", "--models"):
     parser.add_argument(option, required=True)
 options = parser.parse_args()
 begin = time.monotonic()
@@ -35,12 +37,13 @@ def stop(message):
 
 
 # design.json's bench
-design = json.load(open("design.json"))
+design = json.load(open(options.design))
 bench = design["bench"]
 files = [os.path.abspath(name) for name in design["files"] + bench["files"]]
-package = os.path.abspath("rtl/mdet_pkg.sv")
-if files.count(package) != 1:
-    stop("rtl/mdet_pkg.sv is not among design.json's files exactly once")
+packages = [name for name in files if os.path.basename(name) == "mdet_pkg.sv"]
+if len(packages) != 1:
+    stop(f"mdet_pkg.sv is not among {options.design}'s files exactly once")
+package = packages[0]
 runs = options.runs.split()
 missing = [run for run in runs if run not in bench["plusargs"]]
 if missing or not runs:
@@ -180,7 +183,7 @@ if passed != len(runs):
 print(f"BENCH TILES3 PASS: {passed} of {len(runs)} runs at {tiles} tiles per orientation ({took})")
 endef
 
-TILES3_ARGUMENTS = --package $(TILES3_PACKAGE) --tiles $(TILES3_PER_ORIENTATION) --cycles $(TILES3_CYCLES_PER_VECTOR) \
+TILES3_ARGUMENTS = --design $(TILES3_DESIGN) --package $(TILES3_PACKAGE) --tiles $(TILES3_PER_ORIENTATION) --cycles $(TILES3_CYCLES_PER_VECTOR) \
   --latency $(TILES3_LATENCY_BOUND) --runs "$(TILES3_RUNS)" --rate-run $(TILES3_RATE_RUN) \
   --simulator "$(SIM_RUN) $(SIM_TIMESCALE)" --models "$(TILES3_MODELS)"
 

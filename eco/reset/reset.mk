@@ -205,6 +205,12 @@ reset-handoff-sdc: $(RESET_BUILD)/eco.odb
 	$(MAKE) --no-print-directory handoff-sdc check-handoff-sdc $(RESET_FLAT) HANDOFF_SDC_DIR=$(RESET_HANDOFF_SDC) \
 	  HANDOFF_SDC_WORK=$(RESET_CHECKS)/handoff_sdc
 
+# the top's bench at three tiles per orientation, on release 2.1's RTL
+.PHONY: reset-tiles3
+reset-tiles3: $(RESET_BUILD)/design.json
+	$(MAKE) --no-print-directory bench-tiles3 TILES3_DESIGN=$(RESET_BUILD)/design.json \
+	  TILES3_PACKAGE=$(RESET_RTL_DIR)/mdet_pkg.sv TILES3_BUILD=$(RESET_CHECKS)/tiles3
+
 reset-xcheck: $(RESET_RTL_DIR)/applied
 	$(MAKE) --no-print-directory xcheck-top ALL_RTL="$(RESET_ALL_RTL)" CHECKS_BUILD=$(RESET_CHECKS)
 
@@ -212,7 +218,7 @@ reset-bench-four-state: $(RESET_RTL_DIR)/applied
 	$(MAKE) --no-print-directory bench-four-state BENCH4_SWAP="$(RESET_BENCH4_SWAP)" BENCH4_BUILD=$(RESET_CHECKS)/bench_four_state
 
 RESET_OWN_CHECKS := reset-equiv reset-equiv-synth reset-paths reset-scan-shift reset-clock-report reset-targets reset-spares reset-flat-timing \
-  reset-xcheck reset-bench-four-state
+  reset-xcheck reset-bench-four-state reset-tiles3
 
 reset-checks:
 	@failed=; for check in $(RESET_OWN_CHECKS); do \
