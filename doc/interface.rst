@@ -388,39 +388,9 @@ resend from vector 100 and prior 100. A decoder that kept offering prior 100
 while the preprocessor went on with vector 105 would shift every later pair
 by one.
 
-Events sampled in more than one place
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each asynchronous event is taken by one synchronizer in each domain that
-reads it, so no two registers of one domain can see it change a cycle
-apart.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Event
-     - Taken by
-     - When the samples change apart
-   * - ``core_rst_n``
-     - One synchronizer in the core domain, whose second stage feeds the
-       three copy registers (release 2.1)
-     - Cannot happen. The sixteen tile reset registers and the tiles' own
-       stages are loaded from the core's copy, so they change together.
-   * - ``ring_rst_n``
-     - One synchronizer in each domain: the ring node's, and the core's,
-       which holds configuration captures while the ring is in reset
-     - The core's copy changes within three ``core_clk`` edges (2.7 ns) of
-       the pin, before the ring node's can at its second ``ring_clk`` edge
-       (5 ns at the earliest). On assertion the core stops capturing before
-       the apply toggle returns to its reset value, and on release it
-       captures only after the node's first apply, as above.
-   * - Ring apply toggle
-     - One synchronizer in the core domain
-     - Cannot happen. The shadow registers it announces hold still from
-       the toggle on, and the core captures all of them at one edge.
-   * - Core request (``core_need``)
-     - One synchronizer in the ring domain
-     - Cannot happen. It only starts the node's repeat timer.
+The specification (section "Asynchronous events") says how each
+asynchronous event is synchronized and what happens when two samples of it
+change a cycle apart.
 
 Ring reset (``ring_rst_n``). The ring registers return to their reset
 values and ``ring_out_valid`` is low while the ring node is in reset. A word

@@ -366,6 +366,42 @@ issue loop is unchanged too: a credit is taken at issue and returns one
 cycle after the word leaves the port, so four credits and four places still
 close it at one word every 16 cycles.
 
+Asynchronous events
+-------------------
+
+Each asynchronous event is taken by one synchronizer in each domain that
+reads it, so no two registers of one domain can see it change a cycle
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Taken by
+     - When the samples change apart
+   * - ``core_rst_n``
+     - One synchronizer in the core domain, whose second stage feeds the
+       three copy registers (release 2.1)
+     - Cannot happen. The sixteen tile reset registers and the tiles' own
+       stages are loaded from the core's copy, so they change together. In
+       release 2.0 each copy had a synchronizer, and a port could stay open
+       for a cycle while the core was in reset (design review, DR-23).
+   * - ``ring_rst_n``
+     - One synchronizer in each domain: the ring node's, and the core's,
+       which holds configuration captures while the ring is in reset
+     - The core's copy changes within three ``core_clk`` edges (2.7 ns) of
+       the pin, before the ring node's can at its second ``ring_clk`` edge
+       (5 ns at the earliest). On assertion the core stops capturing before
+       the apply toggle returns to its reset value, and on release it
+       captures only after the node's first apply (interface, Resets).
+   * - Ring apply toggle
+     - One synchronizer in the core domain
+     - Cannot happen. The shadow registers it announces hold still from
+       the toggle on, and the core captures all of them at one edge.
+   * - Core request (``core_need``)
+     - One synchronizer in the ring domain
+     - Cannot happen. It only starts the node's repeat timer.
+
 Sizes and margins
 -----------------
 
