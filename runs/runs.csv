@@ -59,3 +59,8 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 058,2026-12-21,both,be42983,make handoff at the release commit,,,,,,,,34 hand-off files of release 2.0 with both levels' spare cell maps in 3.3 min; hand-off SDC read-back within 0.001 ps over 960 ports in each mode and corner
 059,2026-12-21,mdet,4d18386,bench on release 2.0's RTL: make bench-reset-order,,,,,,,,3 of 39 runs pass; every run with a port's copy asserting a cycle late has a ready or llr_valid high while the core is in reset; run record 013
 060,2026-12-21,mdet,4d18386,bench on release 2.0's gates: make bench-reset-order-gates (synthesized and routed netlists),,,,,,,,3 of 39 runs pass on each netlist with the RTL's first findings; 1.9 and 4.1 min
+061,2026-12-21,mdet,f3f726f,reset ECO on release 2.0's routed top (make reset-eco; third mapping),,,,0,0,,,layout tool's own figures equal before and after; pin arrival spread at the three first stages 1.6 ps SS / 1.1 ps FF; 4 pins reconnected; 1 spare tie; 6 nets routed again with no violation; first mapping missed the crosstalk bound by 36.6 ps into the east copy; run record 014
+062,2026-12-21,mdet,f3f726f,own checks on the ECO layout (working build),4.9,0,10.2,0,0,,,flat timing and bound as release 2.0 (port setup 54.4; bound +1.3/+10.2/+17.8); reset nets setup >= 164.2 ps at SS and hold >= 44.9 ps at FF in both modes; clock report 519.7-571.9 ps; scan 88 chains; equivalence with 2.1 RTL (guided by 2.0's synthesis); spares 1 used
+063,2026-12-21,mdet,f3f726f,sign-off checks on the working build (--only lock structure design bench gatesim crossings frozen rtl equiv),,,,,,,,all passed but equiv; equiv against the whole resynthesis stopped before it ended
+064,2026-12-21,both,f3f726f,make signoff SIGNOFF_FLAGS=--record from a clean checkout (stopped),,,,,,,,release 2.0 rebuilt to its checksums; tile SIGNOFF PASS; every own check passed; top: ERROR equiv after 2640 s (130 vectoring registers undecided against the whole resynthesis); stopped
+065,2026-12-21,both,5df1488,equiv on the spliced netlist; top mutants --seed 2; tile release bars (working build),,,,,,,,equiv PASS in 81 s; mutants 28 of 30 and 16 of 20 (survivors 12 13 91 92 101 104); tile signoff --release SIGNOFF PASS 28 checks in 21 min
