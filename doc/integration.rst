@@ -4,14 +4,17 @@ Integration notes
 These notes are for the chip team that places Molokai-MDET. The ports and
 their behaviour are in the interface document; this one covers what the
 block expects from its surroundings and what the hand-off holds. The
-hand-off is release 2.0, a new base layout of both levels from the RTL of
-revision 2.0 (specification, section "Changes after the freeze"). It puts a
-port register behind every core input pin and a port stage with a skid
-before the LLR pins, adds spare cells to both levels, and meets the
-crosstalk bound in the layout flow itself. The clock, timing and crosstalk
-figures below are from run 055 on this layout, the hand-off figures from
-``make handoff`` on the same layout, and the power and IR drop from its
-sign-off.
+hand-off is release 2.1: release 2.0's layout, a base layout of both
+levels from the RTL of revision 2.0 (specification, section "Changes after
+the freeze"), with a metal-only change of the top that gives the core
+reset one synchronizer (section "Release 2.1's metal-only change" below).
+Release 2.0 puts a port register behind every core input pin and a port
+stage with a skid before the LLR pins, adds spare cells to both levels,
+and meets the crosstalk bound in the layout flow itself. The clock, timing
+and crosstalk figures below are from run 055 on release 2.0's layout and
+were measured again on release 2.1's (runs 062 and 066) with the same
+results; the hand-off figures are from ``make handoff`` on release 2.1's
+layout, and the power and IR drop from its sign-off (run 066).
 
 Clocks
 ------
@@ -271,9 +274,14 @@ Resets
 Both resets are asynchronous at the pins and synchronized inside on both
 edges. Each clock must run while its reset is asserted, for at least two
 cycles of that clock, so that the reset takes effect. The two domains may be
-reset apart; the interface document says what each reset alone does. The
-core reset has three synchronized copies, each with its own two stages, and
-a bench releases them a cycle apart in every order with traffic waiting.
+reset apart; the interface document says what each reset alone does. In
+release 2.1 the core reset has one two-flop synchronizer whose second
+stage feeds three copy registers, at the core's reset tree and beside the
+west and east ports, so the core and every port enter and leave reset at
+the third ``core_clk`` edge after the pin, together. In release 2.0 each
+copy had its own synchronizer, and a pin edge within 1.6 ps of a clock edge
+at SS (the spread of its arrivals at the three first stages) could open a
+port for a cycle while the core was in reset.
 
 Pins and edges
 --------------
@@ -293,7 +301,7 @@ feed points at an assumed bump pitch of 50 um on M9 for each rail, with each
 SRAM at its own Liberty power on the workload (3.16 mW, which covers the
 specification's 3 mW) and each tile at its own sign-off run's power.
 
-.. list-table:: Power and IR drop from the sign-off of release 2.0 (run 056)
+.. list-table:: Power and IR drop from the sign-off of release 2.1 (run 066)
    :header-rows: 1
 
    * - Level
@@ -305,7 +313,7 @@ specification's 3 mW) and each tile at its own sign-off run's power.
      - 0.35% / 0.40%
      - 1%
    * - ``mdet``, tiles and SRAMs included
-     - 179.2 mW
+     - 179.0 mW (release 2.0: 179.2 mW)
      - 1.73% / 1.51%
      - 2%
 
@@ -354,15 +362,58 @@ pins are tied low too. A change that makes a spare flop functional gives it
 a clock, and can also put it on a chain with a further metal change; left
 off, it is untested by scan.
 
+Release 2.1's metal-only change
+-------------------------------
+
+Release 2.1 is release 2.0's routed top with four pins reconnected and six
+nets routed again; no cell was moved, resized, added or removed, and the
+tile is release 2.0's. The sign-off's frozen check holds the base layers,
+placement, pins, pin order, outline, ports and clock tree to release 2.0's
+routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+   * - Cells used
+     - the copies' first stages ``u_core_reset.g_copy[1].meta`` (now the
+       synchronizer's second stage) and ``g_copy[2].meta`` (now unused, its
+       input tied high), the core copy ``u_core_reset.rst_n_out[0]``, the
+       east route's first buffer ``rebuffer10492``, and one spare cell,
+       ``spare_08_02_tiehi``; 539 of 540 spares stay free
+   * - Nets routed again
+     - ``net863``, ``u_core_reset._04_``, ``u_core_reset._05_``,
+       ``u_core_reset._06_``, ``net10489``, ``spare_08_02_high``
+   * - Layers touched
+     - signal wires and vias on M2 to M7; no base layer, M1 pin or supply
+       changes
+   * - Reset at the ports
+     - ``chan_ready``, ``vec_ready``, ``prior_ready`` and ``llr_valid`` fall
+       at the third ``core_clk`` edge after ``core_rst_n`` asserts and may
+       rise again from the third edge after it releases, the same edge for
+       every port (release 2.0: the second edge, or a copy's own edge a
+       cycle apart)
+   * - Reset nets' timing
+     - setup at SS at least 164.2 ps and hold at FF at least 44.9 ps into
+       the second stage and the three copies, in both modes (run record
+       014)
+
+``mdet_spares.tsv`` in the hand-off marks the used spare, with the net and
+load it now has. Every other figure of this document is unchanged from
+release 2.0, and was measured again on release 2.1's layout.
+
 Hand-off views
 --------------
 
-``make handoff`` writes both levels' views of release 2.0 into
+``make handoff`` writes both levels' views of release 2.1 into
 ``build/handoff``, 17 files for each level and 34 in all, with
 ``LISTING.tsv`` naming each file's level, corner, release, source commit
-and checksum. Releases 1.1 and 1.0 are rebuilt from their release commit
-4ca3c46, where ``make handoff`` writes release 1.1's views and
-``make handoff-1.0`` release 1.0's.
+and checksum. The tile's files are release 2.0's. ``make handoff-2.0``
+writes release 2.0's, as does ``make handoff`` at its release commit
+be42983. Releases 1.1 and 1.0 are rebuilt from their release commit
+4ca3c46, where ``make handoff`` writes release 1.1's views and ``make
+handoff-1.0`` release 1.0's.
 
 .. list-table::
    :header-rows: 1

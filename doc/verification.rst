@@ -208,9 +208,25 @@ Two benches of our own run outside the sign-off configuration:
   (``back_to_back``). Every ready and ``llr_valid`` must stay low while any
   copy is in reset, no transfer may be lost, and every LLR must match
   (31 runs, 37 s). A copy held three cycles opens an input port while the
-  output port is still in reset, and that is its bad input.
+  output port is still in reset, and that is its bad input. It runs on
+  release 2.0's RTL, whose copies each have a synchronizer.
+- ``make bench-reset-order`` holds one first stage of the core reset
+  synchronizer, or two, at its old value for one more edge, at the edge
+  where the first stages take the pin's assertion or its release, in the
+  ``reset_edges``, ``core_reset`` and ``back_to_back`` cases (39 runs,
+  about 40 s). In every cycle in which any copy is low, no ready or
+  ``llr_valid`` may be high, the copies must change together, and every
+  word moved must be delivered once or fall under the discard rule. It runs
+  on release 2.1's RTL, where the one first stage delays every copy alike,
+  and passes 39 of 39. Release 2.0 is its bad input: ``make
+  check-faults-reset-order`` requires five of its assertion runs to fail on
+  a port high while a copy is in reset and two on the copies changing
+  apart, and its in-step run to pass (run 059, run record 013). ``make
+  bench-reset-order-gates`` runs it on a netlist with the kit's cell
+  models: release 2.1's synthesized netlist (in ``make ci``) and routed
+  netlist pass 39 of 39, release 2.0's fail as on the RTL (run 060).
 
-Both join ``make ci``.
+All but the gate-level run on the routed netlist join ``make ci``.
 
 All twelve runs of the top's bench pass in Verilator under the sign-off
 command's bench check (run 032, 7.3 s of simulation in all) and in
@@ -323,11 +339,12 @@ own rule and redrawn. The survivors and what covers each:
    * - ``mdet`` 91 (seed 2)
      - ``mdet_tile_minima.sv:143``, tile 1 of orientation 0: ``min_valid``
        not reset
-     - changes no output, by argument (below); the four-state bench passes
-       with it
+     - changes no output of the cluster minimum, proved on a reduced model
+       (``make check-formal``, below); the four-state bench passes with it
    * - ``mdet`` 92 (seed 2)
      - ``mdet_issue.sv:92``: a pair starts without an output credit
-     - changes no output, by argument (below); the tool proof is undecided
+     - no pair starts without a credit, proved on the issue unit and the
+       input stage (``make check-formal``, below)
    * - ``mdet`` 101 (seed 2)
      - ``mdet_tile.sv:151``, tile 3 of orientation 0: a candidate in every
        active cycle
@@ -350,8 +367,8 @@ own rule and redrawn. The survivors and what covers each:
    * - ``mdet_tile`` 29 (seed 2)
      - ``mdet_tile_minima.sv:136``: ``!rst_n`` inverted in the enable of
        the tile's output register
-     - not covered: ``min_data`` keeps its last value while the tile is in
-       reset, where the design clears it (below)
+     - caught since release 2.1 by the tile bench's check that
+       ``min_data`` is zero outside a readout (below)
 
 Tile resets
 ~~~~~~~~~~~
@@ -378,7 +395,14 @@ cycles with about 1,400 core resets of 1 to 60 cycles) gave no output
 difference.
 
 Mutant 91 takes only the reset of the tile's ``min_valid`` flop
-(``mdet_tile_minima.sv:143``). The four-state bench passes all 17 runs with
+(``mdet_tile_minima.sv:143``). ``tests/formal/cluster_valid.sv`` proves the
+argument below at the cluster: four tiles' minima units on one reset, tile
+1 twice (the design's and the mutated copy), feeding two copies of the
+cluster minimum, with every update input and the reset free and a start of
+zeros; both clusters give the same valid and data in every cycle (PDR, 138 s;
+helper assertions bound where the two tile-1 copies may differ). With tile
+1 on a reset of its own the property fails at step 3, so the proof can
+fail. It does not cover a start other than zeros. The four-state bench passes all 17 runs with
 it, since the readout flag ``reading`` is reset and ``min_valid`` follows it
 one edge later, long before the core reset releases. It changes no output.
 It differs from the design only at the tile's first reset edge after a
@@ -409,14 +433,25 @@ that waits on a pending channel spends nothing meanwhile. When
 ``admit_open`` rises in the last two cycles of a slot, the slot's own pair
 has already spent its credit.
 
-No tool has proved this. A scratch model, not kept in the project, stated
-it as an assertion in the issue unit and gave the top to the property
-checker's PDR engine, with the ring domain, the SRAMs, the QR update and the
-rotator as boxes whose outputs are free, every input free and the core
-reset held for the first 31 cycles. It was still undecided when its budget
-of 1,500 s ran out. A smaller model that takes the output buffer as a box as
-well, and assumes that no credit returns while all four are free, was also
-undecided after 600 s. The mutant stays listed, with the argument above.
+Release 2.0 had no proof of this: a scratch model of the top for the
+property checker's PDR engine was undecided after 1,500 s, and a smaller
+one after 600 s. ``tests/formal/issue_credit.sv`` now states it on the
+issue unit, the input stage with both word queues and their port and feed
+registers, and the vector scaling, with the streams, the configuration,
+the pending bit, the store and ROT data and the rotator's outputs free.
+The pending mask is one free bit copied to all 64 indices, which gives the
+same behaviours since the mask may change in any cycle. Each of the core
+reset's two copies that the model holds shows the pin's value of this edge
+or the last, chosen freely, and the pin is low for the first two edges from
+any start state. One assumption is taken and not proved: no credit returns
+while the counter reads 7, so it cannot wrap. The property, from the third
+cycle on, is that a start (``pair_valid``, the index not pending, step 0)
+always finds ``credit_free``, so the mutant starts exactly when the design
+does. With 17 helper assertions (at most one complete pair held, a
+completing transfer admitted the cycle before, each queue's word count),
+k-induction of depth 4 proves it in under a second. The same property
+fails at step 68 on a copy of the input stage without ``admit_open`` in its
+admission (``make check-formal``).
 
 Extra candidates in 16-QAM
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,6 +474,17 @@ tile's own bench does see it, since it compares every readout slice: on a
 copy of the tile with the same change its ``qam16`` run fails on the first
 record's readout, and the design passes.
 
+No proof has finished. ``tests/formal/candidate_union.sv`` models four
+minima units and two clusters with tile 3 fed in every cycle, the
+candidate pipeline abstracted as a table of 16 metrics and bits per vector
+with no latency (an assumption of its own). ``make check-formal-union``
+fails until the proof ends. The attempts, all undecided: PDR without
+helper assertions (900 s, frame 19), PDR with them (1,500 s), k-induction
+of depth 2 (1,500 s, base case passed, step undecided) and depth 1
+(1,200 s), and bounded model checking of the design (clean through step
+19 in 900 s). With extra candidates that carry metrics of their own, the
+model fails at step 20 in 75 s. The mutant stays a survivor.
+
 Proved equal
 ~~~~~~~~~~~~
 
@@ -455,12 +501,16 @@ Tile mutant 29 opens the output register's clock gate in every cycle out
 of reset and closes it in reset, where the design opens it. Out of reset
 the register then loads zero between readouts, as the design's does at the
 end of each readout. In reset it keeps its last value, so ``min_data`` need
-not be zero while ``min_valid`` is low. The specification does not say what
-``min_data`` carries outside a readout, and the top takes it only when all
-four tiles' ``min_valid`` are high, so no LLR changes. The tile's bench
-does not check ``min_data`` outside a readout. A check that it is zero
-whenever ``min_valid`` is low, from the second reset edge on, would catch
-the mutant, but has not been written.
+not be zero while ``min_valid`` is low. The top takes ``min_data`` only when
+all four tiles' ``min_valid`` are high, so no LLR changes. Since release
+2.1 the specification's tile section says that ``min_data`` is zero
+outside a readout from the second edge after a reset of two cycles or
+more, and the tile bench checks it in every cycle. A copy of the tile with
+the mutant fails all three runs (``basic`` at cycle 2,084 with ``min_data``
+nonzero outside a readout, ``qam16`` at 1,764, ``ties`` at 1,572), the
+design passes them in two states from zeros, from all ones and from two
+random starts and in four states, and the tile's second draw catches 30 of
+30 and 20 of 20.
 
 Other checks
 ------------
@@ -788,6 +838,87 @@ its coupling counted four times (-156.5 ps). The spare check fails on a map
 without one group (tile 51.7 um, top 69.0 um), and the target checks on a
 tile whose flops are renamed as spares and on one with rows cut out.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed top after a metal-only change that
+gives the core reset one synchronizer (DR-23, run records 013 to 015). The
+tile is release 2.0's. The checks that release 2.0 ran were run again on
+the ECO layout, and the new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.0 (run 055)
+     - Release 2.1 (run 062; again in run 066)
+   * - ``make bench-reset-order``
+     - 3 of 39 runs pass (run 059)
+     - 39 of 39, and on the synthesized and routed netlists
+   * - Flat timing, setup at SS / hold at FF
+     - +4.9 / +10.2 ps
+     - +4.9 / +10.2 ps
+   * - Core ports against the neighbours, setup at SS / hold at FF
+     - +54.4 / +39.7 ps
+     - +54.4 / +39.7 ps, every port within 0.4 ps of release 2.0's
+   * - Bound: top setup / hold / outputs' hold; tile setup / hold
+     - +1.3 / +10.2 / +17.8 ps; +0.0 / +3.4 ps
+     - the same
+   * - Reset nets into the second stage and the three copies, both modes
+     - (a synchronizer each)
+     - setup at SS at least 164.2 ps, hold at FF at least 44.9 ps
+   * - Clock report over every flop of the chip
+     - 519.7 to 571.9 ps, skew 52.2 ps
+     - the same
+   * - Scan shift
+     - 88 chains, longest 1,157 flops
+     - the same
+   * - Equivalence: ECO netlist, spliced and whole resynthesis against
+       release 2.1's RTL
+     - (release 2.0's netlist against its RTL)
+     - all three equivalent
+   * - Four-state reset check, top bench in four states (patched bench)
+     - pass, 17 of 17
+     - pass, 17 of 17
+   * - Targets, spare cells
+     - SLVT 13.2%, spares 36 groups within 34.4 um
+     - the same; one spare used (``spare_08_02_tiehi``), 539 free
+   * - Hand-off SDC read-back
+     - within 0.001 ps
+     - within 0.001 ps
+
+The whole sign-off from a clean checkout of commit 5df1488 with an empty
+build folder (run 066, run record 015, 134 min) rebuilt release 2.0 to its
+checksums and gave SIGNOFF PASS at both levels with every own check above
+passing: the tile with 27 checks (+21.7 / +15.3 ps, as release 2.0), the
+top with 30 checks including the frozen check of the metal-only change
+(base layers, placement, pins, pin order, outline, ports and clock tree
+unchanged), setup +31.8 ps, hold +10.1 ps, IR drop 1.73% / 1.51% and
+179.0 mW.
+
+The top's bench for release 2.1 is a patched copy (``eco/reset/bench.patch``)
+that counts the core's reset from the third edge after the pin. Unpatched,
+it fails four of its 17 runs on release 2.1 (``core_reset``,
+``ring_reset``, ``back_to_back`` and ``reset_edges``, each on a ready or
+``llr_valid`` high at the second edge after the pin, which release 2.1
+still allows), in four states.
+The sign-off command's bench (16 items), gatesim (24), rtl, crossings and
+frozen checks pass on release 2.1. Its equivalence check could not decide
+130 vectoring registers between the ECO netlist and the whole resynthesis
+of release 2.1's RTL, and passes against release 2.0's netlist with the
+resynthesized reset unit spliced in (run record 014).
+
+Mutants of release 2.1's RTL and benches: the top's default draw (``make
+ci``) passes with one survivor, 24 (``mdet.sv:421``, the top's reset stage
+of tile 0 of orientation 3 stuck at 1, release 2.0's 25), which fails all 17
+runs of the four-state bench on unknown LLRs. The top's second draw (run
+065, 1,488 s) catches 28 of 30 and 16 of 20 by ``design.json``'s bench and
+the extra runs, leaving 12 and 13 (proved equal in release 1.1), and 91,
+92, 101 and 104 in control logic: 91 and 92 are settled by ``make
+check-formal`` on reduced models, 104 (a tile's own reset stage stuck) by
+the four-state bench as in release 2.0 (not run again on release 2.1), and
+101 stays a survivor. The tile's second draw catches 30 of 30 and 20 of 20.
+
 Known weaknesses
 ----------------
 
@@ -809,23 +940,34 @@ Known weaknesses
   chip's mean clock arrival, computed in the session from the top's tree
   and each tile's insertion listing; the two references agree to within the
   spread of the tile's insertion and the derates, a few picoseconds.
-- The top's second mutant draw reaches exactly the bar in control logic
-  (14 of 20) by ``design.json``'s bench alone, which is what a release
-  counts; its survivors 91, 92 and 101, and the tile's 29, rest on written
-  arguments, and a property checker left 92 undecided after 1,500 s. The
-  five runs of the port stage and the resets stand in the sign-off
+- The five runs of the port stage and the resets stand in the sign-off
   configuration's extra bench, since the bench check takes twelve runs, so
-  they count for coverage and mutants but not at a release.
+  they count for coverage and mutants but not at a release. Release 2.0's
+  second top draw reached exactly the bar in control logic (14 of 20) by
+  ``design.json``'s bench alone.
 - ``chan_ready`` is high at most every other cycle while the QR update is
   free, so a channel may wait one cycle longer than in release 1.1. The
   specification and the interface state it.
-- The core reset's copies were released apart in simulation, but a copy
-  that asserts a cycle later than the others was only tried outside the
-  committed bench. There the top bench's exact in-reset window failed
-  (``ready or llr_valid high ... while the core is in reset``), which the
-  specification's discard rule allows but the bench does not. A copy held
-  three or more cycles late, beyond what a synchronizer can do, opens an
-  input port while the output port is still in reset.
+- Release 2.0's core reset copies could assert a cycle apart and open a
+  port for a cycle while the core was in reset (DR-23). Release 2.1 fixes
+  it with one synchronizer, at the cost of one more cycle of reset entry
+  and exit (the third edge after the pin). ``make bench-reset-copies``
+  still forces release 2.0's copies apart; a copy held three or more
+  cycles late, beyond what a synchronizer can do, opens an input port
+  while the output port is still in reset. After a power-on release the
+  first ports opened 92 cycles later on release 2.1 against 3 on release
+  2.0 in one bench run, since the core left reset one edge after the ring
+  node's first apply and waited for the next; the interface's bound of 32
+  ``ring_clk`` cycles (180 core cycles) holds.
+- The proofs of mutants 91 and 92 are of reduced models with stated
+  assumptions (a start of zeros for 91; no credit returned while the
+  counter reads 7 for 92), not of the top. Mutant 101 rests on the written
+  argument, with every proof attempt undecided.
+- The sign-off command's equivalence check compares the ECO's netlist with
+  release 2.0's synthesized netlist carrying the resynthesized reset unit,
+  not with the whole resynthesis, which it could not decide; the project's
+  checker proves both netlists, and the ECO's, equal to release 2.1's
+  RTL.
 - The sign-off command's RTL check rests 427 of its 27,964 compare points
   (in ``u_issue.u_scale``) on random simulation, not on a proof; the
   project's own proof of the ECO netlist covers them.

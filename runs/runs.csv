@@ -64,3 +64,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 063,2026-12-21,mdet,f3f726f,sign-off checks on the working build (--only lock structure design bench gatesim crossings frozen rtl equiv),,,,,,,,all passed but equiv; equiv against the whole resynthesis stopped before it ended
 064,2026-12-21,both,f3f726f,make signoff SIGNOFF_FLAGS=--record from a clean checkout (stopped),,,,,,,,release 2.0 rebuilt to its checksums; tile SIGNOFF PASS; every own check passed; top: ERROR equiv after 2640 s (130 vectoring registers undecided against the whole resynthesis); stopped
 065,2026-12-21,both,5df1488,equiv on the spliced netlist; top mutants --seed 2; tile release bars (working build),,,,,,,,equiv PASS in 81 s; mutants 28 of 30 and 16 of 20 (survivors 12 13 91 92 101 104); tile signoff --release SIGNOFF PASS 28 checks in 21 min
+066,2026-12-21,both,5df1488,make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder,31.8,0,10.1,0,0,34856,8058,SIGNOFF PASS at both levels (tile 27 checks: +21.7 / +15.3 ps; IR 0.35% / 0.40%; 8.97 mW; top mdet_reset 30 checks with frozen 7 of 7: IR 1.73% / 1.51%; 179.0 mW); release 2.0 rebuilt to its checksums; every own check passed; 134 min; ECO layout byte for byte the working build's; figures recorded; run record 015
