@@ -191,9 +191,13 @@ release, and six nets have new wires; the two were not separated. The top's
 coverage counts 10 more lines and 8 more branches in release 2.1's RTL, all
 covered; the count was not broken down by file.
 
-The release bars (``signoff run --release`` at both levels, run 067)
-ran on the working build, whose tile and ECO files are byte for byte this
-run's, after ``runs/signoff.csv`` took this run's figures.
+The release bars (``signoff run --release``, run 067) ran on the working
+build, whose tile and ECO files are byte for byte this run's, after
+``runs/signoff.csv`` took this run's figures. The tile's gave SIGNOFF PASS
+with 28 checks in 26 minutes, the record among them. The top's first
+release run stopped when the disk filled during its DRC (an empty
+traceback at 18:16) and was started again at 18:25; it had not ended when
+this record was written.
 
 What was not run: the gate-level runs of the top's bench on release 2.1's
 netlists beyond the sign-off command's gatesim and the reset-order bench;

@@ -65,3 +65,5 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 064,2026-12-21,both,f3f726f,make signoff SIGNOFF_FLAGS=--record from a clean checkout (stopped),,,,,,,,release 2.0 rebuilt to its checksums; tile SIGNOFF PASS; every own check passed; top: ERROR equiv after 2640 s (130 vectoring registers undecided against the whole resynthesis); stopped
 065,2026-12-21,both,5df1488,equiv on the spliced netlist; top mutants --seed 2; tile release bars (working build),,,,,,,,equiv PASS in 81 s; mutants 28 of 30 and 16 of 20 (survivors 12 13 91 92 101 104); tile signoff --release SIGNOFF PASS 28 checks in 21 min
 066,2026-12-21,both,5df1488,make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder,31.8,0,10.1,0,0,34856,8058,SIGNOFF PASS at both levels (tile 27 checks: +21.7 / +15.3 ps; IR 0.35% / 0.40%; 8.97 mW; top mdet_reset 30 checks with frozen 7 of 7: IR 1.73% / 1.51%; 179.0 mW); release 2.0 rebuilt to its checksums; every own check passed; 134 min; ECO layout byte for byte the working build's; figures recorded; run record 015
+067,2026-12-21,both,398d3a6,release bars (signoff run --release) on the working build (tile and ECO files byte for byte run 066's),,,,,,,,mdet_tile SIGNOFF PASS 28 checks in 26 min with run 066's records; the top's first release run stopped on a DRC traceback when the disk filled (18:16) and was started again at 18:25
+068,2026-12-21,both,398d3a6,make handoff at the release commit,,,,,,,,34 hand-off files of release 2.1 in 3 min; the top's spare map marks spare_08_02_tiehi; hand-off SDC read-back within 0.001 ps over 960 ports in each mode and corner
