@@ -46,7 +46,8 @@ module mdet
 
   // resets
   // The west ports and the east port gate their handshakes with copies of the
-  // core reset's second stage, which the floorplan places beside them.
+  // core reset, which the floorplan places beside them. All three copies are
+  // registered from the one synchronizer's second stage.
   logic core_reset_n;
   logic west_reset_n;
   logic east_reset_n;

@@ -7,19 +7,29 @@ module mdet_reset_sync #(
   output logic [COPIES-1:0] rst_n_out
 );
 
-  // Assertion and release both take two edges, and the domain uses the
-  // output synchronously, so no flop needs an asynchronous clear. Each copy,
-  // placed apart at a port group for example, has a synchronizer of its own,
-  // since a first stage may feed one flop only. After a metastable first
-  // stage the copies can change a cycle apart; the port gates AND their copy
-  // with a ready flop that the core's copy clears, so the ports stay closed
-  // in either order.
-  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
-    logic meta;
+  // Assertion and release both take two edges to the second stage, and the
+  // domain uses the output synchronously, so no flop needs an asynchronous
+  // clear. Copies that are placed apart, at a port group for example, are
+  // each registered from the one second stage, so every copy changes at the
+  // same edge, the third. A synchronizer for each copy would let the copies
+  // change an edge apart whenever the pin's edge fell between its arrivals
+  // at the first stages.
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= rst_n_in;
+  end
+
+  if (COPIES == 1) begin : g_single
+    always_ff @(posedge clk) begin
+      rst_n_out <= first_stage;
+    end
+  end else begin : g_copies
+    logic second_stage;
 
     always_ff @(posedge clk) begin
-      meta <= rst_n_in;
-      rst_n_out[copy] <= meta;
+      second_stage <= first_stage;
+      rst_n_out <= {COPIES{second_stage}};
     end
   end
 
