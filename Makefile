@@ -230,9 +230,7 @@ clean-tile:
 # hand-off
 -include scripts/handoff.mk
 
-# release 2.1: the metal-only ECO on release 2.0's routed top, and the bench
-# of its reset copies, which runs on both releases
--include eco/reset/reset.mk
+# the core reset's synchronizer with its first stages taken an edge apart
 -include scripts/reset_order.mk
 
 

@@ -250,11 +250,9 @@ check-faults-backend:
 # Both levels from their sources to GDS and hand-off views, the sign-off
 # command on each, and the project's own checks. Every part runs whatever the
 # others give, and the target fails if any of them failed.
-# Release 2.1's top is the reset ECO's layout (eco/reset/reset.mk), whose
-# checks stand in for the release 2.0 top's.
-SIGNOFF_OWN_CHECKS = equiv-tile-routed scan-shift-tile check-floorplan-tile check-floorplan-top check-faults-backend \
-  check-faults-spares-tile check-faults-spares-top $(RESET_OWN_CHECKS) check-faults-reset-spares reset-handoff-sdc \
-  bench-reset-order check-faults-reset-order bench-reset-order-gates-2.1 check-formal
+SIGNOFF_OWN_CHECKS := equiv-top equiv-tile-routed scan-shift-tile scan-shift-top clock-report-top check-floorplan-tile \
+  check-floorplan-top check-targets flat-timing check-faults-backend check-faults-spares-tile check-faults-spares-top \
+  bench-reset-order check-faults-reset-order bench-reset-order-gates-routed check-formal
 
 .PHONY: signoff equiv-tile-routed
 signoff:

@@ -283,9 +283,8 @@ ci-model:
 ci-signoff-tile:
 	signoff run signoff/mdet_tile.toml -j $(CHECK_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_mdet_tile
 
-# The top is release 2.1's: its patched RTL and bench.
-ci-signoff-top: reset-rtl
-	signoff run signoff/mdet_reset.toml -j $(CHECK_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_mdet
+ci-signoff-top:
+	signoff run signoff/mdet.toml -j $(CHECK_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_mdet
 
 ci-equiv-tile: gpl-tile
 	$(MAKE) --no-print-directory equiv-tile TILE_EQUIV_STAGE=gpl
@@ -293,13 +292,13 @@ ci-equiv-tile: gpl-tile
 ci-early-tile: gpl-tile
 	signoff run signoff/mdet_tile.toml -j $(CHECK_JOBS) --early $(TILE_BUILD)/gpl.def --out build/signoff/ci_mdet_tile_early
 
-ci-early-top: synth-reset reset-rtl
-	signoff run signoff/mdet_reset.toml -j $(CHECK_JOBS) --early $(RESET_BUILD)/synth/$(TOP).v --out build/signoff/ci_mdet_early
+ci-early-top: synth-top
+	signoff run signoff/mdet.toml -j $(CHECK_JOBS) --early $(TOP_BUILD)/synth/$(TOP).v --out build/signoff/ci_mdet_early
 
 # Cheap pieces come first, so that a broken model or bench shows within minutes.
 ci: ci-model xcheck-tile xcheck-top bench-four-state check-faults-bench check-faults-ports \
   bench-tiles3 check-faults-tiles3 bench-tile-ties check-faults-tile-ties bench-reset-copies check-faults-reset-copies \
-  bench-reset-order check-faults-reset-order reset-xcheck reset-bench-four-state \
+  bench-reset-order check-faults-reset-order \
   gpl-tile check-floorplan-tile check-scan-tile check-faults-tile check-faults-spares-tile ci-equiv-tile ci-early-tile \
-  synth-top synth-reset bench-reset-order-gates-synth ci-early-top \
+  synth-top bench-reset-order-gates-synth ci-early-top \
   ci-signoff-tile ci-signoff-top

@@ -211,16 +211,12 @@ check-faults-handoff-tile-sdc: handoff-tile-sdc
 # hand-off folder
 # Both levels' views from the routed layout, with the per-flop insertion at
 # FF from the flat timing and each level's spare cell map from the spare
-# check, in one folder with a listing. make handoff writes release 2.1's
-# (eco/reset/reset.mk), and make handoff-2.0 release 2.0's base layout.
-# Releases 1.0 and 1.1 are rebuilt from their own release commit, as the
-# README says.
-HANDOFF_RELEASE := 2.0
+# check, in one folder with a listing. Earlier releases are rebuilt from
+# their own release commit, as the README says.
+HANDOFF_RELEASE := 2.2
 
-.PHONY: handoff handoff-2.0
-handoff: handoff-2.1
-
-handoff-2.0:
+.PHONY: handoff
+handoff:
 	$(MAKE) --no-print-directory gds-tile views-tile gds-top views-top
 	test -f $(FLAT_DIR)/insertion_ff.tsv || $(MAKE) --no-print-directory flat-timing
 	$(MAKE) --no-print-directory handoff-sdc check-handoff-sdc handoff-tile-sdc

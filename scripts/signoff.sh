@@ -33,9 +33,9 @@ own() {
   return $failed
 }
 
-# Placement of the tile and the top's synthesis, release 2.0's and 2.1's
+# Placement of the tile and the top's synthesis
 part place-tile place-tile & tile=$!
-part synth-top synth-top synth-reset & top=$!
+part synth-top synth-top & top=$!
 wait $tile; tile_placed=$?
 wait $top; top_synthesized=$?
 
@@ -53,31 +53,31 @@ if [ $tile_placed = 0 ]; then
 fi
 
 # The tile's sign-off beside the top's back end, which needs only the
-# routed tile's views: release 2.0's routed top, then release 2.1's ECO on it
+# routed tile's views
 signoff_tile=1
 top_done=1
 if [ $tile_done = 0 ]; then
   part signoff-tile signoff-tile & tile=$!
   if [ $top_placed = 0 ]; then
-    part backend-top gds-top && part eco-reset reset-gds reset-views
+    part backend-top gds-top views-top
     top_done=$?
   fi
   wait $tile; signoff_tile=$?
 fi
 
-# The top's sign-off, release 2.1's, beside the own checks
+# The top's sign-off beside the own checks
 signoff_top=1
 own_done=1
 if [ $top_done = 0 ]; then
   own & checks=$!
-  part signoff-top signoff-reset
+  part signoff-top signoff-top
   signoff_top=$?
   wait $checks; own_done=$?
 fi
 
 # verdicts and times
 echo
-for level in mdet_tile:signoff-tile mdet_reset:signoff-top; do
+for level in mdet_tile:signoff-tile mdet:signoff-top; do
   verdict=$(grep -h '^SIGNOFF ' "$log/${level#*:}.log" 2>/dev/null | tail -1)
   echo "${level%:*}: ${verdict:-no verdict}"
 done

@@ -6,7 +6,6 @@
 # bench reads its cases from tests/cases under the folder it runs in.
 TILES3_BUILD ?= build/tiles3
 TILES3_PACKAGE = rtl/mdet_pkg.sv
-# release 2.1 runs it with its own design file (make reset-tiles3)
 TILES3_DESIGN = design.json
 TILES3_PER_ORIENTATION = 3
 TILES3_CYCLES_PER_VECTOR = 22

@@ -1,3 +1,8 @@
+# The files of eco/reset run at commit 8244b5e (release 2.1), whose Makefile
+# includes this file and whose signoff/mdet_reset.toml is eco/reset/signoff.toml
+# here. Later releases build the top from rtl/, which holds the change, and
+# leave them out of the build and CI.
+#
 # Release 2.1: the core reset copies from one synchronizer, as a metal-only
 # ECO on release 2.0's routed top
 # The 2.0 flow builds build/mdet and build/mdet_tile from the committed

@@ -42,7 +42,7 @@ proc strip_order {flops} {
 # scan input, never a scan output port, so a chain that would end on one
 # ends on the last flop before it that is no first stage.
 proc first_stage {flop} {
-  regexp {\.(stage\\?\[0\\?\]|meta)\$} [[lindex $flop 0] getName]
+  regexp {\.(first_stage|stage\\?\[0\\?\])\$} [[lindex $flop 0] getName]
 }
 
 proc end_off_first_stages {flops} {

@@ -13,21 +13,21 @@ module mdet_reset_order_tb;
   localparam int PRINT_LIMIT = 5;
 
   // synchronizer under test
-  // Without a define the names are release 2.0's, a synchronizer of two
-  // flops for each copy. RESET_ORDER_ONE_SYNC selects the form with one
-  // first stage feeding every copy, three edges from the pin (release 2.1).
-  // RESET_ORDER_NAMES takes the names from reset_order_names.svh, which the
-  // gate-level target writes for a netlist.
+  // Without a define, the design's one synchronizer, whose first stage feeds
+  // every copy three edges after the pin. RESET_ORDER_PER_COPY selects a
+  // synchronizer of two flops for each copy, the bad copy that the fault
+  // check runs. RESET_ORDER_NAMES takes the names from reset_order_names.svh,
+  // which the gate-level target writes for a netlist.
 `ifdef RESET_ORDER_NAMES
   `include "reset_order_names.svh"
-`elsif RESET_ORDER_ONE_SYNC
-  `define RESET_ORDER_FIRST_CORE bench.dut.u_core_reset.g_copy[0].meta
-  `define RESET_ORDER_FIRST_WEST bench.dut.u_core_reset.g_copy[0].meta
-  `define RESET_ORDER_FIRST_EAST bench.dut.u_core_reset.g_copy[0].meta
-`else
+`elsif RESET_ORDER_PER_COPY
   `define RESET_ORDER_FIRST_CORE bench.dut.u_core_reset.g_copy[0].meta
   `define RESET_ORDER_FIRST_WEST bench.dut.u_core_reset.g_copy[1].meta
   `define RESET_ORDER_FIRST_EAST bench.dut.u_core_reset.g_copy[2].meta
+`else
+  `define RESET_ORDER_FIRST_CORE bench.dut.u_core_reset.first_stage
+  `define RESET_ORDER_FIRST_WEST bench.dut.u_core_reset.first_stage
+  `define RESET_ORDER_FIRST_EAST bench.dut.u_core_reset.first_stage
 `endif
 `ifndef RESET_ORDER_COPY_CORE
   `define RESET_ORDER_COPY_CORE bench.dut.core_reset_n
@@ -40,14 +40,14 @@ module mdet_reset_order_tb;
   `define RESET_ORDER_FIRST_EAST_INVERT 1'b0
 `endif
 
-`ifdef RESET_ORDER_ONE_SYNC
-  localparam bit SHARED_FIRST = 1'b1;
-  localparam int DEPTH = 3;
-  localparam string FORM = "one synchronizer, copies three edges after the pin";
-`else
+`ifdef RESET_ORDER_PER_COPY
   localparam bit SHARED_FIRST = 1'b0;
   localparam int DEPTH = 2;
   localparam string FORM = "a synchronizer per copy, two edges after the pin";
+`else
+  localparam bit SHARED_FIRST = 1'b1;
+  localparam int DEPTH = 3;
+  localparam string FORM = "one synchronizer, copies three edges after the pin";
 `endif
 
   // A first stage is held this long after the pin or the edge, as a flop's

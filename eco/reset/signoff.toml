@@ -1,3 +1,4 @@
+# At commit 8244b5e this file is signoff/mdet_reset.toml, and runs there.
 # Release 2.1: the top after the reset ECO on release 2.0's routed top.
 # Limits, feed points, modes, macros and exceptions are release 2.0's; the
 # design file names release 2.1's RTL, the patched copy that make builds.
