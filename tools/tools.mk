@@ -39,8 +39,9 @@ PNR_VIEWS_RUN = laypnr -threads $(BACKEND_THREADS) -no_splash --no-guess --allow
 # session's report.
 PNR_BOUND_RUN = laypnr -threads $(TOOL_THREADS) -no_splash --no-guess --allow STA-1122 -exit tools/laypnr_bound.tcl
 
-# Report sessions on a routed top, such as the reset ECO's, through a hook
-# of their own, which judges the run on being timed.
+# Report sessions on a routed top, such as release 2.1's reset ECO (eco/reset,
+# run at commit 8244b5e), through a hook of their own, which judges the run on
+# being timed.
 PNR_REPORT_RUN = laypnr -threads $(TOOL_THREADS) -no_splash --no-guess --allow STA-1122 --allow STA-3793 -exit tools/laypnr_report.tcl
 PNR_REPORT_HOOKS = tools/laypnr_report.tcl
 
