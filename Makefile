@@ -230,8 +230,10 @@ clean-tile:
 # hand-off
 -include scripts/handoff.mk
 
-# the core reset's synchronizer with its first stages taken an edge apart
+# the core reset's synchronizer with its first stages taken an edge apart,
+# and the benches of the LLR limits, the channel rate and short ring resets
 -include scripts/reset_order.mk
+-include scripts/mend_faults.mk
 
 
 clean: clean-tile

@@ -13,12 +13,20 @@ import mdet_model as model
 
 # Each record is a 512-bit line: kind at 511:508, flags at 507:496, gating fields at 495:416
 # (count to wait for, channel sequence number, lead, gap, pair number), and its payload from bit 0.
-# Channel: chan_r and index at 261:256. Vector: vec_y. Prior: prior_llr, prior_index at 125:120, the
-# expected LLR word at 317:126 and the pair's clip at 324:318. Ring: the word sent and, at 63:32, the
-# word expected back. Ring reset: the word lost in reset at 95:64. Ring release: the first word after
-# it and its response, and an early write at 95:64 with its acknowledge at 127:96, sent at 135:128
-# ring cycles after the pin rises. Ahead: the depth at 15:0, the stream at 16 (1 for priors) and the
-# cycles to hold the next word at 47:32.
+# Channel: chan_r, index at 261:256 and, where nonzero, the exact spacing in cycles from the last
+# channel's acceptance at 287:272. Vector: vec_y. Prior: prior_llr, prior_index at 125:120, the
+# expected LLR word at 317:126 and the pair's clip at 324:318. Choice: a further LLR word that a
+# prior with FLAG_CHOICES may give, with its pair number, clip, the channel's noise scale at 15:0,
+# QAM mode at 16 (1 for 64-QAM), and whose values these are at 18:17 (scale) and 20:19 (QAM mode
+# and clip): 0 those before a short ring reset, 1 the write that races it, 2 the reset values.
+# Ring: the word sent and, at 63:32, the word expected back. Ring reset: the word lost in reset at
+# 95:64. Ring release: the first word after it and its response, and an early write at 95:64 with
+# its acknowledge at 127:96, sent at 135:128 ring cycles after the pin rises. Short ring reset: the
+# time in ps from the pin's fall to the next ring edge at 15:0, the ring cycles it stays low at
+# 31:16, a write sampled at that edge at 95:64 with its acknowledge at 127:96 where bit 128 is set,
+# and in the channel sequence and gap fields the channel and the core cycles after its acceptance
+# at which to start. Ahead: the depth at 15:0, the stream at 16 (1 for priors) and the cycles to
+# hold the next word at 47:32.
 RECORD_DIGITS = 128
 
 KIND_CHANNEL = 0x1
@@ -31,6 +39,8 @@ KIND_CORE_RESET = 0x7
 KIND_RING_RESET = 0x8
 KIND_MODE = 0x9
 KIND_RING_RELEASE = 0xA
+KIND_RING_PULSE = 0xB
+KIND_CHOICE = 0xC
 KIND_END = 0xF
 
 FLAG_BEFORE_CHANNEL = 496
@@ -42,12 +52,14 @@ FLAG_STEADY = 501
 FLAG_EARLY_WRITE = 503
 FLAG_STRIKE = 505
 FLAG_READY_EDGES = 506
+FLAG_CHOICES = 507
 
 FIELD_WAIT_COUNT = 480
 FIELD_CHANNEL_SEQUENCE = 464
 FIELD_LEAD = 448
 FIELD_GAP = 432
 FIELD_PAIR_NUMBER = 416
+FIELD_CHANNEL_SPACING = 272
 
 # ring words
 RING_WRITE = 0
@@ -65,6 +77,12 @@ OUTPUT_WORDS = 4
 SLOT_CYCLES = 16
 CORE_RESET_OFFSET_PS = 300
 STORE_WORDS = 256
+CHANNEL_SPACING = 128
+
+# configurations around a short ring reset
+BEFORE = 0
+RACING_WRITE = 1
+RESET = 2
 
 
 def ring_word(kind, hop, address, data, reserved=0):
@@ -112,6 +130,10 @@ class Scenario:
         self.priors_since_reset = 0
         self.statistics = collections.Counter()
 
+        # every configuration that pairs may meet around a short ring reset, while set
+        self.choices = None
+        self.updates = {}
+
     # stimulus
 
     def random_channel_word(self, gain=None):
@@ -155,16 +177,18 @@ class Scenario:
 
     # records
 
-    def channel(self, index, chan_r=None, gain=None, gap=0):
+    def channel(self, index, chan_r=None, gain=None, gap=0, spacing=0):
+        """A channel; a spacing makes the bench check its acceptance that many cycles after the last."""
         if chan_r is None:
             chan_r = self.random_channel_word(gain)
         self.channel_count += 1
         sequence = self.channel_count
         self.channels[sequence] = (index, chan_r, self.noise_scale, model.qr_update(chan_r, self.noise_scale))
         self.index_channel[index] = sequence
-        word = chan_r | (index << 256)
+        word = chan_r | (index << 256) | field(spacing, FIELD_CHANNEL_SPACING)
         word |= field(self.index_last_pair.get(index, 0), FIELD_WAIT_COUNT) | field(gap, FIELD_GAP)
         self.records.append(Record(KIND_CHANNEL, word))
+        return sequence
 
     def vector(self, pair, wait_priors=0, gap=0, after_channel=False):
         """A vector; after_channel holds it back until its channel has been taken."""
@@ -211,6 +235,25 @@ class Scenario:
         record.word |= int(not self.qam64) << FLAG_QAM16
         self.completed_since_reset += 1
         self.count_llrs(llr)
+        if self.choices is not None:
+            self.choice_records(prior_entry, vector_entry["y"])
+
+    def choice_records(self, prior_entry, y_word):
+        """The LLR word of a pair under each configuration it may meet, after its prior."""
+        record = prior_entry["record"]
+        record.word |= 1 << FLAG_CHOICES
+        number = (record.word >> FIELD_PAIR_NUMBER) & 0xFFFF
+        chan_r = self.channels[prior_entry["sequence"]][1]
+        for scale_tag, noise_scale, mode_tag, qam64, clip in self.choices:
+            key = (prior_entry["sequence"], noise_scale)
+            if key not in self.updates:
+                self.updates[key] = model.qr_update(chan_r, noise_scale)
+            r_words, rot = self.updates[key]
+            llr = model.detect(r_words, rot, y_word, prior_entry["prior"], qam64, clip)
+            word = noise_scale | int(qam64) << 16 | scale_tag << 17 | mode_tag << 19
+            word |= llr << 126 | field(clip, 318, 7) | field(number, FIELD_PAIR_NUMBER)
+            self.records.append(Record(KIND_CHOICE, word))
+        self.statistics["pairs with choices"] += 1
 
     def count_llrs(self, llr):
         values = model.unpack_values(llr, 24, model.LLR_BITS)
@@ -312,6 +355,19 @@ class Scenario:
             raise ValueError(f"{self.name}: pairs run through a release only while the core holds the reset values")
         word |= int(strike) << FLAG_STRIKE
         self.records.append(Record(KIND_RING_RELEASE, word | first | response << 32))
+        self.take_ring_values()
+
+    def ring_pulse(self, anchor, offset, before_edge_ps, write=None, cycles=2):
+        """A ring reset of a few ring cycles, offset core cycles after the acceptance of channel
+        anchor: the pin falls before_edge_ps before a ring edge, at which the node takes the write."""
+        word = field(before_edge_ps, 0) | field(cycles, 16)
+        word |= field(anchor, FIELD_CHANNEL_SEQUENCE) | field(offset, FIELD_GAP)
+        if write is not None:
+            address, data = write
+            word |= ring_word(RING_WRITE, 0, address, data) << 64 | ring_word(RING_ACKNOWLEDGE, 0, address, data) << 96
+            word |= 1 << 128
+        self.records.append(Record(KIND_RING_PULSE, word))
+        self.ring = dict(RESET_VALUES)
         self.take_ring_values()
 
     def end(self, ready_edges=False):
@@ -1098,6 +1154,147 @@ def limits():
     return s
 
 
+# A clean 16-QAM vector on a strong channel, whose bit 18 has m0 = 0 and m1 = 2**18 - 1 and so an
+# LLR of plus the clip (interface, Numeric formats)
+EDGE_CHANNEL = (464, 3431, 14903, 14935, -880, -4654, 15228, -9133, 9490, -7628, 12335, -18068, -5556, -28858,
+                -1919, 13550)
+EDGE_VECTOR = (26321, 27760, 25604, 6268, -30346, 26528, 14942, 14958)
+EDGE_PRIORS = (2, -4, 10, 5, 1, 1, -13, 2, 11, -1, 6, 6, 0, 3, 13, 11, 13, 9, 12, 13, 11, 9, 13, 13)
+EDGE_LEAD = 151
+
+
+def llr_limits():
+    s = Scenario("llr_limits", 27)
+    s.mode(together=True)
+
+    # one channel, and its vector and prior offered together a lead after it
+    def edge_case(index, chan_r, values, priors):
+        s.channel(index, chan_r=chan_r)
+        pair = {"index": index, "y": model.pack_values(values, model.VALUE_BITS),
+                "prior": model.pack_values(priors, model.PRIOR_BITS)}
+        _, _, _, (r_words, rot) = s.channels[s.index_channel[index]]
+        minima = model.vector_minima(r_words, rot, pair["y"], pair["prior"], s.qam64)
+        ends = [(minima[2 * bit], minima[2 * bit + 1]) for bit in range(24)
+                if s.qam64 or bit % 6 < 4]
+        ones = sum(1 for m0, m1 in ends if m0 == 0 and m1 == model.METRIC_MAX)
+        zeros = sum(1 for m0, m1 in ends if m1 == 0 and m0 == model.METRIC_MAX)
+        if ones == 0:
+            raise ValueError(f"llr_limits: no bit with m0 = 0 and m1 saturated on index {index}")
+        s.statistics["bits with m0 = 0 and m1 saturated"] += ones
+        s.statistics["bits with m1 = 0 and m0 saturated"] += zeros
+        s.vector(pair, after_channel=True)
+        s.prior(pair, lead=EDGE_LEAD)
+
+    # 16-QAM at clip 41 from reset
+    s.write(QAM_MODE, 0)
+    s.write(LLR_CLIP, 41)
+    edge_case(41, model.pack_values(EDGE_CHANNEL, model.VALUE_BITS), EDGE_VECTOR, EDGE_PRIORS)
+
+    # an all-zero channel and the largest vectors, at clip 127
+    s.write(LLR_CLIP, 127)
+    edge_case(42, 0, [32767] * 8, [15] * 24)
+    edge_case(43, 0, [-32768] * 8, [15] * 24)
+
+    # 64-QAM, with priors that favour level 5
+    s.write(QAM_MODE, 1)
+    edge_case(44, 0, [32767] * 8, [15, 15, -16, -16, 15, 15] * 4)
+    edge_case(45, 0, [-32768] * 8, [15, 15, -16, -16, -16, -16] * 4)
+    s.write(LLR_CLIP, 41)
+    edge_case(46, 0, [32767] * 8, [15, 15, -16, -16, 15, 15] * 4)
+    s.end()
+    return s
+
+
+def channel_rate():
+    s = Scenario("channel_rate", 28)
+    s.mode()
+    indices = s.fresh_indices(16)
+    first, second = indices[:8], indices[8:]
+
+    # chan_valid held high, each channel replaced in the cycle after it moved, and no other
+    # traffic. The QR update takes one channel every 128 cycles (specification, Data flow).
+    for number, index in enumerate(first):
+        s.channel(index, spacing=CHANNEL_SPACING if number else 0)
+    s.traffic(first, 16, order="interleaved")
+
+    # the same while pairs on the first channels stream through
+    s.wait(0, resolved=s.pair_count)
+    for number, index in enumerate(second):
+        s.channel(index, spacing=CHANNEL_SPACING if number else 0)
+    s.traffic(first, 64, order="interleaved")
+    s.traffic(second, 16, order="interleaved")
+    s.end()
+    return s
+
+
+# ring_rst_n low for two ring cycles from this many ps before the ring edge r1 that takes a racing
+# write, and the start in core cycles after a channel's acceptance. Channels come every 128 cycles
+# and r1 lies 5.6 to 11.2 cycles after the start, so a start of 102 puts the next channel 15 to 21
+# cycles after r1, between the node's reset edge r3 and its first edge out of reset r5, and one of
+# 112 puts it 5 to 10 cycles after r1, before the reset. Each case runs after an odd and after an
+# even number of writes.
+SHORT_RING_RESETS = (
+    (30, 102),
+    (300, 102),
+    (700, 102),
+    (1000, 102),
+    (1300, 102),
+    (1500, 102),
+    (30, 112),
+    (1500, 112),
+)
+SHORT_RESET_SCALE = 0x0C00
+RACING_SCALE = 0x1400
+
+
+def ring_reset_short():
+    s = Scenario("ring_reset_short", 29)
+    s.mode()
+    indices = s.fresh_indices(8)
+    stable, window = indices[:2], indices[2:]
+    reset_mode = (RESET_VALUES[QAM_MODE] == 1, RESET_VALUES[LLR_CLIP])
+    cases = [case for case in SHORT_RING_RESETS for _ in range(2)]
+    for number, (before_edge_ps, offset) in enumerate(cases):
+        s.wait(0, resolved=s.pair_count)
+
+        # An odd number of writes since the last reset and then an even one, so that the node's
+        # apply toggle stands at 1 after the racing write in every other case. The core keeps its
+        # values while the node is in reset and takes the reset values within 8 cycles of the
+        # node's first edge out of reset (interface, Resets).
+        clip = 40 + number
+        s.write(QAM_MODE, 0)
+        s.write(LLR_CLIP, clip)
+        s.write(NOISE_SCALE, SHORT_RESET_SCALE)
+        if number % 2:
+            s.write(NOISE_SCALE, SHORT_RESET_SCALE)
+
+        # Channels back to back and pairs throughout. A channel accepted during the reset may be
+        # scaled with the scale before it or the racing write's, and a pair issued near the node's
+        # first apply may use the mode and clip before it or the reset values.
+        s.choices = [(scale_tag, scale, mode_tag, qam64, mode_clip)
+                     for mode_tag, (qam64, mode_clip) in ((BEFORE, (False, clip)), (RESET, reset_mode))
+                     for scale_tag, scale in ((BEFORE, SHORT_RESET_SCALE), (RACING_WRITE, RACING_SCALE),
+                                              (RESET, RESET_VALUES[NOISE_SCALE]))]
+        for index in stable:
+            s.channel(index, gain=2.0)
+        anchors = [s.channel(index, gain=2.0) for index in window]
+        s.traffic(stable, 24, order="interleaved")
+        for index in window + window:
+            pair = s.make_pair(index)
+            s.vector(pair)
+            s.prior(pair)
+        s.choices = None
+        s.ring_pulse(anchors[1], offset, before_edge_ps, write=(NOISE_SCALE, RACING_SCALE))
+
+    # the reset values once the node has applied them
+    s.wait(0, resolved=s.pair_count)
+    for index in stable:
+        s.channel(index, gain=2.0)
+    s.traffic(stable, 8, order="interleaved")
+    s.end()
+    return s
+
+
 SCENARIOS = {
     "workload": workload,
     "stalls": stalls,
@@ -1115,6 +1312,9 @@ SCENARIOS = {
     "inputs": inputs,
     "store_depth": store_depth,
     "reset_edges": reset_edges,
+    "llr_limits": llr_limits,
+    "channel_rate": channel_rate,
+    "ring_reset_short": ring_reset_short,
 }
 
 

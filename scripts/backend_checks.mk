@@ -252,7 +252,7 @@ check-faults-backend:
 # others give, and the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := equiv-top equiv-tile-routed scan-shift-tile scan-shift-top clock-report-top check-floorplan-tile \
   check-floorplan-top check-targets flat-timing check-faults-backend check-faults-spares-tile check-faults-spares-top \
-  bench-reset-order check-faults-reset-order bench-reset-order-gates-routed check-formal
+  bench-reset-order check-faults-reset-order bench-reset-order-gates-routed bench-mends check-faults-mends check-formal
 
 .PHONY: signoff equiv-tile-routed
 signoff:

@@ -298,7 +298,7 @@ ci-early-top: synth-top
 # Cheap pieces come first, so that a broken model or bench shows within minutes.
 ci: ci-model xcheck-tile xcheck-top bench-four-state check-faults-bench check-faults-ports \
   bench-tiles3 check-faults-tiles3 bench-tile-ties check-faults-tile-ties bench-reset-copies check-faults-reset-copies \
-  bench-reset-order check-faults-reset-order \
+  bench-reset-order check-faults-reset-order bench-mends check-faults-mends \
   gpl-tile check-floorplan-tile check-scan-tile check-faults-tile check-faults-spares-tile ci-equiv-tile ci-early-tile \
   synth-top bench-reset-order-gates-synth ci-early-top \
   ci-signoff-tile ci-signoff-top

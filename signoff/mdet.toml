@@ -12,13 +12,15 @@ name = "shift"
 sdc = ["constraints/mdet.shift.sdc"]
 
 # design.json's bench holds the twelve runs that the bench check allows. The
-# handshake, store and reset runs of the same bench count for coverage and
-# mutants here, and make bench-four-state runs them with the others.
+# handshake, store, reset, LLR limit and channel rate runs of the same bench
+# count for coverage and mutants here, and make bench-four-state runs them
+# with the others.
 [[extra_bench]]
 top = "mdet_tb"
 files = ["tb/mdet_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=llr_toggle", "+test=llr_stalls", "+test=inputs", "+test=store_depth", "+test=reset_edges"]
+plusargs = ["+test=llr_toggle", "+test=llr_stalls", "+test=inputs", "+test=store_depth", "+test=reset_edges",
+  "+test=llr_limits", "+test=channel_rate", "+test=ring_reset_short"]
 
 [files]
 synth = "build/mdet/synth/mdet.v"

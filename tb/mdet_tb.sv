@@ -18,6 +18,8 @@ module mdet_tb;
   localparam logic [3:0] KIND_RING_RESET = 4'h8;
   localparam logic [3:0] KIND_MODE = 4'h9;
   localparam logic [3:0] KIND_RING_RELEASE = 4'hA;
+  localparam logic [3:0] KIND_RING_PULSE = 4'hB;
+  localparam logic [3:0] KIND_CHOICE = 4'hC;
   localparam logic [3:0] KIND_END = 4'hF;
 
   localparam int FLAG_BEFORE_CHANNEL = 496;
@@ -31,6 +33,7 @@ module mdet_tb;
   localparam int FLAG_REPEAT = 504;
   localparam int FLAG_STRIKE = 505;
   localparam int FLAG_READY_EDGES = 506;
+  localparam int FLAG_CHOICES = 507;
 
   localparam int FIELD_WAIT_COUNT = 480;
   localparam int FIELD_CHANNEL_SEQUENCE = 464;
@@ -38,6 +41,12 @@ module mdet_tb;
   localparam int FIELD_GAP = 432;
   localparam int FIELD_PAIR_NUMBER = 416;
   localparam int FIELD_SEQUENCE = 400;
+  localparam int FIELD_CHANNEL_SPACING = 272;
+
+  // configurations around a short ring reset
+  localparam int BEFORE = 0;
+  localparam int RACING_WRITE = 1;
+  localparam int RESET_VALUES = 2;
 
   // timing of the bench
   localparam realtime DISPATCH_DELAY = 0.05;
@@ -57,6 +66,7 @@ module mdet_tb;
   localparam int STRIKE_LIMIT = 24;
   localparam int STRIKE_AHEAD = 3;
   localparam int STRIKE_MIN_PERIOD = 24;
+  localparam int ISSUE_CYCLES = 6;
 
   // ports
   logic                       core_clk = 1'b0;
@@ -127,6 +137,7 @@ module mdet_tb;
   logic [RECORD_BITS-1:0] prior_queue [$];
   logic [RECORD_BITS-1:0] expect_queue [$];
   logic [RECORD_BITS-1:0] ring_queue [$];
+  logic [RECORD_BITS-1:0] choice_queue [$];
 
   // core side state
   realtime core_period = 0.889;
@@ -218,6 +229,21 @@ module mdet_tb;
   bit chan_ready_seen = 1'b0;
   bit vec_ready_seen = 1'b0;
   bit prior_ready_seen = 1'b0;
+
+  // channels at an exact spacing
+  int spaced_channels = 0;
+
+  // short ring resets: the ring edge that takes the racing write and the node's first edge out of
+  // reset, and the core edges that follow them
+  int pulse_count = 0;
+  int pulse_write_edge = 1000000000;
+  int pulse_apply_edge = 1000000000;
+  int pulse_write_cycle = 1000000000;
+  int pulse_apply_cycle = 1000000000;
+  int pulse_channels = 0;
+  int pulse_pairs = 0;
+  int window_channels = 0;
+  int choice_pairs [3][3];
 
   // stream pacing
   int gap_max_channel = 0;
@@ -370,6 +396,7 @@ module mdet_tb;
   task automatic complete_pair();
     completion_edges.push_back(cycle);
     completed_pairs++;
+    if (cycle >= pulse_write_cycle && cycle <= pulse_apply_cycle) pulse_pairs++;
   endtask
 
   // ready edges and history of the input streams, bit 0 the channel, 1 the vector, 2 the prior
@@ -445,6 +472,79 @@ module mdet_tb;
     end
   endtask
 
+  function automatic string configuration(input logic [RECORD_BITS-1:0] choice);
+    return $sformatf("NOISE_SCALE 0x%04h on its channel, %s and clip %0d", choice[15:0],
+                     choice[16] ? "64-QAM" : "16-QAM", int'(choice[324:318]));
+  endfunction
+
+  // A pair around a short ring reset may give the LLR word of any configuration in force when its
+  // channel was accepted and when it was issued, counting the 8 cycles that the core may take to
+  // apply values and the 6 from a pair's completion to its issue. The reset values come into force
+  // only with the node's first apply after its reset (interface, Resets).
+  task automatic check_llr_choices(input logic [RECORD_BITS-1:0] record, input int completion);
+    logic [RECORD_BITS-1:0] choice;
+    logic [RECORD_BITS-1:0] refused;
+    bit [2:0] scales;
+    bit [2:0] modes;
+    bit matched;
+    bit refused_found;
+    int pair_number;
+    int channel_number;
+    int accepted;
+    int settled;
+    int scale_tag;
+    int mode_tag;
+    pair_number = field16(record, FIELD_PAIR_NUMBER);
+    channel_number = field16(record, FIELD_CHANNEL_SEQUENCE);
+    if (!channel_accept_edge.exists(channel_number))
+      fail($sformatf("pair %0d: its channel %0d was never accepted", pair_number, channel_number));
+    accepted = channel_accept_edge[channel_number];
+
+    // what may be in force, where the racing write changes the scale alone
+    settled = pulse_apply_cycle + APPLY_CYCLES + 2;
+    scales[BEFORE] = accepted < settled;
+    scales[RACING_WRITE] = accepted >= pulse_write_cycle && accepted < settled;
+    scales[RESET_VALUES] = accepted >= pulse_apply_cycle;
+    modes[BEFORE] = completion < settled;
+    modes[RACING_WRITE] = 1'b0;
+    modes[RESET_VALUES] = completion + ISSUE_CYCLES >= pulse_apply_cycle;
+
+    // the pair's choices, past those of discarded pairs
+    matched = 1'b0;
+    refused_found = 1'b0;
+    while (choice_queue.size() > 0 && field16(choice_queue[0], FIELD_PAIR_NUMBER) < pair_number)
+      void'(choice_queue.pop_front());
+    while (choice_queue.size() > 0 && field16(choice_queue[0], FIELD_PAIR_NUMBER) == pair_number) begin
+      choice = choice_queue.pop_front();
+      scale_tag = int'(choice[18:17]);
+      mode_tag = int'(choice[20:19]);
+      if (s_llr_data === choice[317:126]) begin
+        if (scales[scale_tag] && modes[mode_tag]) begin
+          if (!matched) choice_pairs[scale_tag][mode_tag]++;
+          matched = 1'b1;
+        end else if (!refused_found) begin
+          refused = choice;
+          refused_found = 1'b1;
+        end
+      end
+    end
+    if (matched) return;
+
+    if (refused_found) begin
+      scale_tag = int'(refused[18:17]);
+      mode_tag = int'(refused[20:19]);
+      fail($sformatf("pair %0d (index %0d): LLR word of %s, %s (channel accepted at edge %0d, pair completed at edge %0d, %s)",
+                     pair_number, int'(record[125:120]), configuration(refused),
+                     ((scale_tag == RESET_VALUES && !scales[RESET_VALUES]) || (mode_tag == RESET_VALUES && !modes[RESET_VALUES]))
+                     ? "the reset values before the ring node's first apply after its reset" : "values not in force then",
+                     accepted, completion,
+                     pulse_apply_cycle < 1000000000 ? $sformatf("the node's first edge out of reset at core edge %0d", pulse_apply_cycle)
+                                                    : "no short ring reset yet"));
+    end
+    fail($sformatf("pair %0d (index %0d): LLR word of no configuration around the short ring reset; against the one before it:%s",
+                   pair_number, int'(record[125:120]), llr_difference(s_llr_data, record[317:126])));
+  endtask
+
   task automatic check_llr_word();
     logic [RECORD_BITS-1:0] record;
     logic [LLR_WORD_BITS-1:0] expected;
@@ -460,14 +560,18 @@ module mdet_tb;
     expected = record[317:126];
     clip = {1'b0, record[324:318]};
     pair_number = field16(record, FIELD_PAIR_NUMBER);
-    if (s_llr_data !== expected)
-      fail($sformatf("pair %0d (index %0d): LLR mismatch:%s", pair_number, int'(record[125:120]),
-                     llr_difference(s_llr_data, expected)));
-    if (record[FLAG_QAM16]) begin
-      for (int layer = 0; layer < 4; layer++) begin
-        if (s_llr_data[48*layer+32 +: 16] !== {clip, clip})
-          fail($sformatf("pair %0d: 16-QAM LLRs 4 and 5 of layer %0d are not the clip %0d", pair_number, layer,
-                         clip));
+    if (record[FLAG_CHOICES]) begin
+      check_llr_choices(record, completion_edges[0]);
+    end else begin
+      if (s_llr_data !== expected)
+        fail($sformatf("pair %0d (index %0d): LLR mismatch:%s", pair_number, int'(record[125:120]),
+                       llr_difference(s_llr_data, expected)));
+      if (record[FLAG_QAM16]) begin
+        for (int layer = 0; layer < 4; layer++) begin
+          if (s_llr_data[48*layer+32 +: 16] !== {clip, clip})
+            fail($sformatf("pair %0d: 16-QAM LLRs 4 and 5 of layer %0d are not the clip %0d", pair_number, layer,
+                           clip));
+        end
       end
     end
 
@@ -506,6 +610,7 @@ module mdet_tb;
     bit prior_fire;
     bit llr_fire;
     int seq;
+    int spacing;
 
     stalls_before[cycle] = stall_count;
 
@@ -554,12 +659,26 @@ module mdet_tb;
       if (s_chan_ready === 1'b1) chan_ready_seen = 1'b1;
       if (s_vec_ready === 1'b1) vec_ready_seen = 1'b1;
       if (s_prior_ready === 1'b1) prior_ready_seen = 1'b1;
-      if (cycle == ready_deadline && !(chan_ready_seen && vec_ready_seen))
-        fail($sformatf("ready outputs still low %0d ring cycles after the core reset", READY_RING_CYCLES));
+      if (cycle == ready_deadline && !(chan_ready_seen && vec_ready_seen && prior_ready_seen))
+        fail($sformatf("ready outputs still low %0d ring cycles after the core reset:%s%s%s", READY_RING_CYCLES,
+                       chan_ready_seen ? "" : " chan_ready", vec_ready_seen ? "" : " vec_ready",
+                       prior_ready_seen ? "" : " prior_ready"));
     end
 
     if (chan_fire) begin
       seq = field16(channel_queue[0], FIELD_SEQUENCE);
+      spacing = field16(channel_queue[0], FIELD_CHANNEL_SPACING);
+      if (spacing != 0) begin
+        if (cycle - channel_last_fire != spacing)
+          fail($sformatf("channel %0d (index %0d) accepted %0d cycles after the previous channel, expected %0d",
+                         seq, int'(channel_queue[0][261:256]), cycle - channel_last_fire, spacing));
+        spaced_channels++;
+      end
+      if (cycle >= pulse_write_cycle && cycle <= pulse_apply_cycle) begin
+        pulse_channels++;
+        $display("channel %0d accepted at edge %0d, %0d edges after the ring edge that took the racing write",
+                 seq, cycle, cycle - pulse_write_cycle);
+      end
       channel_accept_edge[seq] = cycle;
       void'(channel_queue.pop_front());
       channel_offered = 1'b0;
@@ -867,6 +986,9 @@ module mdet_tb;
   task automatic ring_edge();
     logic [RECORD_BITS-1:0] record;
 
+    if (ring_cycle == pulse_write_edge) pulse_write_cycle = cycle + 1;
+    if (ring_cycle == pulse_apply_edge) pulse_apply_cycle = cycle + 1;
+
     if (ring_cycle >= 4) begin
       if (ring_repeat.exists(ring_cycle)) begin
         ring_check_repeat(ring_repeat[ring_cycle]);
@@ -1118,6 +1240,68 @@ module mdet_tb;
     if (record[FLAG_STRIKE]) metered = 1'b0;
   endtask
 
+  // A ring reset of a few ring cycles while channels and pairs stream, with a write taken at the
+  // first ring edge after the pin falls. It starts a given number of core cycles after a channel's
+  // acceptance, so that the next channel meets it at a chosen point.
+  task automatic ring_pulse(input logic [RECORD_BITS-1:0] record);
+    logic [RECORD_BITS-1:0] write;
+    realtime before_edge;
+    int low_cycles;
+    int anchor;
+    before_edge = 0.001 * field16(record, 0);
+    low_cycles = field16(record, 16);
+    anchor = field16(record, FIELD_CHANNEL_SEQUENCE);
+    if (before_edge <= 0.0 || before_edge > RING_PERIOD / 2.0 || low_cycles < 1)
+      fail($sformatf("short ring reset with the pin low %0d ps before the ring edge for %0d ring cycles",
+                     field16(record, 0), low_cycles));
+    pulse_count++;
+    pulse_write_edge = 1000000000;
+    pulse_apply_edge = 1000000000;
+    pulse_write_cycle = 1000000000;
+    pulse_apply_cycle = 1000000000;
+    pulse_channels = 0;
+    pulse_pairs = 0;
+    while (!channel_accept_edge.exists(anchor) || cycle < channel_accept_edge[anchor] + field16(record, FIELD_GAP))
+      wait_core_edges(1);
+    while (!ring_idle()) wait_core_edges(1);
+
+    // the write, driven after this ring edge and sampled at the next
+    wait_ring_edges(1);
+    if (record[128]) begin
+      write = '0;
+      write[RECORD_BITS-1 -: 4] = KIND_RING;
+      write[63:0] = record[127:64];
+      write[FLAG_RESPONSE] = 1'b1;
+      ring_queue.push_back(write);
+      ring_words_sent++;
+    end
+    pulse_write_edge = ring_cycle + 1;
+
+    // the pin
+    #(RING_PERIOD - DISPATCH_DELAY - before_edge);
+    ring_rst_n = 1'b0;
+    ring_assert_edge = ring_cycle + 1;
+    ring_release_edge = 1000000000;
+    ring_release_at = 1000000000;
+    #(low_cycles * RING_PERIOD);
+    ring_rst_n = 1'b1;
+    ring_release_edge = ring_cycle + 1;
+    pulse_apply_edge = ring_release_edge + 2;
+    $display("short ring reset %0d: ring_rst_n low %0d ps before ring edge %0d (core edge %0d) until %0d ps before ring edge %0d, write %h",
+             pulse_count, field16(record, 0), ring_assert_edge, pulse_write_cycle, field16(record, 0), ring_release_edge,
+             record[95:64]);
+
+    // until the core has taken the node's first apply
+    while (ring_cycle < pulse_apply_edge) wait_ring_edges(1);
+    while (cycle < pulse_apply_cycle + APPLY_CYCLES + 2) wait_core_edges(1);
+    $display("short ring reset %0d: node's first edge out of reset %0d at core edge %0d; %0d channels accepted and %0d pairs completed from the write's edge to it",
+             pulse_count, pulse_apply_edge, pulse_apply_cycle, pulse_channels, pulse_pairs);
+    window_channels += pulse_channels;
+    if (pulse_pairs == 0)
+      fail($sformatf("short ring reset %0d: no pair completed between the racing write and the node's first edge out of reset",
+                     pulse_count));
+  endtask
+
   // One stream a whole store ahead of the other: the last word that fits is taken, and the next one
   // stays held with its ready low.
   task automatic ahead_check(input logic [RECORD_BITS-1:0] record);
@@ -1192,6 +1376,17 @@ module mdet_tb;
     $display("test %s: %0d pairs completed by a vector and a prior in one cycle, %0d ring writes lost in reset",
              test_name, together_pairs, ring_lost_writes);
     $display("test %s: at most %0d pairs accepted and not yet sent", test_name, most_outstanding);
+    if (spaced_channels > 0)
+      $display("test %s: %0d channels accepted at their exact spacing from the previous one", test_name, spaced_channels);
+    if (pulse_count > 0) begin
+      $display("test %s: %0d short ring resets, %0d channels accepted between a racing write and the node's first apply",
+               test_name, pulse_count, window_channels);
+      $display("test %s: pairs with a choice of values, by channel scale and by mode and clip (before, racing write, reset values):",
+               test_name, " %0d %0d %0d, %0d %0d %0d", choice_pairs[BEFORE][BEFORE], choice_pairs[RACING_WRITE][BEFORE],
+               choice_pairs[RESET_VALUES][BEFORE], choice_pairs[BEFORE][RESET_VALUES],
+               choice_pairs[RACING_WRITE][RESET_VALUES], choice_pairs[RESET_VALUES][RESET_VALUES]);
+      if (window_channels == 0) fail("no channel accepted between a racing write and the node's first apply");
+    end
     if (steady_words > 1) begin
       interval_hundredths = (100 * (steady_last_edge - steady_first_edge) + (steady_words - 1) / 2)
                             / (steady_words - 1);
@@ -1458,6 +1653,7 @@ module mdet_tb;
           channel_queue.push_back(record);
         end
         KIND_VECTOR: vector_queue.push_back(record);
+        KIND_CHOICE: choice_queue.push_back(record);
         KIND_PRIOR: begin
           prior_queue.push_back(record);
           expect_queue.push_back(record);
@@ -1478,6 +1674,7 @@ module mdet_tb;
         KIND_CORE_RESET: core_reset(record);
         KIND_RING_RESET: ring_reset(record);
         KIND_RING_RELEASE: ring_release(record);
+        KIND_RING_PULSE: ring_pulse(record);
         KIND_MODE: set_mode(record);
         KIND_AHEAD: ahead_check(record);
         KIND_END: begin

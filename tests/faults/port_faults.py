@@ -45,6 +45,18 @@ FAULTS = [
        "    .port_valid_in (vec_valid && vec_ready_next),\n")],
      "+test=inputs", r"LLR mismatch|pairs completed and not yet sent"),
 
+    # prior_ready closed for good by a core reset that comes after the port has been open
+    ("prior_ready_closed_after_reset", "mdet_input_stage.sv",
+     [("  assign prior_ready = prior_ready_q && port_rst_n;\n",
+       "  logic prior_port_used = 1'b0;\n"
+       "  logic prior_port_closed = 1'b0;\n"
+       "  always_ff @(posedge clk) begin\n"
+       "    if (prior_ready_q) prior_port_used <= 1'b1;\n"
+       "    if (!rst_n && prior_port_used) prior_port_closed <= 1'b1;\n"
+       "  end\n"
+       "  assign prior_ready = prior_ready_q && port_rst_n && !prior_port_closed;\n")],
+     "+test=core_reset", r"ready outputs still low 32 ring cycles after the core reset: prior_ready$"),
+
     # the core's ready outputs low while the ring node is in reset
     ("ring_reset_stops_core", "mdet_config_sync.sv",
      [("  assign cfg_valid = !core_need;\n",
