@@ -95,7 +95,7 @@ module mdet
   mdet_config_sync u_config (
     .core_clk           (core_clk),
     .rst_n              (core_reset_n),
-    .ring_rst_n         (ring_rst_n),
+    .ring_reset_n       (ring_reset_n),
     .apply_toggle       (apply_toggle),
     .shadow_qam64       (shadow_qam64),
     .shadow_noise_scale (shadow_noise_scale),

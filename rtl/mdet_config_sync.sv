@@ -11,7 +11,7 @@ module mdet_config_sync
   input  logic                  core_clk,
   input  logic                  rst_n,
 
-  input  logic                  ring_rst_n,
+  input  logic                  ring_reset_n,
   input  logic                  apply_toggle,
   input  logic                  shadow_qam64,
   input  logic [SCALE_BITS-1:0] shadow_noise_scale,
@@ -42,15 +42,18 @@ module mdet_config_sync
   end
 
   // ring domain in reset
-  // The raw ring reset reaches this synchronizer within two core cycles, well
-  // before the node's own two-stage synchronizer on the 5 ns ring clock can
-  // reset the toggle. The toggle's reset value is therefore never taken as an
-  // apply, and the history follows it while captures are held.
+  // The node's synchronized reset, not the pin, is synchronized here. It
+  // falls an edge before the node's registers and the toggle take their
+  // reset values, and reaches ring_running within three core cycles, well
+  // inside the 5 ns ring cycle, so nothing is captured while the node is in
+  // reset. Once it is high again the node holds its reset values, and its
+  // first apply follows. The history follows the toggle while captures are
+  // held.
   logic ring_running;
 
   mdet_sync_bit u_ring_reset_sync (
     .clk (core_clk),
-    .d   (ring_rst_n),
+    .d   (ring_reset_n),
     .q   (ring_running)
   );
 

@@ -12,7 +12,8 @@ module mdet_llr_form
   output logic [LLR_BITS-1:0]    llr
 );
 
-  localparam int SUM_BITS = METRIC_BITS + 1;
+  // The sums run from -(2^18 - 2) to 2^18 + 1, two bits wider than a metric.
+  localparam int SUM_BITS = METRIC_BITS + 2;
   localparam int SCALED_BITS = SUM_BITS - METRIC_FRACTION;
 
   // Half away from zero is (d + 2) >> 2 for d = m1 - m0 at or above zero and

@@ -43,16 +43,18 @@ module mdet_qr_update
 
   localparam int ROTATION_BITS = 3 * COEF_BITS;
   localparam int COMPLEX_BITS = 2 * VALUE_BITS;
-  localparam logic [6:0] SPACING = 7'd127;
+  localparam logic [6:0] SPACING = 7'd126;
   localparam logic [3:0] SCALE_CYCLES = 4'd10;
   localparam logic [4:0] LAST_STEP = 5'd22;
 
-  // acceptance, at most once per 128 cycles
+  // acceptance, once per 128 cycles
   // The channel's port registers are the index register and the scaling
   // register, loaded while ready is high, and the transfer is seen here one
   // cycle after it happened at the pins. Ready is therefore never high in
   // two cycles running, or a second channel could move before the first one
-  // turns the update busy.
+  // turns the update busy. The hold-off starts with accept, a cycle after the
+  // transfer, so ready rises 127 cycles after the transfer and the next
+  // channel moves 128 cycles after it.
   logic accept;
   logic ready;
   logic active;

@@ -59,6 +59,11 @@ from = ["u_config.core_need", "u_ring.apply_toggle"]
 reason = "the ring node's apply toggle and the core's request for an apply, each into a two-stage synchronizer of the other clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.rst_n_out"]
+reason = "the ring node's synchronized reset into a two-stage synchronizer of the core clock, which holds the configuration capture while the node is in reset; it falls a ring cycle before the node's registers and apply toggle take their reset values, so the core takes no value while the node is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow_qam64", "u_ring.shadow_noise_scale", "u_ring.shadow_clip"]
 reason = "the ring node's shadow registers, which hold still while the core captures them on an edge of the synchronized apply toggle"
