@@ -108,13 +108,16 @@ room for a word moving in that cycle, counted with the word that may already
 wait in the port register. ``chan_ready`` is never high in two cycles
 running, because the QR update learns of a transfer only in the next cycle;
 while the update is free it is high in every other cycle. ``vec_ready`` and
-``prior_ready`` may stay high over many cycles.
+``prior_ready`` may be low in any cycle. While the detector is idle they are
+high in every other cycle.
 
 Channels
   A channel word is accepted when the QR update is free, which is at most
-  once every 128 cycles. The channel is scaled by the noise scale in force in
-  the cycle of acceptance (see "Ring registers"), rotated for the four tree
-  orientations and written to the channel stores at ``chan_index``.
+  once every 128 cycles. With ``chan_valid`` held high, a channel is
+  accepted every 128 cycles. The channel is scaled by the noise scale in
+  force in the cycle of acceptance (see "Ring registers"), rotated for the
+  four tree orientations and written to the channel stores at
+  ``chan_index``.
 
 Vectors and priors
   The n-th vector accepted after a core reset pairs with the n-th prior. The
@@ -316,10 +319,11 @@ acknowledge returns. Sending a write twice has the effect of sending it once.
 Unused bits read as 0. A read returns the value last written, which the
 core may not yet have taken.
 
-When ring values take effect. Every write to a register in the table is
-passed to the core, which takes all three values together within 8
-``core_clk`` cycles of the ``ring_clk`` edge that took the write. Writes to
-one node must be at least one ``ring_clk`` cycle apart, which the ring gives.
+When ring values take effect. Every write to a register in the table,
+except one that a ring reset undoes (see "Resets"), is passed to the core,
+which takes all three values together within 8 ``core_clk`` cycles of the
+``ring_clk`` edge that took the write. Writes to one node must be at least
+one ``ring_clk`` cycle apart, which the ring gives.
 A new ``NOISE_SCALE`` applies to channels accepted after the core has taken
 it, and channels already accepted keep the scale they were accepted with,
 for every later vector. ``QAM_MODE`` and ``LLR_CLIP`` apply to pairs issued
@@ -334,16 +338,17 @@ Each reset is asynchronous at its port and synchronized inside, on both
 edges, by two flops. The core reset's synchronizer feeds three copy
 registers, one for the core and one beside each port group, which all
 change at the same edge. The clock must run during reset. Counted in rising
-edges of the domain's clock after the port changes, the logic enters and
-leaves reset as follows (release 2.1).
+edges of the domain's clock after the port changes, each synchronized reset
+changes at the edge below. Registers act on it from the next edge, and the
+core's port gates at once.
 
 .. list-table::
    :header-rows: 1
 
    * - Logic
      - Reset
-     - Enters at edge
-     - Leaves at edge
+     - Asserts at edge
+     - Releases at edge
    * - Core, the west ports' gates (``vec_ready``, ``prior_ready``,
        ``chan_ready``) and the east port's gate (``llr_valid``)
      - ``core_rst_n``
@@ -359,11 +364,7 @@ leaves reset as follows (release 2.1).
      - 2 (``ring_clk``)
 
 An edge of the pin that falls too close to a clock edge is taken one edge
-later, and then by every copy alike. In release 2.0 each copy had a
-synchronizer of its own, the logic changed at the second edge, and the
-copies could change one edge apart. A west or east copy that entered reset
-an edge after the core's then left its port open for one cycle while the
-core was in reset.
+later, and then by every copy alike.
 
 Core reset (``core_rst_n``). Stored vectors and priors, words in the port
 registers, pairs in flight, the output buffer with its port and skid
@@ -373,8 +374,10 @@ are low while the core is in reset. A word that moves after the port
 asserts but before the synchronized reset does is discarded too, and so is
 a pair whose LLR word has not left by then. After the core leaves reset
 it takes the ring node's current register values, and only then raises its
-``ready`` outputs, within 32 ``ring_clk`` cycles. The first transfer after that
-is handled like any other.
+``ready`` outputs, within 32 ``ring_clk`` cycles. If the ring node is in
+reset then, they rise within 32 ``ring_clk`` cycles of the node's first
+``ring_clk`` edge out of reset. The first transfer after that is handled
+like any other.
 
 Pairing restarts at a core reset. The first vector accepted after it pairs
 with the first prior accepted after it, whatever either stream held before.
@@ -392,13 +395,20 @@ The specification (section "Asynchronous events") says how each
 asynchronous event is synchronized and what happens when two samples of it
 change a cycle apart.
 
-Ring reset (``ring_rst_n``). The ring registers return to their reset
-values and ``ring_out_valid`` is low while the ring node is in reset. A word
-on ``ring_in`` in that time is lost, with no acknowledge or response. The
-core keeps the values it has while the node is in reset. After the node
-leaves reset the core takes the reset values, as for a write, within 8
-``core_clk`` cycles of the node's first ``ring_clk`` edge out of reset, and
-the rules above apply. The core keeps running throughout, with the words
+Ring reset (``ring_rst_n``). The ring registers take their reset values at
+the third ``ring_clk`` edge after the pin falls. A word sampled at the
+second ``ring_clk`` edge after the pin falls is still taken and answered,
+and ``ring_out_valid`` falls at the third edge. From then on, while the
+node is in reset, a word on ``ring_in`` is lost, with no acknowledge or
+response. A write taken after the pin falls is undone by the reset, and the
+core need not take it. The core keeps the values it has while the node is
+in reset. After the node leaves reset the core takes the reset values, as
+for a write, within 8 ``core_clk`` cycles of the node's first ``ring_clk``
+edge out of reset, and the rules above apply. A pulse that the node
+samples low at one edge only resets its registers at the edge at which it
+leaves reset, and the core may take the reset values from then on, up to
+one ``ring_clk`` cycle before that first edge (specification, section
+"Asynchronous events"). The core keeps running throughout, with the words
 in its port registers, and its ``ready`` outputs keep to their rules.
 
 The node stays in reset for two ``ring_clk`` edges after the pin rises, so a
@@ -438,8 +448,11 @@ Requests that meet
        the other completes the pair later. Latency counts from the cycle
        that completes the pair.
    * - A ring write and a reset of either domain
-     - The reset wins; the node or the core then takes the values as stated
-       under "Resets". A write lost to the node's reset is not acknowledged.
+     - A write sampled at the first or second ``ring_clk`` edge after
+       ``ring_rst_n`` falls is acknowledged, then undone by the reset, and
+       the core need not take it. A write sampled later while the node is in reset is
+       lost and not acknowledged. After either reset the node or the core
+       takes the values as stated under "Resets".
 
 Scan
 ----

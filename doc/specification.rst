@@ -112,8 +112,8 @@ largest integer with ``m = s * 4**q < 2**32``, so that ``m`` lies in
 ``TABLE[idx]`` is ``floor(16384 / sqrt((idx + 0.5) / 64) + 0.5)``, which in
 integers is ``(isqrt(2**37 // (2*idx + 1)) + 1) >> 1`` (32268 at 16 down to
 16448 at 63). ``x1 * 2**(q-30)`` approximates ``1/sqrt(s)``; ``q`` is 0 to 15,
-``x1`` lies in 16384 .. 32757, and the worst relative error over all inputs is
-3.4e-4, always below the true value. The coefficients never reach the clamp.
+``x1`` lies in 16384 .. 32757, and the relative error over all inputs is at
+most 3.4e-4 in magnitude. The coefficients never reach the clamp.
 
 Stores
 ~~~~~~
@@ -191,6 +191,11 @@ units below it gives a small LLR, not the clip.
 The fixed fraction of the metric is 2 bits, so an LLR unit is 4 metric units
 and a prior's magnitude counts 4 metric units per LLR unit.
 
+``d`` lies within plus or minus ``2**18 - 1``. Its rounding sums ``d + 2`` and
+``d + 1`` run from ``-(2**18 - 2)`` to ``2**18 + 1``, so they are formed in 20
+bits, two more than a metric. A bit whose ``m0`` is 0 and whose ``m1`` is
+saturated therefore gives plus the clip.
+
 Architecture
 ------------
 
@@ -229,13 +234,15 @@ output credit is free, which holds every admitted pair to the latency bound.
 
 The QR update takes one channel every 128 cycles. It sees a transfer one
 cycle after it happened at the pins, so ``chan_ready`` is never high in two
-cycles running, and the update starts in the cycle after the transfer. It
-scales R, forms the
-working matrices of orientations 0 to 2 in their own registers, runs the six
-vectoring steps on one shared vectoring unit (two multipliers) and the ten
-column-pair rotations on the shared rotator, then writes the four R words and
-the ROT word in one cycle. A 64-bit pending mask marks the index from
-acceptance to that write.
+cycles running, and the update starts in the cycle after the transfer. Its
+hold-off counts from that cycle, so ``chan_ready`` rises again 127 cycles
+after a transfer, and with ``chan_valid`` held high the next channel moves
+128 cycles after the last. It scales R, forms the working matrices of
+orientations 0 to 2 in their own registers, runs the six vectoring steps on
+one shared vectoring unit (two multipliers) and the ten column-pair
+rotations on the shared rotator, then writes the four R words and the ROT
+word in one cycle. A 64-bit pending mask marks the index from acceptance to
+that write.
 
 The issue unit starts a pair at most once per 16 cycles, when the head
 vector and prior are present, the prior's index is not pending and an output
@@ -381,19 +388,29 @@ apart.
      - When the samples change apart
    * - ``core_rst_n``
      - One synchronizer in the core domain, whose second stage feeds the
-       three copy registers (release 2.1)
+       three copy registers
      - Cannot happen. The sixteen tile reset registers and the tiles' own
-       stages are loaded from the core's copy, so they change together. In
-       release 2.0 each copy had a synchronizer, and a port could stay open
-       for a cycle while the core was in reset (design review, DR-23).
+       stages are loaded from the core's copy, so they change together
+       (design review, DR-23).
    * - ``ring_rst_n``
-     - One synchronizer in each domain: the ring node's, and the core's,
-       which holds configuration captures while the ring is in reset
-     - The core's copy changes within three ``core_clk`` edges (2.7 ns) of
-       the pin, before the ring node's can at its second ``ring_clk`` edge
-       (5 ns at the earliest). On assertion the core stops capturing before
-       the apply toggle returns to its reset value, and on release it
-       captures only after the node's first apply (interface, Resets).
+     - The ring node's synchronizer. The core takes the node's synchronized
+       reset, a ring-domain register, through one synchronizer of its own
+       and holds configuration captures while it is low.
+     - The node's synchronized reset falls one ``ring_clk`` edge before the
+       node's registers and apply toggle take their reset values, and rises
+       one ``ring_clk`` cycle before the node's first apply. The core's copy
+       follows each change within three ``core_clk`` edges (2.7 ns), well
+       inside the 5 ns ring cycle. So the core stops capturing before the
+       toggle returns to its reset value and captures again only for the
+       node's first apply (interface, Resets), and no reset value is taken
+       as an apply while the node is in reset. A pulse that the first
+       stage samples low at one edge only resets the registers at the edge
+       at which the synchronized reset rises again. The core may then take
+       the reset values, which the node holds from that edge, up to one
+       ``ring_clk`` cycle before the node's first apply, which gives the
+       same values. A write that the node takes at the edge at which its
+       synchronized reset falls changes the toggle at that edge too, and
+       the core may or may not take it before the reset undoes it.
    * - Ring apply toggle
      - One synchronizer in the core domain
      - Cannot happen. The shadow registers it announces hold still from
@@ -592,3 +609,23 @@ Changes after the freeze
        ``chan_ready`` or ``llr_valid`` was high for one cycle while the core
        was in reset, which lost a vector or a prior, or delivered an LLR
        word twice.
+   * - 2.2
+     - The LLR forming's sums are 20 bits, two wider than a metric, so that
+       ``m1 - m0 = 2**18 - 1`` gives plus the clip. Channels offered back
+       to back move every 128 cycles. The core's synchronizer of the ring
+       reset takes the ring node's synchronized reset in place of the pin.
+       The top's bench checks ``chan_ready``, ``vec_ready`` and
+       ``prior_ready`` by the deadline after a core reset. Made as a new
+       layout run of the top from ``rtl/``, which holds release 2.1's core
+       reset. The tile is unchanged.
+     - Three runs of the top's bench fail on release 2.1 (run 069) and
+       pass on release 2.2 (run 070). In ``llr_limits`` a bit with ``m0``
+       of 0 and ``m1`` saturated gave minus the clip, since the 19-bit sum
+       ``d + 1 = 2**18`` read as negative. In ``channel_rate`` channels
+       moved 129 cycles apart, against the requirement's 128. In
+       ``ring_reset_short`` a ring reset of two ``ring_clk`` cycles let the
+       core's copy of the pin rise before the node's registers took their
+       reset values, so the core took them about two ``ring_clk`` cycles
+       before the node's first apply. The deadline check left
+       ``prior_ready`` out, and a bad copy whose ``prior_ready`` stays low
+       fails it (run 070).
