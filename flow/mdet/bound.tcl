@@ -75,6 +75,31 @@ extract_stage bound
 foreach corner $corners {
   read_spef -corner $corner -coupling_reduction_factor [dict get $coupling $corner] $build/parasitics/bound.spef
 }
+
+# launching flops of the paths short of the repair's aim
+# Scan flops are kept out of repair. A feed register that drives a long bus
+# through a large inverter stayed 6.2 ps short at SS under the bound after
+# both rounds, and its LVT twin of the same drive gains 46 ps there. The twin
+# has the same footprint and pins, so no wire changes and the extraction
+# stands. Every path still within the repair's 5 ps setup aim gets it, since
+# flat timing read a store's write data 0.1 ps worse than this session.
+set swaps [open $build/reports/bound_flop_swaps.txt w]
+foreach path [find_timing_paths -path_delay max -corner ss -slack_max 5 -group_path_count 200 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  set flop [get_cells -of_objects $start]
+  set master [get_property $flop ref_name]
+  if {![regexp {^(SDFHx[1-4])_ASAP7_75t_R$} $master -> drive]} {
+    continue
+  }
+  set twin [get_lib_cells */${drive}_ASAP7_75t_L]
+  unset_dont_use $twin
+  replace_cell $flop ${drive}_ASAP7_75t_L
+  set_dont_use $twin
+  puts $swaps "[get_full_name $flop] $master -> ${drive}_ASAP7_75t_L, slack [format %.1f [get_property $path slack]] ps before"
+}
+close $swaps
+save_stage bound
+
 report_corners bound_after
 report_checks -path_delay max -corner ss -group_path_count 20 -digits 1 -fields {slew capacitance fanout} \
   > $build/reports/bound_after_setup.txt
