@@ -17,19 +17,19 @@ RESET_COPIES_PATTERNS := late=none \
   early_release=core early_release=west early_release=east \
   early_release=west,east early_release=core,east early_release=core,west
 
-# Copies held for longer than the synchronizer can, which stress the port
-# gates alone. A west copy held for two or more cycles, or an east copy
-# held for two, has a transfer in the first cycle after its release.
+# Copies held for longer than a synchronizer could, which stress the port
+# gates alone.
 RESET_COPIES_STRESS := +late=west/+late_cycles=2 +late=west/+late_cycles=3 +late=west/+late_cycles=6 \
   +late=east/+late_cycles=2 +late=core/+late_cycles=3
 
 RESET_COPIES_RUNS := $(foreach case,core_reset back_to_back,$(foreach pattern,$(RESET_COPIES_PATTERNS),+test=$(case)/+$(pattern))) \
   $(addprefix +test=back_to_back/,$(RESET_COPIES_STRESS))
 
-# An east copy three cycles late lets the input ports open while the output
-# port is still in reset, since the inputs can open two edges after the core
-# copy. The run must fail on exactly that; the same run two cycles late passes.
-RESET_COPIES_FAULT := +test=back_to_back/+late=east/+late_cycles=3
+# An east copy held 100 cycles lets the input ports open while the output
+# port is still in reset, since the inputs open once the core has taken the
+# ring node's values, about 90 cycles after its release. The run must fail
+# on exactly that; the same run two cycles late passes.
+RESET_COPIES_FAULT := +test=back_to_back/+late=east/+late_cycles=100
 RESET_COPIES_FAULT_GOOD := +test=back_to_back/+late=east/+late_cycles=2
 RESET_COPIES_FAULT_MESSAGE := chan_ready rose while copies core,west,east are 110
 

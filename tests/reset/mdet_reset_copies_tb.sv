@@ -121,12 +121,13 @@ module mdet_reset_copies_tb;
   int transfers_offered_at_release = 0;
   int outputs_checked = 0;
 
-  // Each copy releases at the edge after its first stage takes the pin's
-  // release. A copy whose first stage went metastable and settled the other
-  // way changes one edge after the others, so every pattern of copies
-  // changing apart is a set of late copies, or of early ones, which change
-  // one edge before the rest. Holding a copy further is beyond what the
-  // synchronizer can do, and stresses the port gates alone.
+  // The copies release together at the third edge after the pin. Forcing
+  // some of them an edge late or early stands for copies with a synchronizer
+  // each, whose first stages settle apart, so the port gates are judged
+  // against every such pattern. Holding a copy further stresses the port
+  // gates alone.
+  localparam int DEPTH = 3;
+
   initial begin : release_skew
     int natural;
     forever begin
@@ -138,8 +139,8 @@ module mdet_reset_copies_tb;
       if (bench.vec_valid === 1'b1) transfers_offered_at_release++;
       if (bench.prior_valid === 1'b1) transfers_offered_at_release++;
 
-      // first stage takes the release
-      @(posedge bench.core_clk);
+      // an edge before the copies take the release
+      repeat (DEPTH - 1) @(posedge bench.core_clk);
       #(FORCE_DELAY);
       for (int copy = 0; copy < COPIES; copy++) begin
         if (late_copies[copy]) hold_copy(copy, 1'b0);
@@ -153,7 +154,7 @@ module mdet_reset_copies_tb;
         fail($sformatf("copies %b one edge before the natural release, with %s early", copies,
                        mask_names(early_release_copies)));
 
-      // second stage
+      // copies
       @(posedge bench.core_clk);
       #(FORCE_DELAY);
       natural = bench.cycle;
@@ -197,15 +198,15 @@ module mdet_reset_copies_tb;
     end
   end
 
-  // The copies take an assertion together, two edges after the pin.
+  // The copies take an assertion together, three edges after the pin.
   initial begin : assert_window
     forever begin
       @(negedge bench.core_rst_n);
       if (bench.cycle < 3) continue;
       asserting = 1'b1;
-      repeat (2) @(posedge bench.core_clk);
+      repeat (DEPTH) @(posedge bench.core_clk);
       #(FORCE_DELAY);
-      if (copies !== '0) fail($sformatf("copies %b two edges after the pin asserted", copies));
+      if (copies !== '0) fail($sformatf("copies %b %0d edges after the pin asserted", copies, DEPTH));
       asserting = 1'b0;
     end
   end
