@@ -67,3 +67,7 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 066,2026-12-21,both,5df1488,make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build folder,31.8,0,10.1,0,0,34856,8058,SIGNOFF PASS at both levels (tile 27 checks: +21.7 / +15.3 ps; IR 0.35% / 0.40%; 8.97 mW; top mdet_reset 30 checks with frozen 7 of 7: IR 1.73% / 1.51%; 179.0 mW); release 2.0 rebuilt to its checksums; every own check passed; 134 min; ECO layout byte for byte the working build's; figures recorded; run record 015
 067,2026-12-21,both,398d3a6,release bars (signoff run --release) on the working build (tile and ECO files byte for byte run 066's),,,,,,,,mdet_tile SIGNOFF PASS 28 checks in 26 min with run 066's records; the top's first release run stopped on a DRC traceback when the disk filled (18:16) and was started again at 18:25
 068,2026-12-21,both,398d3a6,make handoff at the release commit,,,,,,,,34 hand-off files of release 2.1 in 3 min; the top's spare map marks spare_08_02_tiehi; hand-off SDC read-back within 0.001 ps over 960 ports in each mode and corner
+069,2026-12-22,mdet,0b907e7,bench on release 2.1's RTL: make bench-mends MENDS_RTL=(copy of rtl/ at 0b907e7),,,,,,,,0 of 3 runs pass: llr_limits B18 -41 where the model gives +41; channel_rate 129 cycles between channels; ring_reset_short an LLR word of the reset values before the ring node's first apply; run record 016
+070,2026-12-22,mdet,179cea2,bench-mends check-faults-mends check-faults-ports bench-reset-order check-faults-reset-order on release 2.2's RTL,,,,,,,,3 of 3 pass; each defect put back is caught with its own line; prior_ready bad copy caught by the ready deadline at cycle 893; reset order 39 of 39 and its bad copy (a synchronizer per copy) fails 7 of 7; design.json bench 16 of 16 with latency 58 and 16 cycles per vector
+071,2026-12-22,mdet,179cea2,first layout run of release 2.2's top (working build),31.6,0,11.5,0,0,,,flat timing: crosstalk bound setup -6.2 ps on u_center.u_operands.q[280] to a tile's feed_prior (RVT scan flop kept out of repair); with that flop's LVT twin a store's write data read -0.0 ps; every flop within the 5 ps aim swapped (22): bound +1.3 ps; run record 016
+072,2026-12-22,both,1b5f64d,working-build sign-off: tile whole run and top without drc and lvs (--record); every own check,62.0,0,7.0,0,0,35741,7889,tile SIGNOFF PASS 27 checks (+21.7 / +15.3 ps; 8.97 mW; unchanged); top 26 checks passed (setup +62.0 ps, hold +7.0 ps at FF, IR 1.73% / 1.52%, 178.6 mW, synth cells 35741); own checks all passed: flat timing (bound +1.3 / +5.5 ps), clock report 517.0 to 580.6 ps / 63.6 ps, scan shift, equivalence, targets (SLVT 12.9%), spares, reset order on the routed netlist 39 of 39, proofs; figures recorded
