@@ -4,17 +4,15 @@ Integration notes
 These notes are for the chip team that places Molokai-MDET. The ports and
 their behaviour are in the interface document; this one covers what the
 block expects from its surroundings and what the hand-off holds. The
-hand-off is release 2.1: release 2.0's layout, a base layout of both
-levels from the RTL of revision 2.0 (specification, section "Changes after
-the freeze"), with a metal-only change of the top that gives the core
-reset one synchronizer (section "Release 2.1's metal-only change" below).
-Release 2.0 puts a port register behind every core input pin and a port
-stage with a skid before the LLR pins, adds spare cells to both levels,
-and meets the crosstalk bound in the layout flow itself. The clock, timing
-and crosstalk figures below are from run 055 on release 2.0's layout and
-were measured again on release 2.1's (runs 062 and 066) with the same
-results; the hand-off figures are from ``make handoff`` on release 2.1's
-layout, and the power and IR drop from its sign-off (run 066).
+hand-off is release 2.2: a new layout of the top from the RTL of release
+2.2, with release 2.0's tile (specification, section "Changes after the
+freeze", and section "Release 2.2" below). Release 2.0 puts a port register
+behind every core input pin and a port stage with a skid before the LLR
+pins, adds spare cells to both levels, and meets the crosstalk bound in the
+layout flow itself. The clock, timing and crosstalk figures below are from
+run 073 on release 2.2's layout, the hand-off figures from ``make handoff``
+on it (run 074), and the power and IR drop from its sign-off (run
+073).
 
 Clocks
 ------
@@ -33,44 +31,44 @@ neighbour captures our outputs later, which takes hold time away from them.
 Sign-off sees neither effect. The tree is therefore built late. Buffers
 ahead of the root would delay the whole tree, which moves no path inside
 the block, as long as the latest register stays under the target. On this
-layout the branches' 409 balancing buffers already put the latest register
-at 583.8 ps when the tree was built, so none were added ahead of the root.
+layout the branches' 354 balancing buffers already put the latest register
+at 581.1 ps when the tree was built, so none were added ahead of the root.
 The project's flat timing times the core ports a second time, against a
 virtual clock ``neighbour_clk`` with the core period and a latency of
 595 ps at SS. At FF the latency is 595 ps scaled by the ratio of the block's
-mean arrival at its port registers at FF to that at SS (367.9 ps), on the
+mean arrival at its port registers at FF to that at SS (366.2 ps), on the
 assumption that the neighbours' trees speed up as ours does. The port
 registers are the 719 flops at the end of the core inputs' paths and at the
 start of the core outputs' paths.
 
-.. list-table:: Clock arrival and port margins, flat timing of run 055
+.. list-table:: Clock arrival and port margins, flat timing of run 073
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
-   * - Insertion over every flop of the chip (98,377 flops on ``core_clk``)
-     - 519.7 to 566.0 ps, mean 550.4 ps
-     - 297.1 to 351.6 ps, mean 333.1 ps
+   * - Insertion over every flop of the chip (98,376 flops on ``core_clk``)
+     - 517.0 to 574.4 ps, mean 551.7 ps
+     - 302.1 to 348.9 ps, mean 333.3 ps
    * - Mean arrival at the 719 port registers (midway between early and late)
-     - 529.9 ps (510.3 to 537.5 ps)
-     - 327.6 ps (318.2 to 334.5 ps)
+     - 521.7 ps (514.3 to 537.2 ps)
+     - 321.1 ps (312.3 to 335.8 ps)
    * - ``neighbour_clk`` latency
      - 595.0 ps
-     - 367.9 ps
+     - 366.2 ps
    * - Worst core port setup against the neighbours
-     - +54.4 ps (``prior_llr``)
-     - +219.2 ps (``llr_ready``)
+     - +59.9 ps (``prior_llr``)
+     - +234.3 ps (``prior_llr``)
    * - Worst core port hold against the neighbours
-     - +114.4 ps (``llr_data``)
-     - +39.7 ps (``llr_data``)
+     - +105.5 ps (``llr_data``)
+     - +34.6 ps (``llr_data``)
    * - ``ring_clk`` insertion over its 67 flops
-     - 178.6 to 181.9 ps
-     - 102.4 to 107.1 ps
+     - 182.4 to 189.8 ps
+     - 107.2 to 114.7 ps
 
 The spare flops are left out of these counts, since their clock pins are
 tied (section Spare cells). The clock report, which takes each tile at its
-own report, gives 519.7 to 571.9 ps and 52.2 ps of skew at SS (run 055),
+own report, gives 517.0 to 580.6 ps and 63.6 ps of skew at SS (run 073),
 and the per-flop tables of the hand-off give every flop at SS and at FF.
 Every core port keeps at least 50 ps of setup against the neighbours at
 SS, which flat timing requires. A neighbour balanced above 595 ps takes
@@ -86,11 +84,11 @@ and late) lies nearest the mean of all of them, and gives that register's
 clock pin to the port delays as their reference pin. The timer then counts
 an input's budget from the pin's late arrival for setup and its early
 arrival for hold, derates included, and credits the clock reconvergence
-pessimism between the pin and the register that launches an output (12.3 ps
-on ``ring_out_data[0]`` at SS), though not that of an input. A number added
-to the delays of an ideal clock cannot give all of this. Release 1.0's
-first hand-off SDCs counted from the mean arrival in that way and missed
-the committed slack by up to 40.6 ps at a port.
+pessimism between the pin and the register that launches an output,
+though not that of an input. A number added to the delays of an ideal clock cannot
+give all of this. Release 1.0's first hand-off SDCs counted from the mean
+arrival in that way and missed the committed slack by up to 40.6 ps at a
+port.
 
 The hand-off SDCs read no other file. Each level has one pair for SS
 (``mdet.func.sdc``, ``mdet.shift.sdc``) and one for FF (``mdet.func.ff.sdc``,
@@ -100,25 +98,25 @@ parasitics, and every port delay keeps the pin that the helper chose there,
 named with ``-reference_pin``. The budgets are therefore the committed ones
 at that corner, and each exception carries its reason as a comment. Flat
 timing counts the tiles' flops, so the pin of ``core_clk`` may lie inside a
-tile, as it does at both corners, and the files must be read on the
-netlists of both levels. Note that the helper leaves macros out and the
-sign-off run reads the tiles as macros, so there it chooses among the top's
-own registers. The same pins serve both modes.
+tile, and the files must then be read on the netlists of both levels. Note
+that the helper leaves macros out and the sign-off run reads the tiles as
+macros, so there it chooses among the top's own registers. The same pins
+serve both modes.
 
-.. list-table:: Reference pins on the release 2.0 layout, with their early and late arrival
+.. list-table:: Reference pins on the release 2.2 layout, with their early and late arrival (run 074)
    :header-rows: 1
 
    * - Corner
      - ``core_clk``
      - ``ring_clk``
    * - SS
-     - ``gen_orient[2].gen_part[3].u_tile/u_operands.r02[135]$_DFF_P_/CLK``,
-       498.8 and 577.9 ps
-     - ``u_ring.ring_out_data[13]$_DFF_P_/CLK``, 168.0 and 190.0 ps
+     - ``gen_orient[3].gen_part[3].u_tile/u_operands.r02[46]$_DFF_P_/CLK``,
+       498.8 and 580.3 ps
+     - ``u_ring.shadow_noise_scale[0]$_DFFE_PP_/CLK``, 174.0 and 198.4 ps
    * - FF
-     - ``gen_orient[1].gen_part[0].u_tile/y_word[61]$_DFF_P_/CLK``,
-       305.2 and 349.0 ps
-     - ``u_ring.ring_out_data[13]$_DFF_P_/CLK``, 98.9 and 111.7 ps
+     - ``gen_orient[1].gen_part[1].u_tile/u_minima.min_valid$_DFF_P_/CLK``,
+       305.5 and 349.0 ps
+     - ``u_ring_reset.rst_n_out$_DFF_P_/CLK``, 105.2 and 119.4 ps
 
 The helper takes the register nearest the mean, and many lie within a
 fraction of a picosecond of it, so the pin can move between layouts and
@@ -138,14 +136,14 @@ paths of ``neighbour_clk`` aside, and must find every port's slacks within
 other fails, as does a port without any path or a table that is missing or
 cut short. In functional mode the core ports' slacks against
 ``neighbour_clk`` must also equal the flat timing's port check within
-0.5 ps. On the layout of run 055, ``make check-faults-handoff-sdc`` shows
-the read-back failing on each of its bad copies: a port without its budget
-(``llr_ready``), a ``source`` line, a Tcl command, a neighbour 5 ps late, a
-stale layout, a table cut short, and ``scan_in[87]``'s budget 1 ps off,
-caught at 42.2 ps against 41.2 ps. The tile's read-back fails on a copy
-without ``feed_start``'s input delays.
+0.5 ps. On the layout of run 074, ``make check-faults-handoff-sdc``
+shows the read-back failing on each of its bad copies: a port without its
+budget (``llr_ready``), a ``source`` line, a Tcl command, a neighbour 5 ps
+late, a stale layout, a table cut short, and ``scan_in[87]``'s budget 1 ps
+off, caught at 40.4 ps against 39.4 ps. The tile's read-back
+fails on a copy without ``feed_start``'s input delays.
 
-.. list-table:: Read-back of the hand-off SDCs, ``make handoff`` on the layout of run 055
+.. list-table:: Read-back of the hand-off SDCs, ``make handoff`` on the layout of run 074
    :header-rows: 1
 
    * - Mode and corner
@@ -153,27 +151,27 @@ without ``feed_start``'s input delays.
      - Slacks compared
      - Largest difference
    * - functional, SS
-     - 960
+     - 960 of 963
      - 1,742
-     - 0.001 ps (``chan_r[141]`` setup)
+     - 0.001 ps (``prior_index[4]`` hold)
    * - functional, FF
-     - 960
+     - 960 of 963
      - 1,742
-     - 0.001 ps (``chan_r[57]`` hold)
+     - 0.001 ps (``chan_ready`` hold)
    * - shift, SS
-     - 960
+     - 960 of 963
      - 1,918
-     - 0.001 ps (``chan_r[141]`` setup)
+     - 0.001 ps (``llr_data[160]`` setup)
    * - shift, FF
-     - 960
+     - 960 of 963
      - 1,918
-     - 0.001 ps (``chan_r[55]`` setup)
+     - 0.001 ps (``chan_r[74]`` setup)
 
 The three ports left out are the clocks and ``scan_en``, which case analysis
 holds. The table of committed slacks has three decimals, so a difference of
 0.001 ps is its rounding.
 
-.. list-table:: Worst core port slack by bus against ``neighbour_clk``, flat timing of run 055, which the hand-off SDCs read back within 0.1 ps (ps)
+.. list-table:: Worst core port slack by bus against ``neighbour_clk``, flat timing of run 073, which the hand-off SDCs read back within 0.001 ps (ps)
    :header-rows: 1
 
    * - Port
@@ -182,82 +180,83 @@ holds. The table of committed slacks has three decimals, so a difference of
      - FF setup
      - FF hold
    * - ``chan_valid``
-     - 67.2
-     - 301.5
-     - 290.8
-     - 131.7
+     - 138.3
+     - 231.8
+     - 327.6
+     - 99.8
    * - ``chan_r``
-     - 61.7
-     - 220.2
-     - 277.8
-     - 112.6
+     - 108.8
+     - 168.1
+     - 296.2
+     - 86.0
    * - ``chan_index``
-     - 75.7
-     - 250.4
-     - 290.7
-     - 116.9
+     - 163.9
+     - 204.0
+     - 327.8
+     - 98.7
    * - ``vec_valid``
-     - 101.3
-     - 262.1
-     - 310.2
-     - 116.7
+     - 147.2
+     - 229.8
+     - 330.8
+     - 95.6
    * - ``vec_y``
-     - 71.6
-     - 246.2
-     - 290.0
-     - 116.8
+     - 146.4
+     - 190.1
+     - 323.2
+     - 85.3
    * - ``prior_valid``
-     - 55.8
-     - 230.0
-     - 231.9
-     - 102.9
+     - 69.0
+     - 224.0
+     - 244.5
+     - 93.1
    * - ``prior_llr``
-     - 54.4
-     - 216.0
-     - 223.9
-     - 99.1
+     - 59.9
+     - 191.6
+     - 234.3
+     - 89.8
    * - ``prior_index``
-     - 59.6
-     - 216.8
-     - 226.7
-     - 97.6
+     - 63.7
+     - 200.6
+     - 236.6
+     - 93.2
    * - ``llr_ready``
-     - 56.8
-     - 188.6
-     - 219.2
-     - 92.9
+     - 63.1
+     - 168.3
+     - 235.4
+     - 82.8
    * - ``chan_ready``
-     - 149.8
-     - 134.7
-     - 269.8
-     - 67.8
+     - 162.6
+     - 119.9
+     - 284.4
+     - 55.6
    * - ``vec_ready``
-     - 107.6
-     - 158.0
-     - 251.9
-     - 68.6
+     - 145.6
+     - 114.6
+     - 272.8
+     - 50.3
    * - ``prior_ready``
-     - 107.3
-     - 142.1
-     - 260.6
-     - 64.0
+     - 147.5
+     - 141.1
+     - 285.1
+     - 56.0
    * - ``llr_valid``
-     - 110.7
-     - 152.0
-     - 272.6
-     - 57.5
+     - 160.8
+     - 120.3
+     - 297.0
+     - 46.0
    * - ``llr_data``
-     - 103.0
-     - 114.4
-     - 277.1
-     - 39.7
+     - 110.6
+     - 105.5
+     - 280.7
+     - 34.6
 
 Under the budgets the hand-off carries, counted from the reference pins,
-the ring ports keep at least 2,100.5 ps of setup (at SS) and 13.4 ps of
-hold (at FF), the scan inputs 12.6 ps of hold at FF, the resets at least
-687.0 ps against their 889 ps bound, and the core ports 18.7 ps of setup at
-SS and 30.2 ps of hold at FF. These are the committed slacks that
-``make handoff`` read on the layout of run 055.
+the ring ports keep at least 2,002.8 ps of setup (at SS) and 14.9 ps of
+hold (at FF), the scan inputs 12.8 ps of hold at FF, the resets at least
+764.4 ps against their 889 ps bound, and the core ports 48.3 ps of setup at
+SS and 22.1 ps of hold at FF.
+These are the committed slacks that ``make handoff`` read on the layout of
+run 074.
 
 The tile's hand-off SDCs are its committed constraints resolved on the
 routed tile and written as plain SDC, so their port delays always kept the
@@ -274,14 +273,23 @@ Resets
 Both resets are asynchronous at the pins and synchronized inside on both
 edges. Each clock must run while its reset is asserted, for at least two
 cycles of that clock, so that the reset takes effect. The two domains may be
-reset apart; the interface document says what each reset alone does. In
-release 2.1 the core reset has one two-flop synchronizer whose second
-stage feeds three copy registers, at the core's reset tree and beside the
-west and east ports, so the core and every port enter and leave reset at
-the third ``core_clk`` edge after the pin, together. In release 2.0 each
-copy had its own synchronizer, and a pin edge within 1.6 ps of a clock edge
-at SS (the spread of its arrivals at the three first stages) could open a
-port for a cycle while the core was in reset.
+reset apart; the interface document says what each reset alone does. The
+core reset has one two-flop synchronizer whose second stage feeds three
+copy registers, at the core's reset tree and beside the west and east
+ports, so the core and every port enter and leave reset at the third
+``core_clk`` edge after the pin, together. In release 2.0 each copy had its
+own synchronizer, and a pin edge within 1.6 ps of a clock edge at SS (the
+spread of its arrivals at the three first stages) could open a port for a
+cycle while the core was in reset.
+
+``ring_rst_n`` reaches only the ring node's synchronizer, on ``ring_clk``.
+The core takes the node's synchronized reset through a synchronizer of its
+own and holds its captures of the ring registers while it is low. After a
+ring reset whose pin is sampled low at two ``ring_clk`` edges or more, as a
+pulse longer than two ``ring_clk`` cycles always is, the core keeps its
+values until the node's first apply. A pulse sampled low at one edge only
+may let the core take the reset values up to one ``ring_clk`` cycle before
+that apply, which gives the same values (interface, section Resets).
 
 Pins and edges
 --------------
@@ -301,7 +309,7 @@ feed points at an assumed bump pitch of 50 um on M9 for each rail, with each
 SRAM at its own Liberty power on the workload (3.16 mW, which covers the
 specification's 3 mW) and each tile at its own sign-off run's power.
 
-.. list-table:: Power and IR drop from the sign-off of release 2.1 (run 066)
+.. list-table:: Power and IR drop from the sign-off of release 2.2 (run 073)
    :header-rows: 1
 
    * - Level
@@ -313,8 +321,8 @@ specification's 3 mW) and each tile at its own sign-off run's power.
      - 0.35% / 0.40%
      - 1%
    * - ``mdet``, tiles and SRAMs included
-     - 179.0 mW (release 2.0: 179.2 mW)
-     - 1.73% / 1.51%
+     - 178.6 mW
+     - 1.73% / 1.52%
      - 2%
 
 A package with a coarser bump pitch must be checked again.
@@ -325,10 +333,10 @@ Scan
 In shift mode both clocks run at 100 MHz and ``scan_en`` is 1. The 88 chains
 have their own ``scan_in`` and ``scan_out`` ports. Chains 0 to 79 run through
 the tiles, five each of 1,153 to 1,157 flops; chains 80 to 86 run through the
-top's core logic (835 to 841 flops) and chain 87 through the ring node
+top's core logic (840 flops each) and chain 87 through the ring node
 (67 flops, on ``ring_clk``). The longest chain takes 1,157 shift cycles,
 11.6 us at 100 MHz. The spare flops, 12 in each tile and 72 at the top, are
-on no chain (section Spare cells). The scan shift simulations of run 055
+on no chain (section Spare cells). The scan shift simulations of run 073
 shift every chain of both levels at these lengths.
 
 Spare cells
@@ -362,55 +370,57 @@ pins are tied low too. A change that makes a spare flop functional gives it
 a clock, and can also put it on a chain with a further metal change; left
 off, it is untested by scan.
 
-Release 2.1's metal-only change
--------------------------------
+Release 2.2
+-----------
 
-Release 2.1 is release 2.0's routed top with four pins reconnected and six
-nets routed again; no cell was moved, resized, added or removed, and the
-tile is release 2.0's. The sign-off's frozen check holds the base layers,
-placement, pins, pin order, outline, ports and clock tree to release 2.0's
-routed DEF.
+Release 2.2 is a new layout run of the top from its RTL, which holds the
+core reset's one synchronizer that release 2.1 made as a metal-only change
+of release 2.0's routed top. A chip team that placed release 2.1 sees these
+differences:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Release 2.2
      - Release 2.1
-   * - Cells used
-     - the copies' first stages ``u_core_reset.g_copy[1].meta`` (now the
-       synchronizer's second stage) and ``g_copy[2].meta`` (now unused, its
-       input tied high), the core copy ``u_core_reset.rst_n_out[0]``, the
-       east route's first buffer ``rebuffer10492``, and one spare cell,
-       ``spare_08_02_tiehi``; 539 of 540 spares stay free
-   * - Nets routed again
-     - ``net863``, ``u_core_reset._04_``, ``u_core_reset._05_``,
-       ``u_core_reset._06_``, ``net10489``, ``spare_08_02_high``
-   * - Layers touched
-     - signal wires and vias on M2 to M7; no base layer, M1 pin or supply
-       changes
+   * - LLR of a bit whose smallest metric at 0 is 0 and at 1 saturated
+     - plus the clip
+     - minus the clip
+   * - Channels with ``chan_valid`` held high
+     - one every 128 cycles
+     - one every 129 cycles
+   * - The core's ring values during a ring reset of two ``ring_clk``
+       cycles
+     - kept until the node's first apply
+     - the reset values could be taken about two ``ring_clk`` cycles
+       before it
+   * - Flops that ``ring_rst_n`` reaches
+     - the ring node's synchronizer only, on ``ring_clk``
+     - also a synchronizer on ``core_clk``
    * - Reset at the ports
      - ``chan_ready``, ``vec_ready``, ``prior_ready`` and ``llr_valid`` fall
        at the third ``core_clk`` edge after ``core_rst_n`` asserts and may
        rise again from the third edge after it releases, the same edge for
-       every port (release 2.0: the second edge, or a copy's own edge a
-       cycle apart)
-   * - Reset nets' timing
-     - setup at SS at least 164.2 ps and hold at FF at least 44.9 ps into
-       the second stage and the three copies, in both modes (run record
-       014)
-
-``mdet_spares.tsv`` in the hand-off marks the used spare, with the net and
-load it now has. Every other figure of this document is unchanged from
-release 2.0, and was measured again on release 2.1's layout.
+       every port
+     - the same
+   * - Top layout
+     - placed and routed again from the RTL (run 073), with the same
+       outline, floorplan, pins and tile; 22 launching scan flops take
+       their LVT twins to meet the crosstalk bound
+     - release 2.0's routed top with a metal-only change
+   * - Top spare cells
+     - all 540 free
+     - 539 free, ``spare_08_02_tiehi`` used by the change
 
 Hand-off views
 --------------
 
-``make handoff`` writes both levels' views of release 2.1 into
+``make handoff`` writes both levels' views of release 2.2 into
 ``build/handoff``, 17 files for each level and 34 in all, with
 ``LISTING.tsv`` naming each file's level, corner, release, source commit
-and checksum. The tile's files are release 2.0's. ``make handoff-2.0``
-writes release 2.0's, as does ``make handoff`` at its release commit
+and checksum. The tile's files are release 2.0's. ``make handoff`` writes
+release 2.1's views at its release commit 398d3a6 and release 2.0's at
 be42983. Releases 1.1 and 1.0 are rebuilt from their release commit
 4ca3c46, where ``make handoff`` writes release 1.1's views and ``make
 handoff-1.0`` release 1.0's.
@@ -441,30 +451,29 @@ What to check again at the chip
 -------------------------------
 
 - A neighbour balanced above 595 ps at SS, or one whose tree does not scale
-  with ours at FF. The core port setup margin is 54.4 ps at SS
-  (``prior_llr``), and the hold margin 39.7 ps at FF (``llr_data``).
+  with ours at FF. The core port setup margin is 59.9 ps at SS
+  (``prior_llr``), and the hold margin 34.6 ps at FF (``llr_data``).
 - A bump pitch coarser than 50 um on M9, or feed points elsewhere.
 - Crosstalk. The project bounds it with the extracted coupling capacitance
   (setup at SS with every coupling capacitance doubled, hold at FF with
-  none). Release 2.0 meets the bound at every endpoint of both levels and
-  at every core port (run 055). The top keeps 1.3 ps of setup and 10.2 ps of
-  hold under it, and the core ports 30.7 ps of setup and 17.8 ps of hold
-  against the neighbours. The tile meets its setup bound with 0.0 ps to
-  spare and keeps 3.4 ps of hold. A chip's own noise analysis, with the
-  neighbours' wires, should judge these small margins.
+  none), at every endpoint of both levels and at every core port (run
+  073). The top keeps 1.3 ps of setup and 5.5 ps of hold under it, and
+  the core ports 70.4 ps of setup and 16.4 ps of hold against the
+  neighbours. The tile meets its setup bound with 0.0 ps to spare and
+  keeps 3.4 ps of hold. A chip's own noise analysis, with the neighbours'
+  wires, should judge these small margins.
 - The port stage of revision 2.0 (interface, section Streams).
   ``chan_ready`` is high at most every other cycle, also while the QR
   update is free, so a channel source must not expect it to stay high.
+  With ``chan_valid`` held high a channel moves every 128 cycles.
   ``llr_ready`` drives only the port stage beside the east pins (the LLR
   port register's clock gates, the port's and the skid's valid flops and
-  the credit flop). Its worst path at SS ends at the enable of one of those
-  clock gates (56.8 ps), which the clock reaches ahead of the registers it
-  gates, and its worst path to the skid's valid flop keeps 59.5 ps. Each
-  LLR output comes from its port register through an inverter, three to six
-  hold buffers and its output buffer (``BUFx2`` or ``BUFx4``), which drives
-  the pin. This takes 359 ps from clock pin to pin at SS on the worst setup
-  path (``llr_data[100]``) and 117 ps at FF on the worst hold path
-  (``llr_data[171]``).
+  the credit flop), and keeps 63.1 ps of setup at SS. Each LLR output
+  comes from its port register through an inverter, three to six hold
+  buffers and its output buffer (``BUFx2`` or ``BUFx4``), which drives the
+  pin. This takes 349.8 ps from clock pin to pin at SS on the worst setup
+  path (``llr_data[8]``) and 109.5 ps at FF on the worst hold path
+  (``llr_data[139]``).
 - Spare cells. A metal-only change at the chip uses the spares of the
   level it changes, at the places that the level's spare cell map gives.
   The tile's map is in the tile's own coordinates.

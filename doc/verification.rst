@@ -17,8 +17,8 @@ b98ff2e):
   stored diagonal is non-negative and the dropped imaginary part is at most
   1 LSB. The same check run on a determinant-one rotation fails on 200 of
   200 channels, so it can see the fault.
-- The reciprocal square root over every input: worst relative error
-  -3.4e-4, always below the true value.
+- The reciprocal square root over every input: relative error at most
+  3.4e-4 in magnitude.
 - The QR update against a floating-point unitary transform, within 3.7 LSB
   for channels whose smallest singular value is at least 64 LSB.
 - Noiseless detection in 64-QAM and 16-QAM gives every LLR its transmitted
@@ -37,9 +37,10 @@ Testbenches
 The top's bench (``tb/mdet_tb.sv``) drives the cases that
 ``model/gen_cases.py`` writes and checks every LLR word in pair order. The
 sign-off command's bench check takes at most twelve runs, which
-``design.json`` lists. Five more runs of the same bench stand under
+``design.json`` lists. Eight more runs of the same bench stand under
 ``[[extra_bench]]`` in ``signoff/mdet.toml``, where they count for coverage
-and mutants, and ``make bench-four-state`` runs all seventeen:
+and mutants: the five marked extra below and the three of ``make
+bench-mends`` after them. ``make bench-four-state`` runs all twenty.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +150,46 @@ registers, that no transfer completes while the core is in reset (DR-7),
 that ``llr_valid`` does not fall and ``llr_data`` does not change while a
 word is held, that no more pairs are accepted than the output buffer holds,
 and that each ring word, write acknowledges included, leaves one ring cycle
-after it enters. No run relies on a ``ready`` staying high: every word is
-offered and held until it moves.
+after it enters. ``chan_ready``, ``vec_ready`` and ``prior_ready`` must
+each be seen high within 32 ``ring_clk`` cycles after the core leaves
+reset, counted from the ring node's first edge out of reset if the node is
+still in reset then. A bad copy whose ``prior_ready`` stays low after a
+core reset fails this check (run 070). No run relies on a ``ready`` staying
+high: every word is offered and held until it moves.
+
+Three more runs of the top's bench, which ``make bench-mends`` runs, hold
+the cases at the end of the metric range, the channel rate and a short ring
+reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic and check
+   * - ``llr_limits``
+     - Seven vectors with bits whose smallest metric at 0 is 0 and at 1
+       saturated (37 bits) or the mirror case (16 bits): one 16-QAM channel
+       with a clip of 41, and an all-zero ``chan_r`` with ``vec_y`` all
+       32767 or all -32768 and priors all +15, in 16-QAM and 64-QAM at
+       clips of 127 and 41. Every LLR must match the model.
+   * - ``channel_rate``
+     - Eight channels with ``chan_valid`` held high, each word replaced in
+       the cycle after it moved, then eight more while 64 pairs stream
+       through. Each acceptance must come exactly 128 cycles after the one
+       before, and every pair's LLRs must match the model.
+   * - ``ring_reset_short``
+     - Sixteen ring resets of two ``ring_clk`` cycles, the pin falling 30
+       to 1,500 ps before the edge that takes a ``NOISE_SCALE`` write, with
+       the apply toggle at 1 in every other case, channels back to back and
+       pairs completing in each window. Every LLR word must match the model
+       under a configuration that was allowed when its channel was accepted
+       and its pair completed: never the reset values before the node's
+       first edge out of reset.
+
+All three fail on release 2.1 (run 069) and pass on release 2.2 (run 070).
+``make check-faults-mends`` puts each defect back into a copy of the RTL by
+a patch in ``tests/faults`` and requires its run to fail with its own line
+(run 070).
 
 A strike in ``reset_edges`` is planned from earlier transfers only, never
 from ``ready`` in the same cycle. The bench meters its streams so that
@@ -207,9 +246,14 @@ Two benches of our own run outside the sign-off configuration:
   releases each) and with a channel and vector waiting at the release
   (``back_to_back``). Every ready and ``llr_valid`` must stay low while any
   copy is in reset, no transfer may be lost, and every LLR must match
-  (31 runs, 37 s). A copy held three cycles opens an input port while the
-  output port is still in reset, and that is its bad input. It runs on
-  release 2.0's RTL, whose copies each have a synchronizer.
+  (31 runs, 31 s on release 2.2's RTL, ``make ci`` at commit c017733,
+  run 075). The copies release at the third edge after the pin, and the
+  forced ones an edge earlier or later. An east copy held 100 cycles opens
+  an input port while the output port is still in reset, since the inputs
+  open only once the core has taken the ring node's values, about 90
+  cycles after its release, and that is its bad input. It forces the
+  copies' nets in ``rtl/``, so it tests the port gates against copies that
+  the design's one synchronizer keeps together.
 - ``make bench-reset-order`` holds one first stage of the core reset
   synchronizer, or two, at its old value for one more edge, at the edge
   where the first stages take the pin's assertion or its release, in the
@@ -217,14 +261,17 @@ Two benches of our own run outside the sign-off configuration:
   about 40 s). In every cycle in which any copy is low, no ready or
   ``llr_valid`` may be high, the copies must change together, and every
   word moved must be delivered once or fall under the discard rule. It runs
-  on release 2.1's RTL, where the one first stage delays every copy alike,
-  and passes 39 of 39. Release 2.0 is its bad input: ``make
-  check-faults-reset-order`` requires five of its assertion runs to fail on
-  a port high while a copy is in reset and two on the copies changing
-  apart, and its in-step run to pass (run 059, run record 013). ``make
-  bench-reset-order-gates`` runs it on a netlist with the kit's cell
-  models: release 2.1's synthesized netlist (in ``make ci``) and routed
-  netlist pass 39 of 39, release 2.0's fail as on the RTL (run 060).
+  on the RTL in ``rtl/``, where the one first stage delays every copy
+  alike, and passes 39 of 39 (run 070). Its bad input is a synchronizer
+  for each copy (``tests/faults/reset_sync_per_copy.sv``, release 2.0's
+  form) with the bench counting the core's reset from the second edge:
+  ``make check-faults-reset-order`` requires five of its assertion runs to
+  fail on a port high while a copy is in reset and two on the copies
+  changing apart, its run in step to pass, and the design to pass all
+  eight (run 070). ``make bench-reset-order-gates`` runs it on a netlist
+  with the kit's cell models: the top's synthesized netlist in ``make
+  ci``, and its routed netlist in ``make signoff``
+  (``bench-reset-order-gates-routed``), which passes 39 of 39 (run 073).
 
 All but the gate-level run on the routed netlist join ``make ci``.
 
@@ -555,6 +602,10 @@ Other checks
      * - the core's ready outputs low while the ring node is in reset
        - ``reset_edges``
        - no vector or no prior taken while the ring node was in reset
+     * - ``prior_ready`` held low from a core reset on
+       - ``core_reset``
+       - ready outputs still low 32 ring cycles after the core reset:
+         ``prior_ready``
 
   Scratch cases showed the other new checks failing: a case with one
   channel fails the ``inputs`` rule on its ready edges, and a bench whose
@@ -919,63 +970,196 @@ check-formal`` on reduced models, 104 (a tile's own reset stage stuck) by
 the four-state bench as in release 2.0 (not run again on release 2.1), and
 101 stays a survivor. The tile's second draw catches 30 of 30 and 20 of 20.
 
+Release 2.2
+-----------
+
+Release 2.2 is a new layout run of the top from ``rtl/``, which holds
+release 2.1's core reset synchronizer and three mends: the LLR forming's
+sums are 20 bits, channels offered back to back move every 128 cycles, and
+the core's synchronizer of the ring reset takes the ring node's
+synchronized reset (``u_ring_reset.rst_n_out``) in place of the pin
+(specification, section "Changes after the freeze"). The tile is release
+2.0's, and its layout rebuilds identically. Release 2.1's metal-only change
+(``eco/reset``) runs at commit 8244b5e and is no part of the build or of
+CI. ``make signoff`` signs off ``signoff/mdet_tile.toml`` and
+``signoff/mdet.toml`` and runs the own checks that
+``scripts/backend_checks.mk`` lists. The checks of release 2.1 were run on
+the new layout, and the new ones, on the working build (run 072) and again
+in the whole sign-off of run 073, whose figures the table gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.1 (run 066)
+     - Release 2.2 (run 073)
+   * - ``make bench-mends`` (``llr_limits``, ``channel_rate``,
+       ``ring_reset_short``)
+     - 0 of 3 (run 069)
+     - 3 of 3 (run 070); each defect put back fails its run
+   * - ``make bench-reset-order``
+     - 39 of 39 on the patched RTL and on the synthesized and routed
+       netlists
+     - 39 of 39 on ``rtl/`` and on the routed netlist; the copy with a
+       synchronizer for each copy fails 7 of 7
+   * - Flat timing, setup at SS / hold at FF
+     - +4.9 / +10.2 ps
+     - +4.9 / +7.3 ps
+   * - Core ports against the neighbours, setup at SS / hold at FF
+     - +54.4 / +39.7 ps
+     - +59.9 / +34.6 ps
+   * - Bound: top setup / hold / outputs' hold; tile setup / hold
+     - +1.3 / +10.2 / +17.8 ps; +0.0 / +3.4 ps
+     - +1.3 / +5.5 / +16.4 ps; +0.0 / +3.4 ps
+   * - Clock report over every flop of the chip
+     - 519.7 to 571.9 ps, skew 52.2 ps
+     - 517.0 to 580.6 ps, skew 63.6 ps
+   * - Scan shift
+     - 88 chains, longest 1,157 flops
+     - the same; the top's seven core chains 840 flops each
+   * - Equivalence with the RTL (the project's checker)
+     - ECO netlist, spliced and whole resynthesis: all three equivalent
+     - the top's routed netlist (tile as a box) and the tile's routed
+       netlist: equivalent
+   * - Sign-off command's equivalence check, top
+     - release 2.0's synthesized netlist with the resynthesized reset
+       unit spliced in
+     - the top's routed netlist against its own synthesized netlist: 229
+       outputs and 5,947 registers proved equal
+   * - Targets
+     - SLVT 13.2%, tile utilization 58.4%
+     - SLVT 12.9%, tile utilization 58.4%, outline 2.99:1, channels
+       10.37 um
+   * - Spare cells
+     - 36 groups within 34.4 um; one used (``spare_08_02_tiehi``)
+     - 36 groups within 34.4 um, all 540 free
+   * - Top sign-off: setup at SS / hold at FF, IR drop VDD / VSS, power
+     - +31.8 / +10.1 ps, 1.73% / 1.51%, 179.0 mW
+     - +62.0 / +7.0 ps, 1.73% / 1.52%, 178.6 mW
+   * - Hand-off SDC read-back
+     - within 0.001 ps
+     - within 0.001 ps (run 074)
+
+The three runs of ``make bench-mends`` (section Testbenches) fail on
+release 2.1's RTL (run 069). ``make check-faults-mends`` puts each defect
+back into a copy of ``rtl/`` by a patch in ``tests/faults`` and requires
+its run to fail with the same line, which it does for each (run 070):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Defect put back
+     - Failure
+   * - ``llr_limits``
+     - the LLR forming's sums one bit short, 19 bits
+       (``llr_sum_narrow.patch``)
+     - B18 of pair 1 at -41 where the model gives +41
+   * - ``channel_rate``
+     - the QR update's hold-off one cycle longer, 127 cycles
+       (``channel_spacing_long.patch``)
+     - a channel accepted 129 cycles after the one before
+   * - ``ring_reset_short``
+     - configuration captures held by a synchronizer of the ring reset pin
+       (``ring_reset_raw_pin.patch``)
+     - an LLR word formed with the reset values before the ring node's
+       first apply
+
+The deadline check after a core reset covers ``prior_ready`` as well
+(section Testbenches), and ``make check-faults-ports`` holds a bad copy for
+it (section Other checks). The top's sign-off bench check passes its 16
+items, and its coverage check gives 100% of lines and branches by
+``design.json``'s bench alone (738 lines, 304 branches). Its default
+mutant draw catches 29 of 30 and 20 of 20 in control logic, leaving 24
+(``mdet.sv:421``, the top's reset stage of tile 0 of orientation 3 stuck
+at 1, as in release 2.1).
+
+The top's first layout run of release 2.2 (run 071) met flat timing but
+missed the crosstalk bound by 6.2 ps, on one feed path from
+``u_center.u_operands.q[280]``, an RVT scan flop that drives a long bus
+through a large inverter. The repair keeps scan flops as they are, so the
+bound stage (``flow/mdet/bound.tcl``) now swaps the launching RVT scan flop
+of every path still within the repair's 5 ps setup aim under the bound to
+its LVT twin, which has the same drive, footprint and pins. It swaps 22
+flops (the feed center's operand register, the QR update's scaled and
+channel registers and the reduction's slot words), which
+``reports/bound_flop_swaps.txt`` lists, and flat timing then gives the
+bound's setup +1.3 ps. Swapping only the failing flop had left a store's
+write data path (``u_qr.u_scaled.q[54]``) at -0.0 ps in flat timing.
+
+The whole sign-off from a clean checkout with an empty build folder (run
+073) gives SIGNOFF PASS at both levels with every own check passing: the
+tile with 27 checks (+21.7 / +15.3 ps, IR drop 0.35% / 0.40%, 8.97 mW, as
+release 2.0), and the top with setup +62.0 ps at SS, hold +7.0 ps at FF
+(the scan path of the flat timing's worst hold), IR drop 1.73% / 1.52%,
+178.6 mW, 35,741 cells at synthesis and 16 timing exceptions, each with
+its reason.
+
 Known weaknesses
 ----------------
 
-- The flat timing's setup margin is +4.9 ps (run 055) against release
-  1.1's +11.3 ps, on the tile's cancellation path from ``u_operands.r11``
-  to ``u_pipeline.slice1`` and on ``min_valid``'s output path, whose
-  register is clocked 40 ps after the tile's reference register with the
-  derates. The spare groups moved the tile's placement; neither a setup
-  margin in the tile's repair nor a tighter bound on its clock skew changed
-  these paths (run record 011). The tile's own sign-off setup is +21.7 ps.
-  The item stands in ``signoff/pending``.
-- The crosstalk bound is met with little to spare in places: +1.3 ps of
-  setup at the top and +0.0 ps in the tile alone. It is a bound, not a
-  crosstalk sign-off, and pessimistic (every neighbour switching against the
-  victim at once), but nothing sharper has been run.
+- The flat timing's setup margin is +4.9 ps (run 073, as in release 2.0's
+  run 055) against release 1.1's +11.3 ps, on the tile's cancellation path
+  from ``u_operands.r11`` to ``u_pipeline.slice1`` and on ``min_valid``'s
+  output path, whose register is clocked 40 ps after the tile's reference
+  register with the derates. The spare groups moved the tile's placement;
+  neither a setup margin in the tile's repair nor a tighter bound on its
+  clock skew changed these paths (run record 011). The tile's own sign-off
+  setup is +21.7 ps. The item stands in ``signoff/pending``.
+- The crosstalk bound is met with little to spare: +1.3 ps of setup at the
+  top and +0.0 ps in the tile alone (run 073). At the top it is met only
+  after the bound stage gives 22 launching scan flops their LVT twins. It
+  is a bound, not a crosstalk sign-off, and pessimistic (every neighbour
+  switching against the victim at once), but nothing sharper has been run.
+- The flat timing's hold margin is +7.3 ps at FF (run 073) against release
+  2.0's +10.2 ps, on the scan path from ``u_qr.u_scaled.q[28]``, one of
+  the LVT flops of the bound stage, to the scan input of
+  ``u_qr.u_scaled.q[34]``. The top's sign-off gives +7.0 ps of hold at FF
+  on the same path (release 2.1: +10.1 ps).
 - The flat timing counts port budgets from the register that
   ``at_mean_arrival`` picks over the whole chip, which lies in a tile. The
   top's flow now applies its port budgets from the top register nearest the
   chip's mean clock arrival, computed in the session from the top's tree
   and each tile's insertion listing; the two references agree to within the
   spread of the tile's insertion and the derates, a few picoseconds.
-- The five runs of the port stage and the resets stand in the sign-off
-  configuration's extra bench, since the bench check takes twelve runs, so
+- The eight runs of the port stage, the resets, the LLR limits, the channel
+  rate and the short ring resets stand in the sign-off configuration's
+  extra bench, since the bench check takes twelve runs, so
   they count for coverage and mutants but not at a release. Release 2.0's
   second top draw reached exactly the bar in control logic (14 of 20) by
   ``design.json``'s bench alone.
-- ``chan_ready`` is high at most every other cycle while the QR update is
-  free, so a channel may wait one cycle longer than in release 1.1. The
-  specification and the interface state it.
-- Release 2.0's core reset copies could assert a cycle apart and open a
-  port for a cycle while the core was in reset (DR-23). Release 2.1 fixes
-  it with one synchronizer, at the cost of one more cycle of reset entry
-  and exit (the third edge after the pin). ``make bench-reset-copies``
-  still forces release 2.0's copies apart; a copy held three or more
-  cycles late, beyond what a synchronizer can do, opens an input port
-  while the output port is still in reset. After a power-on release the
-  first ports opened 92 cycles later on release 2.1 against 3 on release
-  2.0 in one bench run, since the core left reset one edge after the ring
-  node's first apply and waited for the next; the interface's bound of 32
-  ``ring_clk`` cycles (180 core cycles) holds.
+- The core reset's one synchronizer (DR-23) takes one more cycle of reset
+  entry and exit than release 2.0's synchronizer for each copy: the core
+  and every port change at the third edge after the pin. ``make
+  bench-reset-copies`` still forces the copies apart; an east copy held
+  100 cycles, far beyond what a synchronizer can do, opens an input port
+  while the output port is still in reset.
+- A ring reset pulse that the node's first stage samples low at one edge
+  only lets the core take the reset values up to one ``ring_clk`` cycle
+  before the node's first apply, which gives the same values again
+  (specification, section "Asynchronous events"). No bench run forces that
+  case. ``ring_reset_short`` holds the pin low for two ``ring_clk`` cycles.
+- ``channel_rate`` checks the 128-cycle spacing with pairs streaming in
+  one traffic pattern only (eight channels while 64 pairs stream).
 - The proofs of mutants 91 and 92 are of reduced models with stated
   assumptions (a start of zeros for 91; no credit returned while the
   counter reads 7 for 92), not of the top. Mutant 101 rests on the written
   argument, with every proof attempt undecided.
-- The sign-off command's equivalence check compares the ECO's netlist with
-  release 2.0's synthesized netlist carrying the resynthesized reset unit,
-  not with the whole resynthesis, which it could not decide; the project's
-  checker proves both netlists, and the ECO's, equal to release 2.1's
-  RTL.
-- The sign-off command's RTL check rests 427 of its 27,964 compare points
+- The sign-off command's equivalence check reads the top's own synthesized
+  netlist beside the routed one and, like its RTL check, compares only with
+  ``scan_en`` at 0, leaving the 88 ``scan_out`` ports out. The project's
+  checker proves the routed netlist equal to the RTL with the tile as a box
+  and scan held off too (``make equiv-top``), so the chains rest on the
+  scan shift simulation.
+- The sign-off command's RTL check rests 424 of its 27,961 compare points
   (in ``u_issue.u_scale``) on random simulation, not on a proof; the
-  project's own proof of the ECO netlist covers them.
-- The tie rule of the choice cannot show at the top's LLRs, since every
-  layer is enumerated at the root in some orientation. The tile's ``ties``
-  cases check it, built as tile inputs; some of them (no off-diagonal
-  elements, a large R_23) are legal words that the QR update would hardly
-  produce.
+  project's own proof of the top's routed netlist (``make equiv-top``)
+  covers them.
+- The tie rule of the choice can change the top's LLRs, since a bit's
+  minimum may come from an orientation in which its layer is chosen. The
+  tile's ``ties`` cases check it, built as tile inputs; some of them (no
+  off-diagonal elements, a large R_23) are legal words that the QR update
+  would hardly produce.
 - The top's bench at three tiles per orientation runs in the simulator in
   four states only. The sign-off command's two-state bench, coverage and
   mutant checks run at four.
