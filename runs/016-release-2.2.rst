@@ -18,7 +18,13 @@ counted from ``accept``, which comes a cycle after the transfer; and the
 core's synchronizer of the ring reset pin, which rose again before the node,
 taking its reset at its third edge, reset the apply toggle. The mends
 (commit 179cea2) widen the sums to 20 bits, set the hold-off to 126, and
-feed the core's synchronizer with the node's own synchronized reset. All
+feed the core's synchronizer with the node's own synchronized reset. The
+RTL was read for the same causes elsewhere: no other signal holds a
+difference of two metrics (the minima, the cluster minima and the choices
+compare metrics of equal width with relational operators), and no other
+capture is qualified by a copy of an asynchronous event that another
+domain also synchronizes (``core_rst_n`` has the core's synchronizer only,
+the core's request and the apply toggle one synchronizer each). All
 three runs pass on release 2.2's RTL, and ``make check-faults-mends`` puts
 each defect back by a patch and sees its run fail with its own line (run
 070). The top's deadline check after a core reset now needs all three
@@ -146,6 +152,9 @@ The top's hold at FF fell by 3.1 ps: its worst path in both modes is the
 scan path from ``u_qr.u_scaled.q[28]``, one of the 22 flops that the bound
 stage gave their LVT twins, to the scan input of ``u_qr.u_scaled.q[34]``.
 
-What was not run: release 2.1's own sign-off configuration
+What was not run: a ring reset pulse that the node samples low at one
+edge only, in which the core may take the reset values up to one
+``ring_clk`` cycle before the node's first apply (the specification's
+Asynchronous events); release 2.1's own sign-off configuration
 (``eco/reset/signoff.toml``), which runs at its commit; the tile was
 signed off again, unchanged.
