@@ -73,4 +73,4 @@ run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 072,2026-12-22,both,1b5f64d,working-build sign-off: tile whole run and top without drc and lvs (--record); every own check,62.0,0,7.0,0,0,35741,7889,tile SIGNOFF PASS 27 checks (+21.7 / +15.3 ps; 8.97 mW; unchanged); top 26 checks passed (setup +62.0 ps, hold +7.0 ps at FF, IR 1.73% / 1.52%, 178.6 mW, synth cells 35741); own checks all passed: flat timing (bound +1.3 / +5.5 ps), clock report 517.0 to 580.6 ps / 63.6 ps, scan shift, equivalence, targets (SLVT 12.9%), spares, reset order on the routed netlist 39 of 39, proofs; figures recorded
 073,2026-12-22,both,54b4165,make signoff SIGNOFF_FLAGS=--release from a clean checkout with an empty build folder,62.0,0,7.0,0,0,35741,7889,SIGNOFF PASS at both levels under the release bars (tile 28 checks: +21.7 / +15.3 ps; IR 0.35% / 0.40%; 8.97 mW; top 30 checks: +62.0 / +7.0 ps; IR 1.73% / 1.52%; 178.6 mW; DRC and LVS clean; record 17 of 17); every own check passed; layout byte for byte the working build's; 96 min; run record 016
 074,2026-12-22,both,a004537,make handoff on the working build (the layout of run 073),,,,,,,,34 hand-off files of release 2.2 with both levels' spare cell maps (all 540 top spares free); hand-off SDC read-back within 0.001 ps over 960 ports in each mode and corner; every bad input of the read-back caught
-075,2026-12-22,both,5e62ae5,.ci/run in a clean clone with an empty HOME,,,,,,,,make ci passed in 1328 s (also at c017733 in 1586 s; a first try at 851a0b0 failed in bench-reset-copies, which still counted two edges from the pin)
+075,2026-12-22,both,5e62ae5,.ci/run in a clean clone with an empty HOME,,,,,,,,make ci passed in 1328 s (also at c017733 in 1586 s and at 28c26b5 in 1448 s; a first try at 851a0b0 failed in bench-reset-copies, which still counted two edges from the pin)
