@@ -113,7 +113,7 @@ largest integer with ``m = s * 4**q < 2**32``, so that ``m`` lies in
 integers is ``(isqrt(2**37 // (2*idx + 1)) + 1) >> 1`` (32268 at 16 down to
 16448 at 63). ``x1 * 2**(q-30)`` approximates ``1/sqrt(s)``; ``q`` is 0 to 15,
 ``x1`` lies in 16384 .. 32757, and the relative error over all inputs is at
-most 3.4e-4 in magnitude. The coefficients never reach the clamp.
+most 3.42e-4 in magnitude. The coefficients never reach the clamp.
 
 Stores
 ~~~~~~

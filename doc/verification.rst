@@ -18,7 +18,7 @@ b98ff2e):
   1 LSB. The same check run on a determinant-one rotation fails on 200 of
   200 channels, so it can see the fault.
 - The reciprocal square root over every input: relative error at most
-  3.4e-4 in magnitude.
+  3.42e-4 in magnitude.
 - The QR update against a floating-point unitary transform, within 3.7 LSB
   for channels whose smallest singular value is at least 64 LSB.
 - Noiseless detection in 64-QAM and 16-QAM gives every LLR its transmitted
